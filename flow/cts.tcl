@@ -39,13 +39,28 @@ set_routing_layers -clock M4-M7
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets \
   -dont_use_dummy_load
 
-# each macro takes its stand-in's place on the register tree
+# each macro takes its stand-in's place on a leaf buffer of its own, a copy of the stand-in's leaf buffer on the same
+# parent net, because a macro's clock pin (25 fF) loads a leaf as much as about 50 registers and would slow the
+# clock edge at every register on it; the copy keeps the macro's arrival at that of the registers beside it
+set index 0
 dict for {name stand_in} $stand_ins {
-  set net [[$stand_in findITerm CLK] getNet]
+  set leaf_net [[$stand_in findITerm CLK] getNet]
+  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$stand_in getLocation]
+  $buffer setPlacementStatus PLACED
   odb::dbInst_destroy $stand_in
   [[$block findInst $name] findITerm clk] connect $net
-  puts "macro $name clocked from [$net getName]"
+  puts "macro $name clocked from [$net getName], beside [$leaf_buffer getName] on [$parent_net getName]"
+  incr index
 }
+global_connect
+detailed_placement
 
 # the bare tree, for diagnosis
 write_db $out/10_cts_tree.odb
@@ -55,6 +70,75 @@ set ::clock_tree_built 1
 read_sdc constraints/tgen_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the flags of a 32-bit vector group sit beside the logic that reads each of them, so the builder's leaves under
+# their clock gates can span 60 um and give a slow clock edge; a leaf whose worst sink slew is above the target
+# is split between its buffer and a copy of it on the same parent net, each at the middle of half of the sinks,
+# so that no register moves down a level
+set slew_target 45.0
+proc split_slow_leaves {} {
+  set split 0
+  foreach net [$::block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::clock_buffer} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::clock_buffer} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {!$leaf || [llength $sinks] < 2 || $worst <= $::slew_target} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set buffer [$driver getInst]
+    set copy [odb::dbInst_create $::block [$buffer getMaster] [$buffer getName]_split]
+    set copy_net [odb::dbNet_create $::block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink [lrange $sinks $half end] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach {inst part} [list $buffer [lrange $sinks 0 [expr {$half - 1}]] $copy [lrange $sinks $half end]] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / double([llength $part]))}]
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $y
+    }
+    puts [format "split %s: %d sinks, worst slew %.1f ps" [$net getName] [llength $sinks] $worst]
+    incr split
+  }
+  return $split
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  if {[split_slow_leaves] == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_tree 10_cts_built
 report_stage 10_cts_built
 
