@@ -70,15 +70,15 @@
       "+test=workload",
       "+test=latency",
       "+test=long_flow",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=1 +rounds=2",
       "+test=errors",
       "+test=reset +verilator+rand+reset+2 +seed=3",
       "+test=reset_sweep",
       "+test=findings",
       "+test=drops +seed=4",
       "+test=ring",
-      "+test=directed"
+      "+test=directed",
+      "+test=cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,7 +5,9 @@ tgen design review
 The plan of the block was reviewed by reviewers independent of it, who worked
 concrete cases through it, and the plan was corrected for rows 1 to 16 below.
 Rows 17 to 19 are failing cases found in later work, by the model check and the
-testbench, that changed the architecture.
+testbench, that changed the architecture. Rows 20 to 24 come from a second
+review of the plan, and each was run as a directed test on the design as it
+stood, in ``+test=cases``.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -44,8 +46,8 @@ testbench, that changed the architecture.
      - With a prefix of 0 an open sets ``ready`` with nothing granted, and the
        flow is never sent or granted.
      - serious
-     - An open sets ``ready`` only for an allowance above zero, and sets
-       ``waiting`` otherwise.
+     - An open sets ``ready`` only for an allowance above zero, and otherwise
+       places the flow in the active set (row 22).
      - ``+test=findings``
    * - 5
      - A repeated grant is still in flight when its flow completes and the id
@@ -142,9 +144,8 @@ testbench, that changed the architecture.
      - serious
      - Grant issue cancels a held or just-picked grant when its flow
        completes. A grant already in the ``pe_tx`` register cannot be
-       withdrawn, so the packet engine must take and deliver or discard every
-       descriptor within ``REUSE_DELAY`` - 16 cycles of the cycle in which
-       ``pe_tx_valid`` first rises with it.
+       withdrawn, so every open waits while it is held and for
+       ``REUSE_DELAY`` cycles after its transfer (row 24).
      - protocol model (``make model``), ``+test=findings`` (reopen at once after
        completion), ``+test=directed`` (a grant held behind a low
        ``pe_tx_ready`` across the completion and the reopen)
@@ -167,4 +168,61 @@ testbench, that changed the architecture.
      - ``open_flow_count`` counts an open from its drop check, so the write is
        refused while an open is in progress.
      - ``+test=findings``, ``+test=errors`` (prefix writes refused with a flow
-       open), ``+test=directed`` (the write swept across an open's drop check)
+       open), ``+test=directed`` (the write swept across an open's drop check),
+       ``+test=cases`` (the sweep in steps of one cycle)
+   * - 20
+     - K = 1 and the first entry's flow loses a packet. Its base stops at the
+       gap, its offset stops rising and its pending bit stays clear. Only
+       completion or eviction removes an entry, and its small key keeps it
+       first, so no other flow is granted until a core reset. K such losses
+       do the same for any K.
+     - serious
+     - An entry among the first K with no pending grant and no placement or
+       grant for two ticks of ``IDLE_TIMEOUT`` leaves the set, without being
+       marked waiting. Its next accepted packet places it again.
+     - ``+test=cases`` (a withheld packet at K = 1 and K = 2, with the removal
+       on and off)
+   * - 21
+     - An open of 0 bytes has an allowance of 0, is marked waiting, enters the
+       set first with key 0 and is never granted or completed, and every later
+       ``PREFIX`` write is refused.
+     - serious
+     - None needed. An open of 0 bytes was already dropped and counted in
+       ``OPENS_DROPPED``, and it sets neither ``open`` nor ``waiting``.
+     - ``+test=errors``, ``+test=cases`` (K = 1 and a prefix of 0 beside a
+       granted flow)
+   * - 22
+     - With a prefix of 0 and K = 1, a full set of flows of 60,000 packets,
+       and a one-packet flow opened. It is marked waiting, can send nothing,
+       and refill inserts it only when an entry is free, so it waits more than
+       120,000 cycles for a large flow to complete.
+     - serious
+     - An open with no allowance places its flow in the active set itself,
+       with the normal compare and eviction, and the flow is marked waiting
+       only when the set is full and its key is not below the last key.
+     - ``+test=cases`` (the one-packet flow is granted within a bound of tens
+       of cycles after its open)
+   * - 23
+     - A ``PREFIX`` write reaches the core in the cycle in which an open's
+       drop check passes, so the open and the receiver could use different
+       prefixes and the flow would hang.
+     - serious
+     - None needed. The write is applied at most in the cycle before the open
+       is counted, and the open takes its allowance from ``PREFIX`` at its
+       memory write, at least three cycles later, so both sides use the new
+       value. Any later write is refused (row 19).
+     - ``+test=cases`` (the write swept in steps of one cycle across the open)
+   * - 24
+     - A repeated grant waits in the ``pe_tx`` register behind a low
+       ``pe_tx_ready`` while its flow completes, for longer than
+       ``REUSE_DELAY``. The flow is reopened with a prefix of 8, the old grant
+       then leaves and returns, and the new use sends up to 492 packets it was
+       never granted, although the packet engine met a bound counted from the
+       transfer.
+     - serious
+     - While the ``pe_tx`` register holds a grant of a flow that completed
+       after it was loaded, and for ``REUSE_DELAY`` cycles after its transfer,
+       every open waits. The engine's bound counts from the transfer, and
+       ``pe_tx_ready`` may be low for any time.
+     - ``+test=cases`` (the grant held past ``REUSE_DELAY`` across the
+       completion and the reopen), ``+test=directed``

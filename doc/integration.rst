@@ -50,9 +50,9 @@ Packet engine
 The packet engine closes the transport loop. It turns each transmit descriptor
 into a received descriptor as
 ``pe_rx_data = {pe_tx_data[79], 31'b0, pe_tx_data[31:0]}`` and returns it on
-``pe_rx``. It must take every transmit descriptor and deliver or discard it
-within ``REUSE_DELAY`` - 16 cycles of ``clk``, counted from the cycle in which
-``pe_tx_valid`` first rises with that descriptor. The register resets to 4,096
+``pe_rx``. It must deliver or discard every transmit descriptor within
+``REUSE_DELAY`` - 16 cycles of ``clk``, counted from its transfer on ``pe_tx``,
+and it may hold ``pe_tx_ready`` low for any time. The register resets to 4,096
 cycles (4.8 us) and must be set to at least the engine's longest delay plus 16.
 It must also be more than 16, which keeps it longer than the update pipeline,
 because a descriptor that found its flow open must leave the pipeline before
@@ -61,17 +61,23 @@ the flow id is reopened.
 The block relies on this bound when it reuses a flow id. An open waits until
 ``REUSE_DELAY`` cycles have passed since the flow's completion time, which is
 the transfer of its completing descriptor on ``pe_rx``. A grant of the flow that
-waits inside the block is cancelled at the completion, but a grant that is
-already in the ``pe_tx`` register cannot be withdrawn, because valid holds until
-the transfer. The 16 cycles cover the pipeline from the completing descriptor's
-transfer to the last cycle in which a grant of that flow can still be loaded
-into the ``pe_tx`` register. A descriptor that is late beyond the bound could be
-applied to a new flow of the same id.
+waits inside the block is cancelled at the completion. A grant that is already
+in the ``pe_tx`` register cannot be withdrawn, because valid holds until the
+transfer, so every open waits while it is held and for ``REUSE_DELAY`` cycles
+after its transfer. The 16 cycles cover the pipeline from the completing
+descriptor's transfer to its completion in c5, during which a grant of the flow
+can still transfer on ``pe_tx``. A descriptor that is late beyond the bound could
+be applied to a new flow of the same id.
 
 The engine may reorder descriptors of different flows and of the same flow. The
 transport does no loss recovery, so a discarded descriptor leaves its flow open
 until the next core reset. The engine should discard descriptors only where the
-test means to lose them.
+test means to lose them. A flow that waits for a lost packet leaves the active
+set after ``IDLE_TIMEOUT`` to 2 x ``IDLE_TIMEOUT`` cycles, so that it does not
+hold one of the K grant places. ``IDLE_TIMEOUT`` should be set above the longest
+time from a grant to its first packet, which is the engine's round trip plus the
+sender's wait for its turn. A shorter value costs repeated grants, not
+correctness.
 
 ``pe_rx_ready`` is high at most every other cycle, so the engine must be able to
 hold a descriptor on ``pe_rx`` for a cycle. ``pe_tx_valid`` is low for at least
@@ -127,15 +133,29 @@ reset, and the access can be repeated after the reset.
 Supply and IR drop
 ==================
 
-The block's supply pins are its M9 straps. The chip feeds each strap from its
-bumps, with one feed point on the strap at each bump position along it, at the
-chip's bump pitch. The block's static drop is measured from those feed points
-and is held to 3% of the 0.7 V supply (21 mV) on each rail. This is the block's
-own share. The chip's drop from the bumps to the feed points adds to it, and the
-chip's grid must keep that part within the chip's budget. The figure
-assumes 3 mW for each 256x128 macro and 2 mW for each other macro, 36 mW in all,
-and the logic's power in the sustained workload. The chip's bump pitch used in
-the block's IR run is given after the first routed run.
+The block's supply pins are its M9 straps, 2 um wide, with VDD and VSS
+alternating at a pitch of 6.48 um for each net. The chip feeds them from bumps
+over the block. The block's IR figure assumes the following bumps:
+
+* each rail's bumps on a square lattice with a pitch of 50 um,
+* the VDD lattice centred on the block, and the VSS lattice 25 um east of it, so
+  that the two rails alternate along each row of bumps,
+* square pads of 16 um, which gives 15 VDD and 12 VSS bumps over the block.
+
+A pad feeds each M9 strap of its net that it covers, at the strap's crossings
+with the net's M8 straps under the pad, so every pad feeds two straps at two or
+three points each. ``scripts/power_sources.py`` writes these points from a DEF
+of the block for ``power.sources`` in the sign-off configuration, and
+``--shift`` moves the lattice for another placement on the chip's bump array.
+The points must be written again whenever the grid or the outline changes.
+
+With this model the block's own static drop is 1.5% of 0.7 V at most, and 2.1%
+when the lattice is moved half a pitch along x, which swaps the rails' bump
+columns. The limit of 3% (21 mV) on each rail is the block's own share. The
+chip's drop from the bumps to the feed points adds to it, and the chip's grid
+must keep that part within the chip's budget. The figure assumes 3 mW for each
+256x128 macro and 2 mW for each other macro on top of the macros' Liberty
+power, and the logic's power in the sustained workload.
 
 Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid, so the
 chip must not route signals over the block.

@@ -359,7 +359,17 @@ accept every order.
        the completion reaches the send side (c5 of the completing descriptor),
        is cancelled and never appears on ``pe_tx``. A grant already loaded into
        the ``pe_tx`` register leaves, and when it returns it is dropped and
-       counted in ``GRANTS_DROPPED``.
+       counted in ``GRANTS_DROPPED``. While it is held, and for
+       ``REUSE_DELAY`` cycles after its transfer, every open waits with
+       ``trace_open_ready`` low.
+   * - An open with no allowance (``PREFIX`` 0) and a full active set
+     - The open places its flow at once. A flow with fewer remaining packets
+       than the last entry evicts it, and the evicted flow waits for refill.
+   * - An entry among the first K with no pending grant and no packet
+     - After between ``IDLE_TIMEOUT`` and 2 x ``IDLE_TIMEOUT`` cycles without a
+       placement or a grant, the entry leaves the set, and the entries behind
+       it move up. The flow stays open, and its next accepted packet places it
+       again and gets a grant at its current offset.
    * - An ``OVERCOMMIT`` write and grant picks
      - The new K is used from the cycle after the register changes.
    * - Several pending flows among the first K
@@ -442,6 +452,13 @@ cleared by a write of any value. Unused bits read 0 and ignore writes.
      - ro
      - 0x00000000
      - [31:0] current timestamp, counting ``clk`` cycles from the core reset
+   * - 0x07
+     - ``IDLE_TIMEOUT``
+     - rw
+     - 0x00004000
+     - [31:0] idle tick period in cycles (16,384 at reset). An entry among the
+       first K with no pending grant leaves the active set after two ticks
+       without a placement or a grant. 0 stops the removal.
    * - 0x08
      - ``RX_DROPPED``
      - rc
@@ -584,7 +601,8 @@ Errors
      - taken and dropped
      - ``OPENS_DROPPED``
    * - Open within ``REUSE_DELAY`` cycles of the flow's completion or of the
-       core reset
+       core reset, or while a grant of a completed flow is held on ``pe_tx``
+       or left it less than ``REUSE_DELAY`` cycles ago
      - waits, ``trace_open_ready`` low
      - none
    * - Ring write out of range (K 0 or above 8, W 0 or above 128, U above 128)
@@ -604,7 +622,8 @@ Errors
      - discarded
      - none
    * - Lost data descriptor or grant
-     - the flow stays open until a core reset
+     - the flow stays open until a core reset, and leaves the active set once
+       idle
      - none
    * - Counter at all ones
      - stays at all ones

@@ -302,9 +302,9 @@ completion time of the flow, or zero after a core reset, so no descriptor of an
 earlier use of the flow id can still arrive once the open proceeds. The open
 then writes the flow-size word with the remaining count P, the total bytes and
 base 0, clears the window, writes the open time into the start-time word, and
-asks the send side to write the grant-and-sent word. It sets ``open``, and sets
-``waiting`` when the allowance min(P, U) is zero. The open is finished when all
-of this is done.
+asks the send side to write the grant-and-sent word. It sets ``open``, and when
+the allowance min(P, U) is zero it places the flow in the active set itself (see
+`Active set`_). The open is finished when all of this is done.
 
 The open command is taken into a single capture register. ``trace_open_ready``
 is high when ``CONTROL.enable`` is 1, the start-time initialization is not
@@ -318,9 +318,10 @@ one cycle. The flow-size, window and start-time words are then written in one
 cycle in which their bank is free and the receiver writes no bank, because the
 four banks share one set of write data. The allowance min(P, U) is taken from
 ``PREFIX`` at this write. ``open_request_valid`` to the send side stays high
-until the send side reports the grant-and-sent word written. ``open`` and
-``waiting`` are set in a cycle with ``slot_first`` = 0, and ``waiting`` waits
-while a report of a waiting flow from the active set holds its set port.
+until the send side reports the grant-and-sent word written. ``open`` is set in
+a cycle with ``slot_first`` = 0. A flow with no allowance is placed in the same
+cycle with key P and offset min(P, W), in the operation slot of the refill, and
+the open waits one slot when the refill uses it.
 
 Completion clears ``open`` and ``waiting``, tells the send side to clear
 ``ready``, removes the flow from the active set, writes the completion time into
@@ -345,8 +346,17 @@ four banks are written in parallel, so this takes 256 cycles, and
 descriptors from before the reset are covered by the same reuse rule as
 descriptors of a completed flow.
 
+A grant that is already in the ``pe_tx`` register when its flow completes cannot
+be withdrawn, because valid holds until the transfer, and ``pe_tx_ready`` can
+stay low for any time. While the register holds such a grant, and for
+``REUSE_DELAY`` cycles after it transfers, every open waits at its reuse check.
+The grant therefore returns, and is dropped as a grant for a closed flow, before
+the flow id can be opened again, as long as the packet engine delivers each
+descriptor within ``REUSE_DELAY`` - 16 cycles of its transfer.
+
 The transport does no loss recovery. A lost descriptor leaves its flow open
-until the next core reset.
+until the next core reset, and its entry leaves the active set once it has been
+idle (see `Idle entries`_), so that the flows behind it are granted.
 
 Active set
 ==========
@@ -375,9 +385,14 @@ where needed.
    * - REMOVE
      - The entry that holds the flow is removed. Nothing happens when no entry
        holds it.
+   * - REMOVE, idle
+     - As REMOVE, but only when the entry is still idle (see `Idle entries`_).
 
-The receiver's operations fall in cycles with ``slot_first`` = 0 (its c5), and
-refill operations in cycles with ``slot_first`` = 1, so the two never meet.
+The receiver's operations fall in cycles with ``slot_first`` = 0 (its c5). The
+cycles with ``slot_first`` = 1 take a refill's PLACE, else an open's PLACE of a
+flow with no allowance, else an idle removal, so the receiver meets none of
+them.
+
 Refill takes the next flow from ``waiting`` round-robin, skips a flow that the
 receiver holds between its read and its write-back, and proceeds only while the
 set has a free entry. It reads the flow-size word in a free bank-cycle and
@@ -396,12 +411,40 @@ the flow was presented since the read, including in that cycle.
 
 Any operation presented for a flow clears its waiting bit, so a completion
 clears it with its REMOVE in c5. The bit is set by a report of a waiting flow
-from the active set and by an open, and a clear in the same cycle wins. The
+from the active set, and a clear in the same cycle wins. The
 ``open`` bit of a flow is cleared at the end of c4 of its completing descriptor
 and set by an open in a cycle with ``slot_first`` = 0.
 
 Refill does not pick the smallest waiting flow, so the grant order beyond
 ``ACTIVE_ENTRIES`` flows is approximate.
+
+An open with no allowance places its flow directly instead of marking it
+waiting. A flow that can send nothing before its first grant would otherwise
+wait for a free entry, which a set full of large flows gives only when one of
+them completes, and with a prefix of 0 the smallest flow would then wait behind
+the largest.
+
+Idle entries
+------------
+
+An entry among the first K that has no pending grant waits for packets that were
+granted earlier. When one of those packets is lost, nothing would ever move or
+remove the entry, and K such entries would stop all granting. Each entry
+therefore has an age in idle ticks, which come every ``IDLE_TIMEOUT`` cycles.
+The age is cleared when the entry is placed and when grant issue picks it, rises
+by one at each tick and stops at 2. An entry among the first K whose age is 2
+and whose pending bit is clear is removed by a REMOVE in a free operation cycle,
+which acts only when the entry is still idle when it is applied. The flow is not
+marked waiting and stays open. Its next accepted packet places it again with
+pending set, so it is granted again at its current offset.
+
+An entry is therefore removed after between ``IDLE_TIMEOUT`` and
+2 x ``IDLE_TIMEOUT`` cycles without a placement or a grant. ``IDLE_TIMEOUT``
+must exceed the time from a grant to the arrival of its first packet, or a slow
+flow leaves the set and returns with its next packet, which costs only a
+repeated grant. A value of 0 stops the removal. The tick count runs from the core
+reset and restarts at each tick, so after a write of ``IDLE_TIMEOUT`` the next
+tick comes within the new value.
 
 Grant issue
 ===========
@@ -675,18 +718,249 @@ insert in one short chain.
 Power grid and IR budget
 ========================
 
-Signals route on M1 to M7. M8 and M9 carry the power grid. M2 rails and M5
-straps across the macros reach the macros' M4 supply pins. The block's supply
-pins are its M9 straps.
+Signals route on M1 to M7. M8 and M9 carry only the supplies, and the block's
+supply pins are its M9 straps. The grid is built by ``flow/pdn.tcl`` in two
+parts: a core grid over the whole core, and a macro grid over each SRAM that
+replaces the core grid's M5 to M7 straps there.
 
-The budget for static drop is 3% of the 0.7 V supply, which is 21 mV on each
-rail. The macro power is taken as 3 mW for each 256x128 macro and 2 mW for each
-other macro, which gives 4 x 3 + 12 x 2 = 36 mW, about 51 mA. The logic's power
-is taken from the sustained workload's activity. The drop is measured from feed
-points on the M9 straps at the chip's bump pitch, not from whole straps, because
-whole straps would hide the spreading in the thin M9 layer. The block keeps the
-full 3% as its own figure. The chip's drop to the block adds to it and is the
-chip's to budget.
+Current
+-------
+
+Sign-off adds the specification's estimate for each macro (3 mW for a 256x128
+macro, 2 mW for each other macro) to the macro's own Liberty power. That is
+2.42 mW at 850 MHz, nearly all of it at the clock pin, so the macros draw
+74.8 mW and not 36 mW. The logic figure below comes from ``report_power`` on the
+clock-tree checkpoint (``10_cts``, tree and hold buffers placed) at the typical
+corner, with the clock tree propagated, 10% toggle activity on every other net
+and parasitics estimated from placement. Without the tree the logic draws
+15.8 mW. The sustained workload replaces the logic figure at sign-off.
+
+.. list-table:: Supply current at 0.7 V
+   :header-rows: 1
+   :widths: 28 12 16 14 14 16
+
+   * - Load
+     - Count
+     - Power (mW)
+     - Current (mA)
+     - Area (um2)
+     - Current per area (A/mm2)
+   * - ``fakeram_256x128``
+     - 4
+     - 21.7
+     - 31.0
+     - 5,618
+     - 5.5
+   * - ``fakeram_256x64``
+     - 8
+     - 35.4
+     - 50.5
+     - 5,618
+     - 9.0
+   * - ``fakeram7_256x32``
+     - 4
+     - 17.7
+     - 25.3
+     - 1,404
+     - 18.0
+   * - Logic, clock tree included
+     - 63,078 cells
+     - 25.7
+     - 36.7
+     - 25,752
+     - 1.4
+   * - Block
+     -
+     - 100.4
+     - 143.5
+     - 38,392
+     - 3.7
+
+The logic's area is the core less the macros. Each rail carries 143.5 mA, which
+is 9.6 mA for each of the 15 VDD bumps and 12.0 mA for each of the 12 VSS bumps
+of the supply model in the integration notes.
+
+Drop budget
+-----------
+
+The limit is 3% of 0.7 V, 21 mV on each rail, measured from the bump feed points
+to the supply pins of the cells and macros. It is split between the global grid
+(the bump pads, M9, M8 and the V8 and V7 cuts) and the local grid (M7 down to
+the M1 and M2 rails and the macros' M4 pins), with a reserve.
+
+.. list-table:: Drop budget on each rail
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Part
+     - Budget (mV)
+     - Reason
+   * - Global
+     - 10
+     - The current spreads from each pad through the M9 and M8 sheets, and its
+       drop grows with the bump pitch, which the chip sets. M8 and M9 carry no
+       signal and are already at the densest that the rules allow, so this part
+       takes what the bump pitch leaves.
+   * - Local
+     - 8
+     - Straps on M5 to M7 take signal tracks, so they get what remains after
+       the global part and the reserve.
+   * - Reserve
+     - 3
+     - Data activity above the 10% assumed, and the extracted clock tree.
+       Doubling the activity raised the worst drop by 0.9 mV.
+
+Grid
+----
+
+.. list-table:: Straps (width and pitch of each net, in um; VDD and VSS alternate evenly)
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Layer
+     - Over the logic
+     - Over the macros
+     - Connection below
+   * - M1, M2
+     - 0.018 rails under the rows
+     - none
+     - M1 to M2 along the rails
+   * - M5
+     - 0.12 at 5.4
+     - 0.12 at 2.16
+     - stacked vias to the M2 rails, V4 to the macros' M4 bars
+   * - M6
+     - 0.288 at 10.8
+     - 0.288 at 4.32
+     - V5
+   * - M7
+     - 0.288 at 10.8
+     - 0.288 at 4.32
+     - V6 at a cut pitch of 0.078
+   * - M8
+     - 2.0 at 6.48
+     - 2.0 at 6.48
+     - V7
+   * - M9
+     - 2.0 at 6.48, the block's pins
+     - 2.0 at 6.48
+     - V8 at a cut pitch of 0.114
+
+M8 and M9 are 2 um wide, the largest width that the rules allow, and 1.24 um
+apart, since long straps of that width must stand at least 1 um apart. Each net
+then covers 31% of the layer, which gives 0.4 / 0.31 = 1.3 ohm per square in
+each direction at the 0.4 ohm per square of the sign-off resistance. At a 6.48 um
+pitch a 16 um bump pad covers two M9 straps of its net and two or three M8
+crossings on each.
+
+A macro draws its current through M4 bars of each net that run across its
+width every 0.768 um. The narrow start-time macro draws 6.3 mA within 8.36 um, so
+the macro grid gives it four M5 straps of each net (about 28 uA for each V4
+crossing), and
+M6 and M7 at 4.32 um reach every M5 strap within 2.16 um. The macro grid's M7
+joins the core grid's M8 directly. The local drop at a macro is at most 1.9 mV.
+
+Over the logic the average current is 1.4 A/mm2, and the M1 and M2 rails carry
+it at most 2.7 um to an M5 strap. The mean local drop of the cells is 1.4 mV.
+The worst local drop comes from clock buffers that the tree places side by side.
+The nine root buffers of the completion entries' gated clocks (16.5 uW each)
+stand together below the start-time macros, where the rails carry 0.2 mA between
+two M5 straps and drop 7.4 mV. With the rails made ideal, the worst local drop is
+3.4 mV.
+
+.. list-table:: Share of signal tracks taken by the straps (track length in the core, from the DEF)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - Over the logic
+     - Over the macros
+     - Whole core
+     - Previous grid
+   * - M5
+     - 5.8%
+     - 14.9%
+     - 8.8%
+     - 7.1%
+   * - M6
+     - 5.3%
+     - 15.6%
+     - 8.7%
+     - 6.8%
+   * - M7
+     - 6.3%
+     - 17.6%
+     - 10.0%
+     - 5.3%
+
+A track counts as taken where a strap, with the layer's minimum spacing on each
+side, overlaps a wire of minimum width on it. Over the logic the design value is
+7.1% on each layer, and the measured share is lower because the macro halos
+carry no core straps. The M2 to M5 via stacks also take M3 and M4 where they
+stand, as in the previous grid.
+
+Results
+-------
+
+The figures come from ``analyze_power_grid`` in OpenROAD at the typical corner
+(0.7 V), with the layer and cut resistances of the sign-off check (setRC.tcl and
+0.01 kohm/um on M8 and M9, which is 0.4 ohm per square), the instance power of
+``report_power`` with the macro estimates added to each macro, and each feed
+point as a square of the strap's width. Feeding from squares made into block
+pins, as sign-off does, gave the same figures.
+
+.. list-table:: Worst static drop (% of 0.7 V)
+   :header-rows: 1
+   :widths: 34 22 24 10 10
+
+   * - Database and activity
+     - Grid
+     - Feed
+     - VDD
+     - VSS
+   * - ``9_detail_place``, ideal clock, 10%
+     - previous
+     - three points a bump on one strap
+     - 5.28
+     - 7.61
+   * - ``9_detail_place``, ideal clock, 10%
+     - this
+     - 16 um pads
+     - 0.78
+     - 1.18
+   * - ``10_cts``, 10%
+     - previous
+     - three points a bump on one strap
+     - 5.46
+     - 7.99
+   * - ``10_cts``, 10%
+     - this
+     - 16 um pads
+     - 1.23
+     - 1.47
+   * - ``10_cts``, 20%
+     - this
+     - 16 um pads
+     - 1.36
+     - 1.58
+   * - ``10_cts``, 10%, bump lattice moved 25 um along x
+     - this
+     - 16 um pads
+     - 2.06
+     - 1.09
+
+On ``10_cts`` the worst global part is 7.2 mV (VSS, at the north-west corner,
+46 um from the nearest VSS bump), and 8.4 mV with the lattice moved.
+The worst local part is 7.4 mV at the clock buffers named above. Both are within
+their budgets. Of three other lattice positions (moved by 12.5 um in x and y, by
+-12.5 um in x and y, and by 25 um in y), none gave more than 1.51%. The previous
+grid's figures match the sign-off check on the routed database (5.83% on VDD
+and 7.45% on VSS) to within 0.6 points.
+
+``check_power_grid`` finds every shape of VDD and VSS connected, and pdngen
+gives no warning. The KLayout deck of the kit, run on the grid alone from M4 to
+M9, flags only cuts narrower than the wide strap above them (V4, V5 and V7
+AUX.2), the class that the previous grid shows too.
 
 Timing budget
 =============
@@ -796,9 +1070,10 @@ The total is before scan, clock tree and repair buffers. The plan took about
 to 96 that brings the block nearest 50,000 cells. The first synthesis of the
 complete RTL gave 54,005 cells at 64 entries, macros included, and 49,715 cells
 at 48 entries, which is about 268 cells for each entry. With the write-back skip
-of the update pipeline, ``ACTIVE_ENTRIES`` is set to 51, at which the block
-synthesizes to 49,758 cells. The run record Sizing of the active set gives the
-counts and the reason for 51 rather than 49.
+of the update pipeline, 51 entries gave 49,758 cells. The idle removal and the
+other changes of the second review added about 2,600 cells, and
+``ACTIVE_ENTRIES`` is now 44, at which the block synthesizes to 50,095 cells. The
+run record Sizing of the active set gives the counts.
 
 Hierarchy
 =========
@@ -855,6 +1130,12 @@ specification by someone other than the RTL's author.
    * - ``+test=ring``
      - register writes and reads, and frames through emulated nodes before and
        after the block
+   * - ``+test=cases``
+     - a lost packet among the first K with idle removal on and off, a
+       zero-byte open, a one-packet open with a prefix of 0 and a full set, a
+       ``PREFIX`` write swept cycle by cycle across an open, and a grant held in
+       the ``pe_tx`` register for longer than ``REUSE_DELAY`` across its flow's
+       completion and reopen
 
 Two Murphi models are run by ``make model``. The protocol model holds the
 messages between the emulated senders, the packet engine and the emulated

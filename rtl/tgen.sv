@@ -1,5 +1,5 @@
 module tgen #(
-  parameter int ACTIVE_ENTRIES = 51
+  parameter int ACTIVE_ENTRIES = 44
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -68,9 +68,14 @@ module tgen #(
   logic [9:0]  done_flow;
   logic        send_guard;
   logic        guard_slot;
+  logic        reuse_hold;
 
   logic        as_op_valid;
   logic        as_op_remove;
+  logic        as_op_idle;
+  logic        idle_valid;
+  logic [9:0]  idle_flow;
+  logic [31:0] cfg_idle_timeout;
   logic [9:0]  as_op_flow;
   logic [15:0] as_op_key;
   logic [15:0] as_op_offset;
@@ -90,6 +95,7 @@ module tgen #(
   logic [7:0][9:0]   head_flow;
   logic [7:0][15:0]  head_offset;
   logic [7:0]        head_clear;
+  logic [7:0]        head_window;
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -156,6 +162,7 @@ module tgen #(
     .cfg_grant_window  (cfg_grant_window),
     .cfg_prefix        (cfg_prefix),
     .cfg_reuse_delay   (cfg_reuse_delay),
+    .cfg_idle_timeout  (cfg_idle_timeout),
     .now               (now),
     .ev_rx_dropped     (ev_rx_dropped),
     .ev_rx_duplicate   (ev_rx_duplicate),
@@ -180,6 +187,7 @@ module tgen #(
     .cfg_grant_window         (cfg_grant_window),
     .cfg_prefix               (cfg_prefix),
     .cfg_reuse_delay          (cfg_reuse_delay),
+    .reuse_hold               (reuse_hold),
     .pe_rx_data               (pe_rx_data),
     .pe_rx_valid              (pe_rx_valid),
     .pe_rx_ready              (pe_rx_ready),
@@ -204,9 +212,12 @@ module tgen #(
     .guard_slot               (guard_slot),
     .as_op_valid              (as_op_valid),
     .as_op_remove             (as_op_remove),
+    .as_op_idle               (as_op_idle),
     .as_op_flow               (as_op_flow),
     .as_op_key                (as_op_key),
     .as_op_offset             (as_op_offset),
+    .idle_valid               (idle_valid),
+    .idle_flow                (idle_flow),
     .as_wait_valid            (as_wait_valid),
     .as_wait_flow             (as_wait_flow),
     .as_full                  (as_full),
@@ -228,6 +239,7 @@ module tgen #(
     .scan_en       (scan_en),
     .as_op_valid   (as_op_valid),
     .as_op_remove  (as_op_remove),
+    .as_op_idle    (as_op_idle),
     .as_op_flow    (as_op_flow),
     .as_op_key     (as_op_key),
     .as_op_offset  (as_op_offset),
@@ -239,7 +251,11 @@ module tgen #(
     .head_pending  (head_pending),
     .head_flow     (head_flow),
     .head_offset   (head_offset),
-    .head_clear    (head_clear)
+    .head_clear       (head_clear),
+    .head_window      (head_window),
+    .cfg_idle_timeout (cfg_idle_timeout),
+    .idle_valid       (idle_valid),
+    .idle_flow        (idle_flow)
   );
 
   tgen_grant_issue #(
@@ -254,6 +270,7 @@ module tgen #(
     .head_flow      (head_flow),
     .head_offset    (head_offset),
     .head_clear     (head_clear),
+    .head_window    (head_window),
     .grant_valid    (grant_valid),
     .grant_flow     (grant_flow),
     .grant_offset   (grant_offset),
@@ -287,7 +304,9 @@ module tgen #(
     .grant_take               (grant_take),
     .pe_tx_data               (pe_tx_data),
     .pe_tx_valid              (pe_tx_valid),
-    .pe_tx_ready              (pe_tx_ready)
+    .pe_tx_ready              (pe_tx_ready),
+    .cfg_reuse_delay          (cfg_reuse_delay),
+    .reuse_hold               (reuse_hold)
   );
 
 endmodule

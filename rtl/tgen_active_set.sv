@@ -8,6 +8,7 @@ module tgen_active_set
   input  logic                        scan_en,
   input  logic                        as_op_valid,
   input  logic                        as_op_remove,
+  input  logic                        as_op_idle,
   input  logic [FLOW_BITS-1:0]        as_op_flow,
   input  logic [COUNT_BITS-1:0]       as_op_key,
   input  logic [COUNT_BITS-1:0]       as_op_offset,
@@ -19,7 +20,11 @@ module tgen_active_set
   output logic [7:0]                  head_pending,
   output logic [7:0][FLOW_BITS-1:0]   head_flow,
   output logic [7:0][COUNT_BITS-1:0]  head_offset,
-  input  logic [7:0]                  head_clear
+  input  logic [7:0]                  head_clear,
+  input  logic [7:0]                  head_window,
+  input  logic [31:0]                 cfg_idle_timeout,
+  output logic                        idle_valid,
+  output logic [FLOW_BITS-1:0]        idle_flow
 );
 
   localparam int LAST = ACTIVE_ENTRIES - 1;
@@ -27,6 +32,10 @@ module tgen_active_set
 
   logic [ACTIVE_ENTRIES-1:0] entry_valid;
   logic [ACTIVE_ENTRIES-1:0] entry_pending;
+  logic [1:0]                entry_age    [ACTIVE_ENTRIES];
+  logic [1:0]                age_next     [ACTIVE_ENTRIES];
+  logic [1:0]                age_kept     [ACTIVE_ENTRIES];
+  logic [ACTIVE_ENTRIES-1:0] idle;
   logic [COUNT_BITS-1:0]     entry_key    [ACTIVE_ENTRIES];
   logic [FLOW_BITS-1:0]      entry_flow   [ACTIVE_ENTRIES];
   logic [COUNT_BITS-1:0]     entry_offset [ACTIVE_ENTRIES];
@@ -46,6 +55,9 @@ module tgen_active_set
   logic                      place;
   logic                      remove;
   logic                      any_match;
+  logic                      idle_match;
+  logic                      active_op;
+  logic                      idle_tick;
   logic                      new_pending;
   logic                      outside;
   logic                      flag_enable;
@@ -61,6 +73,8 @@ module tgen_active_set
     assign behind[i] = !entry_valid[i] | (entry_key[i] > as_op_key);
     assign kept[i] = entry_pending[i] & !granted[i];
     assign stale[i] = match[i] & !kept[i] & !(as_op_offset > entry_offset[i]);
+    assign idle[i] = entry_valid[i] & !entry_pending[i] & (entry_age[i] == 2'd2);
+    assign age_kept[i] = granted[i] ? 2'd0 : entry_age[i];
   end
 
   // seen: the flow's old entry sits at or ahead of this one
@@ -72,8 +86,11 @@ module tgen_active_set
     end
   end
 
+  // an idle removal acts only while its entry is still idle
+  assign idle_match = |(match & idle);
+  assign active_op = as_op_valid & (!as_op_idle | idle_match);
   assign place = as_op_valid & !as_op_remove;
-  assign remove = as_op_valid & as_op_remove;
+  assign remove = active_op & as_op_remove;
   assign any_match = |match;
   assign new_pending = !(|stale);
   assign outside = place & !any_match & as_full;
@@ -87,6 +104,9 @@ module tgen_active_set
     logic                 seen_previous;
     logic                 previous_valid;
     logic                 previous_pending;
+    logic [1:0]           previous_age;
+    logic [1:0]           next_age;
+    logic [1:0]           shifted_age;
     logic                 next_valid;
     logic                 next_pending;
     logic [WORD_BITS-1:0] word;
@@ -104,12 +124,14 @@ module tgen_active_set
       assign seen_previous = 1'b0;
       assign previous_valid = 1'b0;
       assign previous_pending = 1'b0;
+      assign previous_age = 2'd0;
       assign previous_word = word;
     end else begin : g_inner_previous
       assign behind_previous = behind[i-1];
       assign seen_previous = seen[i-1];
       assign previous_valid = entry_valid[i-1];
       assign previous_pending = kept[i-1];
+      assign previous_age = age_kept[i-1];
       assign previous_word = {entry_key[i-1], entry_flow[i-1], entry_offset[i-1]};
     end
 
@@ -117,11 +139,13 @@ module tgen_active_set
       assign behind_next = 1'b1;
       assign next_valid = 1'b0;
       assign next_pending = 1'b0;
+      assign next_age = 2'd0;
       assign next_word = word;
     end else begin : g_inner_next
       assign behind_next = behind[i+1];
       assign next_valid = entry_valid[i+1];
       assign next_pending = kept[i+1];
+      assign next_age = age_kept[i+1];
       assign next_word = {entry_key[i+1], entry_flow[i+1], entry_offset[i+1]};
     end
 
@@ -129,13 +153,20 @@ module tgen_active_set
     assign take_new[i] = place & ((seen[i] & !behind[i] & behind_next) |
                                   (!seen_previous & behind[i] & !behind_previous));
     assign take_previous[i] = place & behind_previous & !seen_previous;
-    assign take_next[i] = as_op_valid & seen[i] & (as_op_remove | !behind_next);
+    assign take_next[i] = active_op & seen[i] & (as_op_remove | !behind_next);
 
     assign valid_next[i] = take_new[i] | (take_previous[i] & previous_valid) | (take_next[i] & next_valid) |
                            (!take_new[i] & !take_previous[i] & !take_next[i] & entry_valid[i]);
     assign pending_next[i] = (take_new[i] & new_pending) | (take_previous[i] & previous_pending) |
                              (take_next[i] & next_pending) |
                              (!take_new[i] & !take_previous[i] & !take_next[i] & kept[i]);
+
+    // age in idle ticks, cleared by a placement or a grant, and stopping at 2
+    assign shifted_age = take_new[i] ? 2'd0
+                       : take_previous[i] ? previous_age
+                       : take_next[i] ? next_age
+                       : age_kept[i];
+    assign age_next[i] = (idle_tick & !take_new[i] & (shifted_age != 2'd2)) ? shifted_age + 2'd1 : shifted_age;
 
     // the word is clocked only when it changes, so its select needs no hold term
     assign word_next = (placed_word & {WORD_BITS{take_new[i]}}) |
@@ -155,7 +186,7 @@ module tgen_active_set
   end
 
   // valid and pending flags, count and waiting flow
-  assign flag_enable = as_op_valid | (|head_clear) | core_reset;
+  assign flag_enable = as_op_valid | (|head_clear) | idle_tick | core_reset;
 
   tgen_clock_gate u_flag_gate (
     .clk         (clk),
@@ -171,6 +202,16 @@ module tgen_active_set
     end else begin
       entry_valid <= valid_next;
       entry_pending <= pending_next;
+    end
+  end
+
+  always_ff @(posedge flag_clk) begin
+    for (int i = 0; i < ACTIVE_ENTRIES; i++) begin
+      if (core_reset) begin
+        entry_age[i] <= 2'd0;
+      end else begin
+        entry_age[i] <= age_next[i];
+      end
     end
   end
 
@@ -201,6 +242,60 @@ module tgen_active_set
       as_wait_valid <= 1'b0;
     end else begin
       as_wait_valid <= outside;
+    end
+  end
+
+  // idle tick every cfg_idle_timeout cycles, none at 0
+  logic [31:0] idle_count;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      idle_count <= '0;
+      idle_tick <= 1'b0;
+    end else begin
+      idle_tick <= (cfg_idle_timeout != '0) & (idle_count >= cfg_idle_timeout - 32'd1);
+      if (idle_count >= cfg_idle_timeout - 32'd1) begin
+        idle_count <= '0;
+      end else begin
+        idle_count <= idle_count + 32'd1;
+      end
+    end
+  end
+
+  // first idle entry among the first K, removed by the receive side in a free operation cycle
+  logic [7:0]           idle_head;
+  logic [7:0]           idle_first;
+  logic [FLOW_BITS-1:0] idle_first_flow;
+
+  assign idle_head = idle[7:0] & head_window;
+
+  always_comb begin
+    idle_first = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (idle_head[i]) begin
+        idle_first = 8'(1) << i;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      idle_valid <= 1'b0;
+    end else begin
+      idle_valid <= |idle_head;
+    end
+  end
+
+  always_comb begin
+    idle_first_flow = '0;
+    for (int i = 0; i < 8; i++) begin
+      idle_first_flow = idle_first_flow | (entry_flow[i] & {FLOW_BITS{idle_first[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|idle_head) begin
+      idle_flow <= idle_first_flow;
     end
   end
 

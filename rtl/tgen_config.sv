@@ -14,6 +14,7 @@ module tgen_config (
   output logic [7:0]  cfg_grant_window,
   output logic [7:0]  cfg_prefix,
   output logic [31:0] cfg_reuse_delay,
+  output logic [31:0] cfg_idle_timeout,
   input  logic [31:0] now,
   input  logic        ev_rx_dropped,
   input  logic        ev_rx_duplicate,
@@ -32,6 +33,7 @@ module tgen_config (
   localparam logic [7:0] ADDRESS_REUSE_DELAY = 8'h04;
   localparam logic [7:0] ADDRESS_STATUS = 8'h05;
   localparam logic [7:0] ADDRESS_TIMESTAMP = 8'h06;
+  localparam logic [7:0] ADDRESS_IDLE_TIMEOUT = 8'h07;
   localparam logic [7:0] ADDRESS_FIRST_COUNTER = 8'h08;
   localparam int COUNTERS = 5;
 
@@ -60,6 +62,7 @@ module tgen_config (
   logic        write_grant_window;
   logic        write_prefix;
   logic        write_reuse_delay;
+  logic        write_idle_timeout;
   logic [COUNTERS-1:0] clear_counter;
   logic [31:0] read_value;
   logic [1:0]  access_status;
@@ -109,6 +112,7 @@ module tgen_config (
     write_grant_window = 1'b0;
     write_prefix = 1'b0;
     write_reuse_delay = 1'b0;
+    write_idle_timeout = 1'b0;
     clear_counter = '0;
     read_value = '0;
     access_status = STATUS_OK;
@@ -142,6 +146,10 @@ module tgen_config (
       ADDRESS_REUSE_DELAY: begin
         write_reuse_delay = access_write;
         read_value = access_write ? access_data : cfg_reuse_delay;
+      end
+      ADDRESS_IDLE_TIMEOUT: begin
+        write_idle_timeout = access_write;
+        read_value = access_write ? access_data : cfg_idle_timeout;
       end
       ADDRESS_STATUS: begin
         if (access_write) begin
@@ -185,6 +193,7 @@ module tgen_config (
       cfg_grant_window <= 8'd64;
       cfg_prefix <= 8'd32;
       cfg_reuse_delay <= 32'd4096;
+      cfg_idle_timeout <= 32'd16384;
       for (int i = 0; i < COUNTERS; i++) begin
         counter[i] <= '0;
       end
@@ -214,6 +223,9 @@ module tgen_config (
       end
       if (access_pending && write_reuse_delay) begin
         cfg_reuse_delay <= access_data;
+      end
+      if (access_pending && write_idle_timeout) begin
+        cfg_idle_timeout <= access_data;
       end
 
       // an event in the cycle of a clear counts after the clear

@@ -12,6 +12,7 @@ module tgen_grant_issue
   input  logic [7:0][FLOW_BITS-1:0]   head_flow,
   input  logic [7:0][COUNT_BITS-1:0]  head_offset,
   output logic [7:0]                  head_clear,
+  output logic [7:0]                  head_window,
   output logic                        grant_valid,
   output logic [FLOW_BITS-1:0]        grant_flow,
   output logic [COUNT_BITS-1:0]       grant_offset,
@@ -47,6 +48,7 @@ module tgen_grant_issue
   end
 
   assign candidate = head_valid & head_pending & window;
+  assign head_window = window;
 
   // first pending entry
   always_comb begin

@@ -8,7 +8,9 @@ module tgen_open_control
   input  logic [TIME_BITS-1:0]          now,
   input  logic                          cfg_enable,
   input  logic [7:0]                    cfg_prefix,
+  input  logic [7:0]                    cfg_grant_window,
   input  logic [TIME_BITS-1:0]          cfg_reuse_delay,
+  input  logic                          reuse_hold,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0]                   trace_open_data,
   // verilator lint_on UNUSEDSIGNAL
@@ -28,8 +30,10 @@ module tgen_open_control
   output logic [BYTE_BITS-1:0]          open_request_total_bytes,
   input  logic                          open_request_done,
   output logic                          set_open,
-  output logic                          set_waiting,
-  input  logic                          waiting_port_busy,
+  output logic                          place_valid,
+  output logic [COUNT_BITS-1:0]         place_key,
+  output logic [COUNT_BITS-1:0]         place_offset,
+  input  logic                          place_busy,
   output logic                          count_open,
   output logic                          open_dropped,
   output logic                          init_busy,
@@ -77,7 +81,7 @@ module tgen_open_control
   // drop checks use the shared open lookup in slot_first cycles
   logic                  drop;
   logic                  reused;
-  logic                  wants_waiting;
+  logic                  wants_place;
   logic [COUNT_BITS-1:0] packets;
   logic [COUNT_BITS-1:0] allowance;
 
@@ -85,11 +89,11 @@ module tgen_open_control
 
   // registered, so an open waits one cycle more than the delay needs
   always_ff @(posedge clk) begin
-    reused <= (state == DELAY) & ((now - start_time) >= cfg_reuse_delay);
+    reused <= (state == DELAY) & ((now - start_time) >= cfg_reuse_delay) & !reuse_hold;
   end
 
-  // allowance, and whether the flow starts waiting
-  assign wants_waiting = open_request_allowance == '0;
+  // allowance, and whether the flow needs grants before its first packet
+  assign wants_place = open_request_allowance == '0;
   assign packets = bytes[23:8] + COUNT_BITS'(|bytes[7:0]);
   assign allowance = packets < COUNT_BITS'(cfg_prefix) ? packets : COUNT_BITS'(cfg_prefix);
 
@@ -172,10 +176,13 @@ module tgen_open_control
   assign start_write_data = open_time;
   assign open_request_total_bytes = bytes;
 
-  // open and waiting bits are set together in a slot_first = 0 cycle, when no completion clears an open bit
-  // and the waiting port is not taken by the active set
-  assign set_open = (state == FINISH) & !slot_first & (!wants_waiting | !waiting_port_busy);
-  assign set_waiting = set_open & wants_waiting;
+  // the open bit is set in a slot_first = 0 cycle, when no completion clears an open bit
+  // a flow with no allowance is placed in the active set in the same cycle, in refill's operation slot, so that it
+  // can evict a larger flow at once
+  assign set_open = (state == FINISH) & !slot_first & (!wants_place | !place_busy);
+  assign place_valid = set_open & wants_place;
+  assign place_key = packets;
+  assign place_offset = packets < COUNT_BITS'(cfg_grant_window) ? packets : COUNT_BITS'(cfg_grant_window);
 
   // start-time initialization after core reset
   always_ff @(posedge clk) begin

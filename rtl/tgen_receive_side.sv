@@ -14,6 +14,7 @@ module tgen_receive_side
   input  logic [7:0]            cfg_grant_window,
   input  logic [7:0]            cfg_prefix,
   input  logic [31:0]           cfg_reuse_delay,
+  input  logic                  reuse_hold,
   input  logic [63:0]           pe_rx_data,
   input  logic                  pe_rx_valid,
   output logic                  pe_rx_ready,
@@ -38,12 +39,15 @@ module tgen_receive_side
   output logic                  guard_slot,
   output logic                  as_op_valid,
   output logic                  as_op_remove,
+  output logic                  as_op_idle,
   output logic [9:0]            as_op_flow,
   output logic [15:0]           as_op_key,
   output logic [15:0]           as_op_offset,
   input  logic                  as_wait_valid,
   input  logic [9:0]            as_wait_flow,
   input  logic                  as_full,
+  input  logic                  idle_valid,
+  input  logic [9:0]            idle_flow,
   output logic                  ev_rx_dropped,
   output logic                  ev_rx_duplicate,
   output logic                  ev_grant_dropped,
@@ -193,7 +197,10 @@ module tgen_receive_side
   logic [63:0]            open_size_write_data;
   logic [TIME_BITS-1:0]   open_start_write_data;
   logic                   set_open;
-  logic                   set_waiting;
+  logic                   open_place_valid;
+  logic [COUNT_BITS-1:0]  open_place_key;
+  logic [COUNT_BITS-1:0]  open_place_offset;
+  logic                   open_place_busy;
   logic                   count_open;
   logic [WORD_BITS-1:0]   init_address;
 
@@ -205,7 +212,9 @@ module tgen_receive_side
     .now                      (now),
     .cfg_enable               (cfg_enable),
     .cfg_prefix               (cfg_prefix),
+    .cfg_grant_window         (cfg_grant_window),
     .cfg_reuse_delay          (cfg_reuse_delay),
+    .reuse_hold               (reuse_hold),
     .trace_open_data          (trace_open_data),
     .trace_open_valid         (trace_open_valid),
     .trace_open_ready         (trace_open_ready),
@@ -223,8 +232,10 @@ module tgen_receive_side
     .open_request_total_bytes (open_request_total_bytes),
     .open_request_done        (open_request_done),
     .set_open                 (set_open),
-    .set_waiting              (set_waiting),
-    .waiting_port_busy        (as_wait_valid),
+    .place_valid              (open_place_valid),
+    .place_key                (open_place_key),
+    .place_offset             (open_place_offset),
+    .place_busy               (open_place_busy),
     .count_open               (count_open),
     .open_dropped             (ev_open_dropped),
     .init_busy                (init_busy),
@@ -267,20 +278,34 @@ module tgen_receive_side
     .guard_taken      (guard_clear)
   );
 
-  // active-set operation: receiver in c5 (slot_first = 0), refill in slot_first = 1 cycles
+  // active-set operation: receiver in c5 (slot_first = 0), and in slot_first = 1 cycles a refill, else an
+  // open's placement, else an idle removal
+  logic idle_take;
+
+  assign open_place_busy = refill_op_valid;
+  assign idle_take = idle_valid & !slot_first & !refill_op_valid & !open_place_valid;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       as_op_valid <= 1'b0;
     end else begin
-      as_op_valid <= rx_op_valid | refill_op_valid;
+      as_op_valid <= rx_op_valid | refill_op_valid | open_place_valid | idle_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    as_op_remove <= slot_first & rx_op_remove;
-    as_op_flow <= slot_first ? rx_op_flow : refill_op_flow;
-    as_op_key <= slot_first ? rx_op_key : refill_op_key;
-    as_op_offset <= slot_first ? rx_op_offset : refill_op_offset;
+    as_op_remove <= slot_first ? rx_op_remove : idle_take;
+    as_op_idle <= idle_take;
+    as_op_flow <= slot_first ? rx_op_flow
+                : refill_op_valid ? refill_op_flow
+                : open_place_valid ? open_flow
+                : idle_flow;
+    as_op_key <= slot_first ? rx_op_key
+               : refill_op_valid ? refill_op_key
+               : open_place_key;
+    as_op_offset <= slot_first ? rx_op_offset
+                  : refill_op_valid ? refill_op_offset
+                  : open_place_offset;
   end
 
   // completions clear open bits in slot_first = 1 cycles, opens set them in slot_first = 0 cycles
@@ -299,8 +324,8 @@ module tgen_receive_side
     .clk         (clk),
     .core_reset  (core_reset),
     .scan_en     (scan_en),
-    .set_valid   (as_wait_valid | set_waiting),
-    .set_flow    (as_wait_valid ? as_wait_flow : open_flow),
+    .set_valid   (as_wait_valid),
+    .set_flow    (as_wait_flow),
     .clear_valid (as_op_valid),
     .clear_flow  (as_op_flow),
     .flags       (waiting_flags)

@@ -22,7 +22,9 @@ module tgen_send_side (
   output logic        grant_take,
   output logic [79:0] pe_tx_data,
   output logic        pe_tx_valid,
-  input  logic        pe_tx_ready
+  input  logic        pe_tx_ready,
+  input  logic [31:0] cfg_reuse_delay,
+  output logic        reuse_hold
 );
 
   localparam logic [4:0] STARVED = 5'd16;
@@ -397,7 +399,6 @@ module tgen_send_side (
   tgen_tx_port u_tx_port (
     .clk          (clk),
     .core_reset   (core_reset),
-    .scan_en      (scan_en),
     .grant_valid  (grant_valid),
     .grant_flow   (grant_flow),
     .grant_offset (grant_offset),
@@ -409,8 +410,12 @@ module tgen_send_side (
     .data_total   (data_total),
     .data_take    (data_take),
     .pe_tx_data   (pe_tx_data),
-    .pe_tx_valid  (pe_tx_valid),
-    .pe_tx_ready  (pe_tx_ready)
+    .pe_tx_valid     (pe_tx_valid),
+    .pe_tx_ready     (pe_tx_ready),
+    .done_valid      (done_valid),
+    .done_flow       (done_flow),
+    .cfg_reuse_delay (cfg_reuse_delay),
+    .reuse_hold      (reuse_hold)
   );
 
 endmodule

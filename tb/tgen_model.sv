@@ -19,6 +19,7 @@ module tgen_model;
   int cfg_grant_window = 64;
   int cfg_prefix = 32;
   longint cfg_reuse_delay = 4096;
+  longint cfg_idle_timeout = 16384;
 
   // counters as the block counts them
   longint count_rx_dropped = 0;
@@ -53,12 +54,28 @@ module tgen_model;
   int prefix_at_open [FLOWS];
   longint allowance_time [FLOWS];
   longint last_data [FLOWS];
+  longint idle_since [FLOWS];
+  longint first_grant [FLOWS];
+  longint last_grant [FLOWS];
+  int grant_count [FLOWS];
+  int last_grant_offset [FLOWS];
+  int prior_packets [FLOWS];
+  bit prior_completed [FLOWS];
+  longint prior_completed_at [FLOWS];
+  longint prior_grants_at_close [FLOWS];
+  bit held_by_stale [FLOWS];
   longint longest_wait = 0;
   int longest_wait_flow = 0;
   longint longest_wait_at = 0;
   longint now_cycle = 0;
 
   longint tx_grants = 0;
+
+  // a grant of a completed flow held in the pe_tx register holds every open, and for the reuse delay after it leaves
+  bit stale_held = 0;
+  longint stale_until = 0;
+  int stale_flow = 0;
+
   int open_list [$];
   logic [63:0] expected_done [$];
 
@@ -107,6 +124,16 @@ module tgen_model;
     prefix_at_open[f] = 0;
     allowance_time[f] = NEVER;
     last_data[f] = NEVER;
+    idle_since[f] = NEVER;
+    first_grant[f] = NEVER;
+    last_grant[f] = NEVER;
+    grant_count[f] = 0;
+    last_grant_offset[f] = 0;
+    prior_packets[f] = 0;
+    prior_completed[f] = 0;
+    prior_completed_at[f] = NEVER;
+    prior_grants_at_close[f] = 0;
+    held_by_stale[f] = 0;
   endfunction
 
   // the core reset took effect: every flow closed, counters and configuration at reset values
@@ -120,6 +147,9 @@ module tgen_model;
     cfg_grant_window = 64;
     cfg_prefix = 32;
     cfg_reuse_delay = 4096;
+    cfg_idle_timeout = 16384;
+    stale_held = 0;
+    stale_until = 0;
     count_rx_dropped = 0;
     count_rx_duplicates = 0;
     count_grants_dropped = 0;
@@ -216,12 +246,34 @@ module tgen_model;
     end
     if (t < settle_time[f])
       fail(t, $sformatf("bench: open of flow %0d inside its completion window", f));
-    clear_flow(f);
+    begin
+      int earlier_packets;
+      bit earlier_completed;
+      longint earlier_completed_at;
+      longint earlier_grants;
+      earlier_packets = previous_packets[f];
+      earlier_completed = closed_by_completion[f];
+      earlier_completed_at = completed_at[f];
+      earlier_grants = grants_at_close[f];
+      clear_flow(f);
+      prior_packets[f] = earlier_packets;
+      prior_completed[f] = earlier_completed;
+      prior_completed_at[f] = earlier_completed_at;
+      prior_grants_at_close[f] = earlier_grants;
+    end
     state[f] = OPENING;
     total_bytes[f] = bytes;
     packets[f] = (bytes + 255) / 256;
     open_time[f] = t;
     open_bound[f] = (t + 1 > reuse_base[f] + cfg_reuse_delay) ? t + 1 : reuse_base[f] + cfg_reuse_delay;
+    if (stale_held) begin
+      held_by_stale[f] = 1;
+      if (open_bound[f] < t + 2)
+        open_bound[f] = t + 2;
+    end
+    if (open_bound[f] < stale_until)
+      open_bound[f] = stale_until;
+    idle_since[f] = t;
     remaining[f] = packets[f];
     allowance[f] = min2(packets[f], cfg_prefix);
     allowance_time[f] = open_bound[f];
@@ -313,6 +365,7 @@ module tgen_model;
     end
     if (!needs_set(f))
       return 0;
+    idle_since[f] = t;
     next_offset = min2(packets[f], base[f] + cfg_grant_window);
     if (next_offset > offset[f]) begin
       offset[f] = next_offset;
@@ -326,6 +379,9 @@ module tgen_model;
     if (g == f || state[g] != OPEN || !needs_set(g) || remaining[g] == 0)
       return 0;
     if (first_rx[g] == NEVER || first_rx[g] > t - 40)
+      return 0;
+    // an entry without a placement or a grant for an idle period may have left the set
+    if (cfg_idle_timeout != 0 && t - idle_since[g] > cfg_idle_timeout - 16)
       return 0;
     return remaining[g] + 8 < remaining[f];
   endfunction
@@ -343,6 +399,57 @@ module tgen_model;
                         f, remaining[f], ahead, cfg_overcommit));
   endfunction
 
+  // completion time of the use of flow g that a grant in the pe_tx register belongs to, when that use has completed
+  function automatic bit completed_use(input int g, output longint done_at);
+    done_at = NEVER;
+    if (state[g] == CLOSED && closed_by_completion[g])
+      done_at = completed_at[g];
+    else if (state[g] == OPENING && prior_completed[g])
+      done_at = prior_completed_at[g];
+    return done_at != NEVER;
+  endfunction
+
+  // the pe_tx register in this cycle; a grant loaded by the completing descriptor's transfer and still held after c5
+  // surely holds every open that has not passed its reuse check
+  function automatic void observe_tx(input longint now, input bit valid, input logic [79:0] data, input longint loaded);
+    int g;
+    longint done_at;
+    stale_held = 0;
+    if (!valid || !data[79])
+      return;
+    g = int'(data[9:0]);
+    if (!completed_use(g, done_at) || loaded > done_at || now < done_at + 6)
+      return;
+    stale_held = 1;
+    stale_flow = g;
+    foreach (open_list[i]) begin
+      int h;
+      h = open_list[i];
+      if (state[h] == OPENING && (held_by_stale[h] || open_bound[h] >= done_at + 10)) begin
+        held_by_stale[h] = 1;
+        if (open_bound[h] < now + 2)
+          open_bound[h] = now + 2;
+        if (allowance_time[h] < open_bound[h])
+          allowance_time[h] = open_bound[h];
+      end
+    end
+  endfunction
+
+  // the held grant transfers: opens wait for the reuse delay from here
+  function automatic void stale_transfer(input longint t);
+    stale_until = t + cfg_reuse_delay;
+    foreach (open_list[i]) begin
+      int h;
+      h = open_list[i];
+      if (state[h] == OPENING && (held_by_stale[h] || open_bound[h] > t + 4) && open_bound[h] < stale_until) begin
+        open_bound[h] = stale_until;
+        allowance_time[h] = stale_until;
+      end
+      held_by_stale[h] = 0;
+    end
+    stale_held = 0;
+  endfunction
+
   // pe_tx transfer
   function automatic void on_tx(input longint t, input logic [79:0] data);
     int f;
@@ -358,9 +465,20 @@ module tgen_model;
       tx_grants++;
       if (data[71:48] != 0 || data[40:32] != 0)
         fail(t, $sformatf("pe_tx grant %h: bytes or length field not zero", data));
-      if (state[f] == OPENING && t >= open_bound[f] && allowance[f] == 0)
+      if (state[f] == OPENING && t >= open_bound[f] && allowance[f] == 0 && !(stale_held && stale_flow == f))
         state[f] = OPEN;
+      if (stale_held && stale_flow == f)
+        stale_transfer(t);
       if (state[f] == OPEN) begin
+        if (!needs_set(f))
+          fail(t, $sformatf("grant flow %0d offset %0d: its %0d packets are within its prefix of %0d", f, value, packets[f],
+                            prefix_at_open[f]));
+        if (first_grant[f] == NEVER)
+          first_grant[f] = t;
+        last_grant[f] = t;
+        grant_count[f]++;
+        last_grant_offset[f] = value;
+        idle_since[f] = t;
         bound = min2(packets[f], base[f] + window_max[f]);
         if (value == 0 || value > bound)
           fail(t, $sformatf("grant flow %0d offset %0d outside 1..%0d (packets %0d, base %0d)",
@@ -371,6 +489,16 @@ module tgen_model;
           rank_check(f, t);
           max_grant[f] = value;
         end
+      end
+      else if (state[f] == OPENING) begin
+        // a grant of the id's completed use, held in the pe_tx register across the reopen
+        if (!prior_completed[f])
+          fail(t, $sformatf("grant flow %0d offset %0d: flow not open", f, value));
+        else if (tx_grants - prior_grants_at_close[f] > 3)
+          fail(t, $sformatf("grant flow %0d offset %0d: flow reopened, its earlier use closed %0d grants ago", f, value,
+                            tx_grants - prior_grants_at_close[f]));
+        else if (value > prior_packets[f])
+          fail(t, $sformatf("grant flow %0d offset %0d above its closed use's %0d packets", f, value, prior_packets[f]));
       end
       else if (!closed_by_completion[f])
         fail(t, $sformatf("grant flow %0d offset %0d: flow not open", f, value));
@@ -484,6 +612,10 @@ module tgen_model;
         reuse_delay_written(longint'(data));
         value = data;
       end
+      8'h07: begin
+        cfg_idle_timeout = longint'(data);
+        value = data;
+      end
       8'h08: count_rx_dropped = 0;
       8'h09: count_rx_duplicates = 0;
       8'h0A: count_grants_dropped = 0;
@@ -507,6 +639,7 @@ module tgen_model;
       8'h04: value = 32'(cfg_reuse_delay);
       8'h05: data_known = 0;
       8'h06: data_known = 0;
+      8'h07: value = 32'(cfg_idle_timeout);
       8'h08: value = 32'(count_rx_dropped);
       8'h09: value = 32'(count_rx_duplicates);
       8'h0A: value = 32'(count_grants_dropped);

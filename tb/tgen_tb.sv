@@ -17,9 +17,12 @@ module tgen_tb;
   localparam int REUSE_DELAY = 'h04;
   localparam int STATUS = 'h05;
   localparam int TIMESTAMP = 'h06;
+  localparam int IDLE_TIMEOUT = 'h07;
   localparam int RX_DROPPED = 'h08;
+  localparam int OPENS_DROPPED = 'h0B;
   localparam int FLOWS_COMPLETED = 'h0C;
   localparam real MIN_RESET_NS = 80.0;
+  localparam longint NEVER = -(64'sd1 <<< 40);
 
   string test_name = "";
   int seed = 1;
@@ -165,6 +168,19 @@ module tgen_tb;
   bit queued_open [FLOWS];
   bit tx_block = 0;
   int tx_release_count = 0;
+  longint tx_loaded_at = 0;
+
+  // data descriptors that the packet engine loses on purpose, by flow and packet number
+  int lose_flow [$];
+  int lose_packet [$];
+  logic [63:0] lost [$];
+  bit hold_after_loss = 0;
+
+  // one descriptor followed from its transfer on pe_tx to its return on pe_rx
+  logic [79:0] watch_tx = '0;
+  longint watch_tx_at = 0;
+  longint watch_rx_at = 0;
+  longint rx_at [FLOWS];
 
   // pacer fairness: data packets of other members sent since each member's last packet
   bit fair_member [FLOWS];
@@ -272,7 +288,8 @@ module tgen_tb;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    if (name == "long_flow" || name == "reset_sweep" || name == "backpressure" || name == "directed")
+    if (name == "long_flow" || name == "reset_sweep" || name == "backpressure" || name == "directed"
+        || name == "cases")
       limit_ns = 800000;
     else
       limit_ns = 300000;
@@ -289,6 +306,7 @@ module tgen_tb;
       queued_open[f] = 0;
       fair_member[f] = 0;
       fair_others[f] = 0;
+      rx_at[f] = 0;
     end
   end
 
@@ -329,6 +347,21 @@ module tgen_tb;
     int f;
     f = int'(tx[9:0]);
     rx = {tx[79], 31'b0, tx[31:0]};
+    if (!tx[79]) begin
+      int index [$];
+      index = lose_flow.find_index(x) with (x == f);
+      foreach (index[i])
+        if (lose_packet[index[i]] == int'(tx[31:16])) begin
+          lose_flow.delete(index[i]);
+          lose_packet.delete(index[i]);
+          lost.push_back(rx);
+          u_model.lossy[f] = 1;
+          if (hold_after_loss)
+            flow_hold[f] = 1;
+          drops++;
+          return;
+        end
+    end
     if (scramble) begin
       rx[60:32] = 29'($urandom);
       rx[15:10] = 6'($urandom);
@@ -524,12 +557,17 @@ module tgen_tb;
         end
       end
     end
+    if (data === watch_tx)
+      watch_tx_at = t;
     network_send(t, data);
   endfunction
 
   function automatic void handle_rx(input longint t);
     int rise;
     rise = u_model.on_rx(t, pe_rx_data);
+    rx_at[int'(pe_rx_data[9:0])] = t;
+    if ({pe_rx_data[63], pe_rx_data[31:0]} == {watch_tx[79], watch_tx[31:0]})
+      watch_rx_at = t;
     rx_transfers++;
     if (rx_from_net)
       net_count--;
@@ -669,6 +707,10 @@ module tgen_tb;
     end
 
     // transfers at the next edge
+    if (pe_tx_valid && (!tx_previous_valid || tx_previous_transfer))
+      tx_loaded_at = cycle;
+    if (armed)
+      u_model.observe_tx(cycle, pe_tx_valid, pe_tx_data, tx_loaded_at);
     tx_transfer = pe_tx_valid && pe_tx_ready;
     rx_transfer = pe_rx_valid && pe_rx_ready;
     open_transfer = trace_open_valid && trace_open_ready;
@@ -910,6 +952,7 @@ module tgen_tb;
     logic [31:0] value;
     for (int address = CONTROL; address <= REUSE_DELAY; address++)
       reg_read(address, value);
+    reg_read(IDLE_TIMEOUT, value);
     check_counters("after reset");
   endtask
 
@@ -1099,6 +1142,7 @@ module tgen_tb;
     run_latency_flows(4, 4, 10);
     latency_mode = 0;
     $display("FIGURE grant_latency_cycles %0d", latency_max);
+    $display("FIGURE max_grant_latency_cycles %0d", latency_max);
     $display("latency: %0d grants measured", latency_count);
     if (latency_count < 20)
       fail($sformatf("only %0d grants measured for latency", latency_count));
@@ -1204,9 +1248,21 @@ module tgen_tb;
 
   // random back-pressure everywhere, reordering and duplication, stale and foreign descriptors
   task automatic run_backpressure();
+    int rounds;
+    rounds = 1;
+    void'($value$plusargs("rounds=%d", rounds));
     quiet_knobs();
     bring_up(200.0, 200.0);
     busy_knobs();
+    for (int round = 0; round < rounds; round++) begin
+      // each later round draws from the next seed, as a run of its own would
+      if (round > 0)
+        void'($urandom(seed + round));
+      backpressure_phases();
+    end
+  endtask
+
+  task automatic backpressure_phases();
     for (int phase = 0; phase < 3; phase++) begin
       int k;
       int w;
@@ -1279,8 +1335,8 @@ module tgen_tb;
     bit got;
     logic [7:0] bytes [7];
     longint end_cycle;
-    int unlisted [5] = '{8'h07, 8'h0D, 8'h10, 8'h7F, 8'hFF};
-    int unwritable [5] = '{8'h05, 8'h06, 8'h07, 8'h0F, 8'hFF};
+    int unlisted [5] = '{8'h0D, 8'h0E, 8'h10, 8'h7F, 8'hFF};
+    int unwritable [5] = '{8'h05, 8'h06, 8'h0D, 8'h0F, 8'hFF};
     logic [7:0] hops [4] = '{8'h01, 8'h02, 8'h80, 8'hFF};
     quiet_knobs();
     bring_up(200.0, 200.0);
@@ -1301,6 +1357,8 @@ module tgen_tb;
     reg_write(REUSE_DELAY, 64);
     reg_write(CONTROL, 32'hFFFF_FFFE);
     reg_write(CONTROL, 32'h8000_0001);
+    reg_write(IDLE_TIMEOUT, 32'hFFFF_FFFF);
+    reg_write(IDLE_TIMEOUT, 32'h0000_4000);
     foreach (unlisted[i])
       reg_read(unlisted[i], value);
     foreach (unwritable[i])
@@ -1506,6 +1564,7 @@ module tgen_tb;
     logic [31:0] value;
     for (int address = CONTROL; address <= REUSE_DELAY; address++)
       reg_read(address, value);
+    reg_read(IDLE_TIMEOUT, value);
   endtask
 
   task automatic run_reset();
@@ -1918,10 +1977,12 @@ module tgen_tb;
       reg_write(GRANT_WINDOW, 32'(random_range(1, 128)));
       reg_write(PREFIX, 32'(random_range(0, 128)));
       reg_write(REUSE_DELAY, $urandom);
+      reg_write(IDLE_TIMEOUT, $urandom);
       check_config_values();
       check_timestamp();
     end
     configure(4, 32, 16, 64);
+    reg_write(IDLE_TIMEOUT, 32'h0000_4000);
 
     // through emulated nodes: master, upstream node, block, downstream node, master
     chain_mode = 1'b1;
@@ -2185,7 +2246,7 @@ module tgen_tb;
     int f;
     int other;
     longint completed;
-    longint loaded;
+    bit watching;
     configure(1, 8, 2, 300);
     f = pick_free_flow(0);
     other = pick_free_flow(1);
@@ -2206,26 +2267,37 @@ module tgen_tb;
     while (cycle < completed + 100)
       cycles(1);
 
-    // what loads after this transfer may be held for REUSE_DELAY - 16 cycles, past the reopen
+    // the packet engine may hold pe_tx_ready low for any time, here past the reopen's reuse delay
     tx_release_count = 1;
     while (tx_release_count > 0)
       cycles(1);
-    loaded = 0;
     open_flow(f, 3 * 256);
-    while (queued_open[f] || cycle < u_model.open_time[f] + 40) begin
+    while (queued_open[f] || cycle < completed + 300 + 60) begin
       cycles(1);
-      if (loaded == 0 && pe_tx_valid)
-        loaded = cycle;
-      if (cycle > completed + 360) begin
+      if (queued_open[f] && cycle > completed + 360) begin
         fail($sformatf("reopen of flow %0d not taken within %0d cycles of its completion", f, cycle - completed));
         break;
       end
     end
-    if (loaded > 0 && cycle > loaded + 300 - 16)
-      fail("bench: pe_tx held past the packet engine's bound");
+    if (pe_tx_valid && pe_tx_data[79] && int'(pe_tx_data[9:0]) == f)
+      fail($sformatf("grant of flow %0d loaded into pe_tx after its completion", f));
+
+    // each descriptor must come back within REUSE_DELAY - 16 cycles of its transfer
+    if (!pe_tx_valid)
+      fail("pe_tx empty while descriptors wait for it");
+    watching = pe_tx_valid;
+    watch_tx = pe_tx_data;
+    watch_tx_at = 0;
+    watch_rx_at = 0;
     tx_block = 0;
     flow_hold[f] = 0;
     flow_hold[other] = 0;
+    while (watching && watch_rx_at == 0 && cycle < completed + 2000)
+      cycles(1);
+    if (watching && (watch_tx_at == 0 || watch_rx_at == 0 || watch_rx_at - watch_tx_at > 300 - 16))
+      fail($sformatf("bench: descriptor %h transferred at cycle %0d and returned at cycle %0d, past the packet engine's bound",
+                     watch_tx, watch_tx_at, watch_rx_at));
+    watch_tx = '0;
     drain(100000, "grant held across a reopen");
   endtask
 
@@ -2236,7 +2308,9 @@ module tgen_tb;
     for (int i = 0; i < 10; i++) begin
       reg_write(OVERCOMMIT, 32'(random_range(0, 9)));
       reg_read(OVERCOMMIT, value);
-      reg_read(8'h07, value);
+      reg_read(8'h0D, value);
+      reg_write(IDLE_TIMEOUT, $urandom);
+      reg_read(IDLE_TIMEOUT, value);
       reg_write(GRANT_WINDOW, 32'(random_range(1, 130)));
       reg_read(STATUS, value);
       reg_write(TIMESTAMP, 32'h1);
@@ -2244,6 +2318,7 @@ module tgen_tb;
       reg_write(PREFIX, 32'(random_range(0, 130)));
     end
     u_ring.request_gap = 4;
+    reg_write(IDLE_TIMEOUT, 32'h0000_4000);
   endtask
 
   task automatic run_directed();
@@ -2261,6 +2336,571 @@ module tgen_tb;
     grant_held_across_reopen();
     ring_back_to_back();
     check_counters("directed");
+  endtask
+
+  // cases of the rules on idle entries, zero-byte and zero-allowance opens, PREFIX writes beside an open, and grants
+  // held in the pe_tx register
+
+  function automatic bit all_closed(input int flows [$]);
+    foreach (flows[i])
+      if (u_model.state[flows[i]] != CLOSED)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit all_received(input int flows [$]);
+    foreach (flows[i])
+      if (u_model.first_rx[flows[i]] == NEVER)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic read_status_fields(output int open_flows, output int entries);
+    logic [31:0] value;
+    reg_read(STATUS, value);
+    open_flows = int'(value[10:0]);
+    entries = int'(value[22:16]);
+  endtask
+
+  task automatic expect_entries(input int expected, input string where);
+    int open_flows;
+    int entries;
+    read_status_fields(open_flows, entries);
+    if (entries != expected)
+      fail($sformatf("%s: STATUS active-set entries %0d, expected %0d", where, entries, expected));
+    if (open_flows != u_model.open_count())
+      fail($sformatf("%s: STATUS open flows %0d, expected %0d", where, open_flows, u_model.open_count()));
+  endtask
+
+  task automatic wait_until(input longint when);
+    while (cycle < when)
+      cycles(1);
+  endtask
+
+  task automatic wait_closed(input int flows [$], input longint limit, input string what);
+    longint start;
+    start = cycle;
+    while (!all_closed(flows) || u_model.expected_done.size() != 0) begin
+      cycles(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: flows not completed within %0d cycles", what, limit));
+        dump_state();
+        return;
+      end
+    end
+  endtask
+
+  // IDLE_TIMEOUT takes any value with status OK
+  task automatic idle_timeout_register();
+    logic [31:0] value;
+    logic [31:0] values [7] = '{32'h0000_0000, 32'h0000_0001, 32'h0000_07D0, 32'h0000_FFFF, 32'h8000_0000, 32'hFFFF_FFFF,
+                                32'h0000_4000};
+    reg_read(IDLE_TIMEOUT, value);
+    if (value != 32'h0000_4000)
+      fail($sformatf("IDLE_TIMEOUT reads %h after the core reset, expected 00004000", value));
+    foreach (values[i]) begin
+      reg_write(IDLE_TIMEOUT, values[i]);
+      reg_read(IDLE_TIMEOUT, value);
+    end
+  endtask
+
+  // k flows lose a packet while they hold the first k places of the set, with larger flows behind them
+  task automatic lost_packet_case(input int k, input int timeout);
+    int lossy_set [$];
+    int behind [$];
+    int grants [$];
+    longint first_after [$];
+    longint granted_after [$];
+    longint idle_first;
+    longint idle_last;
+    longint granted;
+    longint released;
+    longint start;
+    configure(k, 8, 4, 64);
+    reg_write(IDLE_TIMEOUT, timeout);
+
+    // the lost flows go idle at any phase of the idle ticks
+    cycles(random_range(0, timeout));
+    lost.delete();
+    hold_after_loss = 1;
+    for (int i = 0; i < k; i++) begin
+      int f;
+      f = pick_free_flow(-1);
+      lossy_set.push_back(f);
+      lose_flow.push_back(f);
+      lose_packet.push_back(6);
+      open_flow(f, (16 + 14 * i) * 256);
+    end
+    start = cycle;
+    while (!all_received(lossy_set) && cycle - start < 2000)
+      cycles(1);
+    for (int i = 0; i < 3; i++) begin
+      int f;
+      f = pick_free_flow(-1);
+      behind.push_back(f);
+      open_flow(f, bytes_for(40 + 10 * i));
+    end
+    start = cycle;
+    while ((lost.size() < k || !all_received(behind)) && cycle - start < 5000)
+      cycles(1);
+    if (lost.size() < k || !all_received(behind))
+      fail($sformatf("k = %0d: %0d of %0d packets lost, flows behind received %0d", k, lost.size(), k, all_received(behind)));
+
+    // the first flow behind is granted one to two ticks after the first lost flow's last placement or grant
+    granted = NEVER;
+    while (granted == NEVER && cycle - start < 2 * timeout + 5000) begin
+      cycles(1);
+      foreach (behind[i])
+        if (u_model.first_grant[behind[i]] != NEVER && (granted == NEVER || u_model.first_grant[behind[i]] < granted))
+          granted = u_model.first_grant[behind[i]];
+    end
+    idle_first = u_model.idle_since[lossy_set[0]];
+    idle_last = idle_first;
+    foreach (lossy_set[i]) begin
+      if (u_model.idle_since[lossy_set[i]] < idle_first)
+        idle_first = u_model.idle_since[lossy_set[i]];
+      if (u_model.idle_since[lossy_set[i]] > idle_last)
+        idle_last = u_model.idle_since[lossy_set[i]];
+    end
+    if (granted == NEVER)
+      fail($sformatf("k = %0d, IDLE_TIMEOUT %0d: no flow behind the lost flows granted within %0d cycles", k, timeout,
+                     cycle - idle_first));
+    else if (granted < idle_first + timeout - 4 || granted > idle_first + 2 * timeout + 40)
+      fail($sformatf("k = %0d, IDLE_TIMEOUT %0d: first grant behind the lost flows %0d cycles after the last placement or grant of the first of them, expected %0d to %0d",
+                     k, timeout, granted - idle_first, timeout - 4, 2 * timeout + 40));
+    else
+      $display("cases: k = %0d, IDLE_TIMEOUT %0d: flows behind the lost packets granted %0d cycles after the lost flows went idle",
+               k, timeout, granted - idle_first);
+    wait_closed(behind, 100000, "flows behind lost packets");
+
+    // the lost flows stay open outside the set
+    wait_until(idle_last + 2 * timeout + 100);
+    expect_entries(0, $sformatf("k = %0d, lost flows idle", k));
+
+    // their later packets place them again, and each is granted at its current offset
+    foreach (lossy_set[i]) begin
+      grants.push_back(u_model.grant_count[lossy_set[i]]);
+      first_after.push_back(0);
+      granted_after.push_back(0);
+    end
+    released = cycle;
+    foreach (lossy_set[i])
+      flow_hold[lossy_set[i]] = 0;
+    while (cycle < released + 400) begin
+      cycles(1);
+      foreach (lossy_set[i]) begin
+        int f;
+        f = lossy_set[i];
+        if (first_after[i] == 0 && rx_at[f] > released)
+          first_after[i] = rx_at[f];
+        if (granted_after[i] == 0 && u_model.grant_count[f] > grants[i])
+          granted_after[i] = u_model.last_grant[f];
+      end
+    end
+    foreach (lossy_set[i]) begin
+      int f;
+      int current;
+      f = lossy_set[i];
+      current = (u_model.packets[f] < u_model.base[f] + 8) ? u_model.packets[f] : u_model.base[f] + 8;
+      if (first_after[i] == 0)
+        fail($sformatf("lost flow %0d: no packet returned after its release", f));
+      else if (granted_after[i] == 0)
+        fail($sformatf("lost flow %0d: not granted again after its packet at cycle %0d", f, first_after[i]));
+      else if (granted_after[i] - first_after[i] > 12 + 2 * k)
+        fail($sformatf("lost flow %0d: granted %0d cycles after its packet placed it again", f, granted_after[i] - first_after[i]));
+      if (u_model.last_grant_offset[f] != current)
+        fail($sformatf("lost flow %0d placed again: last grant offset %0d, current offset %0d", f, u_model.last_grant_offset[f],
+                       current));
+    end
+    expect_entries(k, $sformatf("k = %0d, lost flows placed again", k));
+    idle_last = 0;
+    foreach (lossy_set[i])
+      if (u_model.idle_since[lossy_set[i]] > idle_last)
+        idle_last = u_model.idle_since[lossy_set[i]];
+    wait_until(idle_last + 2 * timeout + 100);
+    expect_entries(0, $sformatf("k = %0d, lost flows idle again", k));
+
+    // the lost packets turn up late and the flows complete
+    foreach (lost[i]) begin
+      direct(lost[i]);
+      u_model.lossy[int'(lost[i][9:0])] = 0;
+    end
+    lost.delete();
+    hold_after_loss = 0;
+    drain(100000, "lost packets delivered late");
+    reg_write(IDLE_TIMEOUT, 32'h0000_4000);
+    check_counters("lost packets");
+  endtask
+
+  // IDLE_TIMEOUT 0 keeps the entry of a flow with a lost packet at the head, until the removal is enabled again
+  task automatic lost_packet_disabled(input int timeout);
+    int f;
+    int behind;
+    int waiting_flows [$];
+    longint start;
+    longint written;
+    configure(1, 8, 4, 64);
+    reg_write(IDLE_TIMEOUT, 0);
+    lost.delete();
+    hold_after_loss = 1;
+    f = pick_free_flow(-1);
+    lose_flow.push_back(f);
+    lose_packet.push_back(6);
+    open_flow(f, 16 * 256);
+    start = cycle;
+    while (u_model.first_rx[f] == NEVER && cycle - start < 2000)
+      cycles(1);
+    behind = pick_free_flow(-1);
+    open_flow(behind, bytes_for(40));
+    while ((lost.size() == 0 || u_model.first_rx[behind] == NEVER) && cycle - start < 5000)
+      cycles(1);
+    cycles(200);
+    wait_until(u_model.idle_since[f] + 3 * timeout);
+    if (u_model.first_grant[behind] != NEVER)
+      fail($sformatf("IDLE_TIMEOUT 0: flow %0d behind the lost flow %0d granted at cycle %0d", behind, f, u_model.first_grant[behind]));
+    expect_entries(2, "IDLE_TIMEOUT 0, lost flow idle");
+    reg_write(IDLE_TIMEOUT, timeout);
+    written = cycle;
+    while (u_model.first_grant[behind] == NEVER && cycle < written + 2 * timeout + 2000)
+      cycles(1);
+    if (u_model.first_grant[behind] == NEVER || u_model.first_grant[behind] > written + 2 * timeout + 40)
+      fail($sformatf("IDLE_TIMEOUT set to %0d again at cycle %0d: flow %0d behind the lost flow first granted at cycle %0d",
+                     timeout, written, behind, u_model.first_grant[behind]));
+    waiting_flows.push_back(behind);
+    wait_closed(waiting_flows, 100000, "flow behind a lost packet");
+    flow_hold[f] = 0;
+    foreach (lost[i]) begin
+      direct(lost[i]);
+      u_model.lossy[int'(lost[i][9:0])] = 0;
+    end
+    lost.delete();
+    hold_after_loss = 0;
+    drain(100000, "lost packet delivered late");
+    reg_write(IDLE_TIMEOUT, 32'h0000_4000);
+    check_counters("idle removal off");
+  endtask
+
+  // an idle period shorter than a round trip: entries leave the set and come back with their next packet
+  task automatic short_idle_timeout();
+    configure(2, 8, 4, 64);
+    reg_write(IDLE_TIMEOUT, 24);
+    net_min = 20;
+    net_max = 60;
+    traffic(4000, 70, 10, 120, 5);
+    drain(100000, "short idle timeout");
+    net_min = 8;
+    net_max = 40;
+    reg_write(IDLE_TIMEOUT, 32'h0000_4000);
+    check_counters("short idle timeout");
+  endtask
+
+  // zero-byte opens are dropped, never count as open and never refuse a PREFIX write
+  task automatic zero_byte_open_case();
+    int f;
+    int open_ids [$];
+    longint start;
+    longint span;
+    logic [31:0] value;
+    configure(4, 16, 8, 64);
+    f = pick_free_flow(-1);
+    open_flow(f, 0);
+    wait_opens(2000);
+    cycles(20);
+    expect_entries(0, "zero-byte open");
+    reg_read(OPENS_DROPPED, value);
+    reg_write(PREFIX, 0);
+
+    // PREFIX writes swept across a zero-byte open, one cycle at a time
+    fork
+      begin
+        wait (u_ring.sending);
+        start = cycle;
+      end
+      reg_write(PREFIX, 6);
+    join
+    span = cycle - start;
+    for (longint offset = 0; offset < span; offset++) begin
+      bit got;
+      int status;
+      logic [31:0] seen;
+      int written;
+      written = (offset % 2 == 0) ? 0 : 6;
+      fork
+        ring_access(1, PREFIX, 32'(written), 0, got, status, seen);
+        begin
+          wait (u_ring.sending);
+          cycles(int'(offset));
+          open_flow(f, 0);
+        end
+      join
+      if (!got || status != OK || int'(seen) != written)
+        fail($sformatf("PREFIX write of %0d beside a zero-byte open at offset %0d: got %0d status %0d data %0d", written, offset,
+                       got, status, seen));
+      else
+        u_model.cfg_prefix = written;
+      wait_opens(2000);
+    end
+    reg_read(PREFIX, value);
+
+    // k = 1, PREFIX 0: zero-byte opens beside flows in the set
+    configure(1, 16, 0, 64);
+    u_model.rank_enable = 1;
+    for (int i = 0; i < 3; i++) begin
+      open_ids.push_back(pick_free_flow(-1));
+      open_flow(open_ids[i], bytes_for(30 + 15 * i));
+    end
+    wait_opens(2000);
+    foreach (open_ids[i])
+      open_flow(pick_free_flow(open_ids[i] % 4), 0);
+    open_flow(open_ids[0], 0);
+    wait_opens(2000);
+    check_status("zero-byte opens beside open flows");
+    drain(100000, "zero-byte opens beside open flows");
+    u_model.rank_enable = 0;
+    reg_write(PREFIX, 4);
+    check_counters("zero-byte opens");
+  endtask
+
+  // a PREFIX write swept cycle by cycle across an open of a size between the old and the new prefix, so that a
+  // sender and a receiver that took different prefixes show as a hang or as grants to a flow within its prefix
+  task automatic prefix_write_sweep();
+    longint start;
+    longint span;
+    longint first_applied;
+    int applied;
+    int refused;
+    configure(4, 8, 20, 64);
+    fork
+      begin
+        wait (u_ring.sending);
+        start = cycle;
+      end
+      reg_write(PREFIX, 20);
+    join
+    span = cycle - start;
+    first_applied = -1;
+    applied = 0;
+    refused = 0;
+    for (longint offset = 0; offset < span; offset++) begin
+      int f;
+      bit got;
+      int status;
+      logic [31:0] seen;
+      int expected;
+      int expected_sent;
+      f = pick_free_flow(-1);
+      flow_hold[f] = 1;
+      fork
+        ring_access(1, PREFIX, 32'd8, 0, got, status, seen);
+        begin
+          wait (u_ring.sending);
+          cycles(int'(offset));
+          open_flow(f, 11 * 256 + random_range(1, 256));
+        end
+      join
+      expected = 20;
+      if (!got)
+        fail($sformatf("PREFIX write at open offset %0d: no response", offset));
+      else if (status == OK && seen == 8) begin
+        u_model.cfg_prefix = 8;
+        expected = 8;
+        applied++;
+        if (first_applied < 0)
+          first_applied = offset;
+      end
+      else if (status == 1 && seen == 20) begin
+        refused++;
+        if (first_applied >= 0 && offset > first_applied + 6)
+          fail($sformatf("PREFIX write refused with the open at offset %0d, applied with the open at offset %0d", offset,
+                         first_applied));
+      end
+      else
+        fail($sformatf("PREFIX write at open offset %0d: status %0d data %0d", offset, status, seen));
+      wait_open_taken(f, 2000);
+      cycles(120);
+      expected_sent = (expected < 12) ? expected : 12;
+      if (u_model.sent[f] != expected_sent)
+        fail($sformatf("PREFIX write at open offset %0d answered with status %0d, and flow %0d sent %0d packets before any grant, expected %0d",
+                       offset, status, f, u_model.sent[f], expected_sent));
+      u_model.allowance[f] = expected_sent;
+      u_model.prefix_at_open[f] = expected;
+      flow_hold[f] = 0;
+      drain(20000, "PREFIX write swept across an open");
+      reg_write(PREFIX, 20);
+    end
+    $display("cases: PREFIX write swept across an open at %0d offsets, applied at %0d, refused at %0d", span, applied, refused);
+    if (applied == 0 || refused == 0)
+      fail("the PREFIX write sweep did not cross the open's drop check");
+    check_counters("PREFIX write sweep");
+  endtask
+
+  // PREFIX 0, k = 1 and a full active set: a one-packet open places itself at the head and is granted at once
+  task automatic zero_prefix_full_set();
+    int large_flows [$];
+    int entries;
+    int open_flows;
+    int f;
+    longint taken;
+    configure(1, 64, 0, 64);
+    for (int i = 0; i < 100; i++) begin
+      int g;
+      g = pick_free_flow(-1);
+      flow_hold[g] = 1;
+      large_flows.push_back(g);
+      open_flow(g, bytes_for(random_range(40, 80)));
+    end
+
+    // flows that wait for their first grant stay opening in the model, so only the transfers are awaited
+    wait_open_taken(large_flows[large_flows.size() - 1], 20000);
+    cycles(200);
+    read_status_fields(open_flows, entries);
+    $display("cases: %0d flows open, %0d active-set entries in use", open_flows, entries);
+    if (open_flows != large_flows.size())
+      fail($sformatf("PREFIX 0, full set: STATUS open flows %0d, expected %0d", open_flows, large_flows.size()));
+    if (entries < 32 || entries > 96 || entries >= open_flows)
+      fail($sformatf("PREFIX 0: %0d active-set entries in use with %0d flows open, expected a full set", entries, open_flows));
+    f = pick_free_flow(-1);
+    open_flow(f, random_range(1, 256));
+    wait_open_taken(f, 2000);
+    taken = last_open_transfer;
+    while (u_model.first_grant[f] == NEVER && cycle < taken + 400)
+      cycles(1);
+    if (u_model.first_grant[f] == NEVER)
+      fail($sformatf("PREFIX 0, full set: one-packet flow %0d not granted within 400 cycles of its open", f));
+    else if (u_model.first_grant[f] - taken > 40)
+      fail($sformatf("PREFIX 0, full set: one-packet flow %0d granted %0d cycles after its open, the bound is 40", f,
+                     u_model.first_grant[f] - taken));
+    else
+      $display("cases: PREFIX 0, full set: one-packet flow granted %0d cycles after its open", u_model.first_grant[f] - taken);
+    while (u_model.state[f] != CLOSED && cycle < taken + 1000)
+      cycles(1);
+    if (u_model.state[f] != CLOSED)
+      fail($sformatf("PREFIX 0, full set: one-packet flow %0d not completed", f));
+    foreach (large_flows[i])
+      if (u_model.state[large_flows[i]] == CLOSED)
+        fail($sformatf("PREFIX 0, full set: large flow %0d completed before the one-packet flow", large_flows[i]));
+    foreach (large_flows[i])
+      flow_hold[large_flows[i]] = 0;
+    drain(300000, "PREFIX 0, full set");
+    check_counters("PREFIX 0, full set");
+  endtask
+
+  // a grant held in the pe_tx register for longer than REUSE_DELAY while its flow completes and is reopened
+  task automatic grant_held_long();
+    int f;
+    int other;
+    longint start;
+    longint completed;
+    longint reopened;
+    logic [79:0] stale;
+    logic [63:0] held [$];
+    bit ready_seen;
+    configure(1, 8, 2, 300);
+    f = pick_free_flow(0);
+    other = pick_free_flow(1);
+    flow_hold[f] = 1;
+    open_flow(f, 6 * 256);
+    wait_sent(f, 2, 3000);
+    cycles(40);
+
+    // packet 0 returns and raises f's offset to all 6 packets; the grant waits in the held register
+    tx_block = 1;
+    direct({1'b0, 31'b0, 16'd0, 6'b0, 10'(f)});
+    start = cycle;
+    while (!pe_tx_valid && cycle - start < 200)
+      cycles(1);
+    stale = pe_tx_data;
+    if (!pe_tx_valid || !stale[79] || int'(stale[9:0]) != f)
+      fail($sformatf("grant of flow %0d not in the pe_tx register (valid %0d data %h)", f, pe_tx_valid, stale));
+    for (int p = 1; p < 6; p++)
+      direct({1'b0, 31'b0, 16'(p), 6'b0, 10'(f)});
+    while (u_model.state[f] != CLOSED && cycle - start < 1000)
+      cycles(1);
+    completed = u_model.completed_at[f];
+
+    // pe_tx_ready stays low past the reuse delay, and the reopen waits at its reuse check with trace_open_ready low
+    wait_until(completed + 300 + 100);
+    open_flow(f, 3 * 256);
+    open_flow(other, 2 * 256);
+    wait_open_taken(f, 200);
+    reopened = last_open_transfer;
+    ready_seen = 0;
+    while (cycle < reopened + 200) begin
+      cycles(1);
+      if (trace_open_ready)
+        ready_seen = 1;
+    end
+    if (ready_seen)
+      fail($sformatf("trace_open_ready high after the reopen of flow %0d while a grant of its completed use is held in pe_tx", f));
+    if (!queued_open[other])
+      fail($sformatf("open of flow %0d taken while a grant of completed flow %0d is held in pe_tx", other, f));
+
+    // the old use's packets are discarded; the grant leaves and comes back at once, and it must be dropped
+    take_held(f, held);
+    discarded += held.size();
+    watch_tx = stale;
+    watch_tx_at = 0;
+    tx_release_count = 1;
+    while (tx_release_count > 0)
+      cycles(1);
+    tx_block = 0;
+    cycles(50);
+    take_held(f, held);
+    foreach (held[i])
+      direct(held[i]);
+    while (queued_open[other] || cycle < watch_tx_at + 300) begin
+      cycles(1);
+      if (cycle < watch_tx_at + 300 - 1 && trace_open_ready)
+        ready_seen = 1;
+      if (cycle > watch_tx_at + 2000) begin
+        fail($sformatf("open of flow %0d not taken within 2000 cycles of the held grant's transfer", other));
+        break;
+      end
+    end
+    if (ready_seen)
+      fail($sformatf("trace_open_ready high within REUSE_DELAY of the transfer at cycle %0d of a grant of completed flow %0d",
+                     watch_tx_at, f));
+    if (u_model.open_time[other] < watch_tx_at + 300)
+      fail($sformatf("open of flow %0d taken at cycle %0d, within REUSE_DELAY of the held grant's transfer at cycle %0d", other,
+                     u_model.open_time[other], watch_tx_at));
+    watch_tx = '0;
+    wait_sent(f, 2, 2000);
+    cycles(150);
+    if (u_model.sent[f] != 2)
+      fail($sformatf("reopened flow %0d sent %0d packets before its own grants, its prefix is 2", f, u_model.sent[f]));
+    flow_hold[f] = 0;
+    drain(100000, "grant held across completion and reopen");
+    check_counters("grant held across completion and reopen");
+  endtask
+
+  string case_name = "";
+
+  // +case=NAME runs one case alone
+  function automatic bit case_wanted(input string name);
+    return case_name == "" || case_name == name;
+  endfunction
+
+  task automatic run_cases();
+    void'($value$plusargs("case=%s", case_name));
+    quiet_knobs();
+    bring_up(200.0, 200.0);
+    check_reset_values();
+    if (case_wanted("zero_byte"))
+      zero_byte_open_case();
+    if (case_wanted("prefix_sweep"))
+      prefix_write_sweep();
+    if (case_wanted("idle")) begin
+      idle_timeout_register();
+      lost_packet_case(1, 2000);
+      lost_packet_case(2, 2000);
+      lost_packet_disabled(2000);
+      short_idle_timeout();
+    end
+    if (case_wanted("zero_prefix"))
+      zero_prefix_full_set();
+    if (case_wanted("grant_held"))
+      grant_held_long();
+    check_counters("cases");
   endtask
 
   initial begin
@@ -2281,6 +2921,7 @@ module tgen_tb;
       "drops": run_drops();
       "ring": run_ring();
       "directed": run_directed();
+      "cases": run_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
