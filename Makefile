@@ -88,7 +88,12 @@ $(BUILD)/12_route.inputs: $(BUILD)/11_global_route.odb flow/route.tcl $(ROUTE_CO
 $(BUILD)/12_route.odb: $(BUILD)/12_route.inputs
 	$(call run,12_route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD)/final.inputs: $(BUILD)/12_route.odb flow/finish.tcl $(ROUTE_COMMON)
+# slew and hold misses of the extracted wires, mended in place on the routed database
+$(BUILD)/12_repair.inputs: $(BUILD)/12_route.odb flow/route_repair.tcl $(ROUTE_COMMON)
+$(BUILD)/12_repair.odb: $(BUILD)/12_repair.inputs
+	$(call run,12_repair,$(OPENROAD) flow/route_repair.tcl)
+
+$(BUILD)/final.inputs: $(BUILD)/12_repair.odb flow/finish.tcl $(ROUTE_COMMON)
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(call run,13_finish,$(OPENROAD) flow/finish.tcl)
 
@@ -112,10 +117,10 @@ layout-picture: $(BUILD)/9_detail_place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
-# The README's test command: the locked limits, design.json, every bench run on the RTL and the mutants.
+# The README's test command: the locked limits, design.json, every bench run on the RTL, coverage and the mutants.
 .PHONY: test early check-floorplan-test ci
 test:
-	signoff run signoff/tgen.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/test
+	signoff run signoff/tgen.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
 
 early: $(BUILD)/7_scan_stitch.odb
 	signoff run signoff/tgen.toml --early $(BUILD)/7_scan_stitch.odb -j $(THREADS)
@@ -124,3 +129,46 @@ check-floorplan-test: $(BUILD)/7_scan_stitch.odb
 	sh tests/cases/check_floorplan_rotated_macro.sh $(BUILD)/7_scan_stitch.odb $(BUILD)/4_taps.odb
 
 ci: test ci-flow early check-floorplan-test
+
+# The project's own sign-off scripts: the SLVT share and the clock trees of the final database, a scan shift
+# simulation of the final netlist and a four-state reset simulation of the RTL, each with a test that it fails on
+# a bad input. They judge the checkpoints as they stand, and the signoff target builds them first.
+CHECKS ?= build/checks
+PYTHON ?= python3
+
+.PHONY: check-slvt check-slvt-test check-clocks check-clocks-test scan-shift scan-shift-test reset-x reset-x-test signoff
+check-slvt:
+	DATABASE=$(BUILD)/final.odb REPORT=$(CHECKS)/slvt.txt $(OPENROAD) scripts/check_slvt.tcl
+
+check-slvt-test:
+	sh tests/cases/check_slvt_swapped.sh $(BUILD)/final.odb
+
+check-clocks:
+	sh scripts/check_clocks.sh $(BUILD)/final.odb $(BUILD)/final.spef $(CHECKS)/clocks
+
+check-clocks-test:
+	sh tests/cases/check_clocks_broken.sh $(BUILD)/final.odb $(BUILD)/final.spef
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/final.v --out $(CHECKS)/scan_shift
+
+scan-shift-test:
+	sh tests/cases/scan_shift_swapped_si.sh $(BUILD)/final.v
+
+reset-x:
+	sh scripts/reset_x.sh rtl $(CHECKS)/reset_x
+
+reset-x-test:
+	sh tests/cases/reset_x_no_reset.sh rtl
+
+# The full run removes the flow's checkpoints and builds to GDS, then runs the command and every script. All of
+# them run, and the target fails if any of them failed.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds
+	@status=0; \
+	signoff run signoff/tgen.toml --record -j $(THREADS) --out build/signoff/full || status=1; \
+	for target in check-slvt check-clocks scan-shift reset-x; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status

@@ -2,7 +2,7 @@
 tgen integration
 =================
 
-tgen is a flat hard block of about 234 by 156 um in ASAP7, with 16 SRAM macros
+tgen is a flat hard block of 244.512 by 164.160 um in ASAP7, with 16 SRAM macros
 inside. The appliance chip carries four instances, one for each 800 Gb/s test
 port. Each instance is connected to its port's packet engine on the south edge
 and to the trace replay unit on the west edge, and the four instances share one

@@ -677,8 +677,16 @@ take 12,640 um2.
 The outline area at 52% is (6,300 + 12,640) / 0.52 = 36,423 um2. At 1.5 to 1
 the height is sqrt(36,423 / 1.5) = 155.8 um, so the outline is 234 by 156 um
 (36,504 um2), which gives a utilization of 18,940 / 36,504 = 51.9%. Routing, the
-clock tree and repair add 8% to 24% later. This is the first outline. It will be
-rederived from the synthesized scan netlist and fixed at RTL freeze.
+clock tree and repair add 8% to 24% later. This was the first outline.
+
+The outline was fixed at RTL freeze (commit 69f35ac). The floorplan stage
+rederived it from the synthesized scan netlist at ``ACTIVE_ENTRIES`` = 44, with
+7,133.6 um2 of cells, 12,640.3 um2 of macros and about 6,880 taps and end caps.
+The core is 240.192 by 159.840 um (aspect ratio 1.503), inset 2.16 um on each
+side, so the die is 244.512 by 164.160 um. The starting utilization measured by
+the floorplan check is 52.0%. The core's corners lie on the 0.432 um site and
+track grid in x and on the 2.16 um row grid in y. The floorplan script now takes
+these numbers as given and still prints the derived outline.
 
 Macros keep orientation R0 or MY, so their pins stay on a vertical edge that
 faces the logic they serve, with a 2 um halo.
@@ -1148,3 +1156,44 @@ them are stated in this specification where they apply.
 Sign-off is the installed ``signoff`` command at level ``tgen``. The project's
 own scripts run a scan shift simulation through every chain and a four-state
 reset simulation, and measure the targets that the command does not measure.
+Each has a test that runs it on a bad input from tests/cases/ and requires it to
+fail.
+
+.. list-table:: Own sign-off checks
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Target
+     - Check
+   * - ``check-slvt``
+     - SLVT cells (masters ending in ``_SL``) at most 28% of the standard cells
+       of the final database. Fillers and taps hold no transistor and are left
+       out of both counts, decaps and ties count. The test swaps cells to their
+       SLVT twins up to 35%.
+   * - ``check-clocks``
+     - insertion delay of ``clk`` and ``ring_clk`` to the register and macro
+       clock pins (minimum, mean and maximum), skew, and the port register
+       furthest from the mean, each corner read in its own session with the
+       final parasitics. It fails on a missing arrival, parasitics or file, and
+       when the register skew exceeds a tenth of the period. The port
+       registers must stay within 5% of the period of the mean, and only a tree
+       no wider than twice that window keeps every register inside it, so that
+       a later change that makes any register a port register keeps the port
+       budget. The test disconnects a leaf buffer, and then removes the
+       parasitics file.
+   * - ``scan-shift``
+     - traces the eight chains of the final netlist from ``scan_in`` through
+       ``SI`` and ``QN`` to ``scan_out``, checks their lengths and clocks against
+       the stitching (the ``clk`` flops in equal parts on chains 0 to 6, the
+       ``ring_clk`` flops on chain 7), then simulates the netlist in Icarus with
+       the kit's cell models and the project's macro models, shifts a
+       pseudo-random pattern into every chain and requires at least 300 bits
+       out of each at the chain's length, inverted for an odd chain. The test
+       swaps the ``SI`` pins of two neighbouring flops.
+   * - ``reset-x``
+     - a four-state Icarus simulation of the RTL with both resets held for
+       80 ns with the clocks running, then 1,000 ``clk`` cycles in which
+       ``pe_rx_ready``, ``pe_tx_valid``, ``trace_open_ready``,
+       ``trace_done_valid``, ``scan_out`` and ``ring_out_valid`` must be 0 or 1,
+       and each data bus known while its valid is high. Data and scan inputs are
+       unknown, valid inputs 0. The test removes the reset of the slot phase.

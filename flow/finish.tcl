@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_corners $out/12_route.odb
+read_corners $out/12_repair.odb
 
 # every row filled, without decaps, whose metal could break spacing to the routed wires; each flavour's own
 # filler keeps its implant next to the cells of that flavour

@@ -47,6 +47,12 @@ proc snap_down {value grid} {
 set margin 2.16
 set width [snap $width $grid_x]
 set height [snap $height 2.16]
+puts [format "floorplan: derived core %.3f x %.3f um" $width $height]
+
+# the outline was fixed at RTL freeze from the derivation above, so that later netlist changes keep the die,
+# the pins and the macro sites
+set width 240.192
+set height 159.840
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $width}]

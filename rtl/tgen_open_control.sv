@@ -106,8 +106,10 @@ module tgen_open_control
         end
       end
       CHECK: begin
-        if (slot_first) begin
-          next_state = drop ? IDLE : READ;
+        if (slot_first && drop) begin
+          next_state = IDLE;
+        end else if (slot_first) begin
+          next_state = READ;
         end
       end
       READ: begin

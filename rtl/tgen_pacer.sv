@@ -226,7 +226,11 @@ module tgen_pacer (
             end
           end
           LOADING: begin
-            state <= next_may_send ? SENDING : QUEUED;
+            if (next_may_send) begin
+              state <= SENDING;
+            end else begin
+              state <= QUEUED;
+            end
           end
           QUEUED: begin
             if (next_may_send) begin

@@ -189,9 +189,13 @@ module tgen_refill
 
   // read, then the operation in a cycle that ends with slot_first = 0
   logic        refill_clear;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0] refill_read;
+  // verilator lint_on UNUSEDSIGNAL
   logic [55:0] refill_word;
 
-  assign refill_word = size_read_data[refill_flow[1:0]][55:0];
+  assign refill_read = size_read_data[refill_flow[1:0]];
+  assign refill_word = refill_read[55:0];
 
   assign refill_clear = clear_valid & (clear_flow == refill_flow);
   assign op_valid = loaded & !slot_first & live & !refill_clear;

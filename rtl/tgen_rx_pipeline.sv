@@ -106,10 +106,14 @@ module tgen_rx_pipeline
 
   // c2: bank multiplexer and read register; the previous descriptor of the same flow is in c4 and
   // its result replaces the read data, which that descriptor has not yet written back
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0]           c2_size_read;
+  // verilator lint_on UNUSEDSIGNAL
   logic [55:0]           c2_size_word;
   logic [COUNT_BITS-1:0] c2_packets;
 
-  assign c2_size_word = size_read_data[c2_flow[1:0]][55:0];
+  assign c2_size_read = size_read_data[c2_flow[1:0]];
+  assign c2_size_word = c2_size_read[55:0];
   assign c2_packets = c2_size_word[39:24] + COUNT_BITS'(|c2_size_word[23:16]);
 
   always_ff @(posedge clk) begin

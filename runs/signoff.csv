@@ -1,0 +1,22 @@
+name,figure,value
+tgen,bench_grant_latency_cycles,8
+tgen,bench_long_flow_cycles_per_data_packet,3.038
+tgen,bench_long_flow_tx_cycles_per_descriptor,2
+tgen,bench_max_grant_latency_cycles,8
+tgen,bench_rx_cycles_per_descriptor,2
+tgen,bench_tx_cycles_per_descriptor,2
+tgen,bench_workload_end_ns,17110.8
+tgen,bench_workload_start_ns,5350.8
+tgen,cell_area_um2,7897.13
+tgen,core_area_um2,38392.3
+tgen,die_area_um2,40139.1
+tgen,excepted_endpoints,356
+tgen,exceptions,18
+tgen,hold_slack_ns,-8.6e-05
+tgen,max_delays_ns,1.176
+tgen,period_ns,1.176
+tgen,power_mw,83.6384
+tgen,setup_slack_ns,0.004455
+tgen,synth_cells,50088
+tgen,timed_endpoints,35534
+tgen,wire_length_um,436391
