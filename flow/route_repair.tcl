@@ -2,81 +2,83 @@ source flow/corners.tcl
 read_corners $out/12_route.odb
 read_spef -corner slow $out/12_route.spef
 read_spef -corner fast $out/12_route.spef
-set_dont_use $dont_use
 report_stage 12_repair_before
 
-# slew and hold misses left by the routed wires, mended on the routed database; every cell in place is locked, so
-# that only the new buffers and the cells that repair resizes move
-# the slew margin covers the difference between this extraction and sign-off's
+# the last hold and slew misses of the extracted wires are mended by moving cells between threshold flavours,
+# whose layouts differ only in their implant, so that no wire moves and the routing stays as it is
+set db [ord::get_db]
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+proc swap_flavour {name order} {
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "repair: no instance $name"
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavour]} {
+    return 0
+  }
+  set next [lsearch -exact $order $flavour]
+  if {$next < 0 || $next == [llength $order] - 1} {
+    return 0
+  }
+  set target [$::db findMaster $stem[lindex $order [expr {$next + 1}]]]
+  if {$target eq "NULL"} {
+    return 0
+  }
+  puts "repair: [$inst getName] $master to [$target getName]"
+  $inst swapMaster $target
+  return 1
+}
+
+# hold: the start of each path within 3 ps of a miss at FF moves to a slower flavour when its setup slack at
+# SS is above 50 ps
+set hold_margin 3.0
+set setup_floor 50.0
+for {set round 0} {$round < 3} {incr round} {
+  set starts {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100 \
+                  -endpoint_path_count 1] {
+    set start_pin [get_property $path startpoint]
+    if {![get_property $start_pin is_port]} {
+      set start [get_cells -of_objects $start_pin]
+      dict set starts [get_full_name $start] $start
+    }
+  }
+
+  # a swap changes the timing graph, so the paths are read before any swap
+  set candidates {}
+  dict for {name start} $starts {
+    set setup_paths [find_timing_paths -path_delay max -corner slow -from $start]
+    if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] >= $setup_floor} {
+      lappend candidates $name
+    }
+  }
+  set swapped 0
+  foreach name $candidates {
+    incr swapped [swap_flavour $name {SL L R}]
+  }
+  if {$swapped == 0} {
+    break
   }
 }
 
-global_route -start_incremental
-
-# clock buffers left without a load where a macro's stand-in was the only sink of its leaf
-set reroute {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_L"} {
+# slew: the driver of each net with a pin within 20 ps of the 320 ps limit at SS moves to a faster flavour
+set drivers {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
     continue
   }
-  set output [[$inst findITerm Y] getNet]
-  if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
-    continue
-  }
-  lappend reroute [[$inst findITerm A] getNet]
-  puts "repair: [$inst getName] drives nothing and is removed"
-  odb::dbInst_destroy $inst
-  if {$output ne "NULL"} {
-    odb::dbNet_destroy $output
-  }
-}
-
-repair_design -slew_margin 10
-repair_timing -hold -hold_margin 5 -max_utilization 70
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# the wires of every net on a new, resized or moved cell are routed again
-set touched [dict create]
-foreach net $reroute {
-  dict set touched [$net getName] $net
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 300.0} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
   }
 }
-puts "repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+dict for {name _} $drivers {
+  swap_flavour $name {R L SL}
 }
-global_route -end_incremental
-global_connect
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $out/reports/12_repair_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $out/reports/12_repair_antenna.rpt
 
 write_checkpoint 12_repair
 

@@ -9,3 +9,4 @@ cts-macro-stand-ins,2026-12-23,10_cts,-1.0,-1.0,-16.8,,,8145.6,54.1,a register s
 route-first,2026-12-23,final,28.8,0.0,2.5,0,0,8163.2,54.2,"routed at ACTIVE_ENTRIES 51 before the pacer picker change; 0 global-route overflow, 0 router markers; clk skew 142.3 ps at SS"
 cts-macro-leaves,2026-12-24,10_cts,10.3,0.0,11.3,,,8091.2,54.0,"ACTIVE_ENTRIES 44: macros on leaf buffers of their own, 62 slow leaves split; 7029 hold buffers; clk skew 121.4 ps at SS, port registers within 35.3 ps of the mean"
 route-frozen-rtl,2026-12-24,final,4.5,0.0,-4.0,0,0,8087.8,54.0,"RTL of commit 69f35ac with the grid for the bump feed; 0 global-route overflow, 0 router markers after 7 passes (71 min); sign-off: setup +4.5 ps SS, hold -0.086 ps FF on one endpoint, 12 pins over the slew limit, IR 1.19%, DRC 0"
+route-repair,2026-12-24,final,4.5,0.0,2.0,0,0,8087.8,54.0,"flavour swaps on the routed database (2 flops to RVT, 1 buffer and 1 tie to SLVT): hold +2.0 ps at FF in sign-off; slew 320.7 ps at SS on 3 pins of one net (limit 320); first attempt with buffers and incremental routing stopped on DRT-1231"

@@ -12,7 +12,7 @@ tgen,core_area_um2,38392.3
 tgen,die_area_um2,40139.1
 tgen,excepted_endpoints,356
 tgen,exceptions,18
-tgen,hold_slack_ns,-8.6e-05
+tgen,hold_slack_ns,0.001988
 tgen,max_delays_ns,1.176
 tgen,period_ns,1.176
 tgen,power_mw,83.6384
