@@ -77,10 +77,9 @@ passed, so their pending rows, written against the first routed database, were r
    * - Mutants
      - 26 of 30, 16 of 20 in control logic
 
-The hold miss and the slew miss are mended on the routed database by a repair stage (``flow/route_repair.tcl``),
-which locks every placed cell, runs ``repair_design`` with a 10 ps slew margin and hold repair with a 5 ps
-margin, and routes again only the nets of new or changed cells. The record Repair of the routed database gives
-its figures.
+The hold miss and the slew miss were then taken up by a repair stage on the routed database
+(``flow/route_repair.tcl``). The record Repair of the routed database gives its two attempts and the second
+whole run.
 
 The ``rtl`` check stays open. It pairs no flop of the active set's age array (an unpacked array of two-bit
 values, whose flops the netlist names ``entry_age[0][N]`` and ``entry_age[1][N]``), reports the refill's
