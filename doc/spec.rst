@@ -1141,9 +1141,10 @@ specification by someone other than the RTL's author.
    * - ``+test=cases``
      - a lost packet among the first K with idle removal on and off, a
        zero-byte open, a one-packet open with a prefix of 0 and a full set, a
-       ``PREFIX`` write swept cycle by cycle across an open, and a grant held in
+       ``PREFIX`` write swept cycle by cycle across an open, a grant held in
        the ``pe_tx`` register for longer than ``REUSE_DELAY`` across its flow's
-       completion and reopen
+       completion and reopen, and opens that wait behind received descriptors
+       in both bank-cycles of their bank or beside a write-back in every slot
 
 Two Murphi models are run by ``make model``. The protocol model holds the
 messages between the emulated senders, the packet engine and the emulated

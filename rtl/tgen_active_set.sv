@@ -32,7 +32,7 @@ module tgen_active_set
 
   logic [ACTIVE_ENTRIES-1:0] entry_valid;
   logic [ACTIVE_ENTRIES-1:0] entry_pending;
-  logic [1:0]                entry_age    [ACTIVE_ENTRIES];
+  logic [2*ACTIVE_ENTRIES-1:0] entry_age;
   logic [1:0]                age_next     [ACTIVE_ENTRIES];
   logic [1:0]                age_kept     [ACTIVE_ENTRIES];
   logic [ACTIVE_ENTRIES-1:0] idle;
@@ -73,8 +73,8 @@ module tgen_active_set
     assign behind[i] = !entry_valid[i] | (entry_key[i] > as_op_key);
     assign kept[i] = entry_pending[i] & !granted[i];
     assign stale[i] = match[i] & !kept[i] & !(as_op_offset > entry_offset[i]);
-    assign idle[i] = entry_valid[i] & !entry_pending[i] & (entry_age[i] == 2'd2);
-    assign age_kept[i] = granted[i] ? 2'd0 : entry_age[i];
+    assign idle[i] = entry_valid[i] & !entry_pending[i] & (entry_age[2*i +: 2] == 2'd2);
+    assign age_kept[i] = granted[i] ? 2'd0 : entry_age[2*i +: 2];
   end
 
   // seen: the flow's old entry sits at or ahead of this one
@@ -208,9 +208,9 @@ module tgen_active_set
   always_ff @(posedge flag_clk) begin
     for (int i = 0; i < ACTIVE_ENTRIES; i++) begin
       if (core_reset) begin
-        entry_age[i] <= 2'd0;
+        entry_age[2*i +: 2] <= 2'd0;
       end else begin
-        entry_age[i] <= age_next[i];
+        entry_age[2*i +: 2] <= age_next[i];
       end
     end
   end

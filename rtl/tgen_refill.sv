@@ -46,7 +46,7 @@ module tgen_refill
   logic [FLOW_BITS-1:0]        pointer;
   logic [FLOW_BITS-1:0]        next_pointer;
   logic [GROUPS-1:0]           pointer_group_one_hot;
-  logic [GROUPS-1:0]           upper_group_mask;
+  logic [GROUPS-1:1]           upper_group_mask;
   logic [GROUP_BITS-1:0]       upper_position_mask;
   logic [GROUPS-1:0]           group_any;
   logic                        word_valid;
@@ -84,7 +84,8 @@ module tgen_refill
   logic [GROUP_BITS-1:0]       chosen_clear;
 
   // the pointer group, when it has waiting flows, is the lowest of the upper groups
-  assign upper_groups = group_any & upper_group_mask;
+  // bit 0 of the upper-group mask is pointer group 0, which the one-hot register already holds
+  assign upper_groups = group_any & {upper_group_mask, pointer_group_one_hot[0]};
   assign chosen_one_hot = |upper_groups ? lowest_one(upper_groups) : lowest_one(group_any);
   assign chosen_group = encode(chosen_one_hot);
   assign chosen_masked = |(group_any & pointer_group_one_hot);
@@ -162,10 +163,16 @@ module tgen_refill
   end
 
   // pointer and its decoded masks
+  // verilator lint_off UNUSEDSIGNAL
+  logic [GROUPS-1:0] upper_group_next;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign upper_group_next = ~((GROUPS'(1) << next_pointer[FLOW_BITS-1:POSITION_BITS]) - GROUPS'(1));
+
   always_ff @(posedge clk) begin
     pointer <= next_pointer;
     pointer_group_one_hot <= GROUPS'(1) << next_pointer[FLOW_BITS-1:POSITION_BITS];
-    upper_group_mask <= ~((GROUPS'(1) << next_pointer[FLOW_BITS-1:POSITION_BITS]) - GROUPS'(1));
+    upper_group_mask <= upper_group_next[GROUPS-1:1];
     upper_position_mask <= ~((GROUP_BITS'(1) << next_pointer[POSITION_BITS-1:0]) - GROUP_BITS'(1));
   end
 

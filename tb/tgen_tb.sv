@@ -2873,6 +2873,108 @@ module tgen_tb;
     check_counters("grant held across completion and reopen");
   endtask
 
+  // an open in a bank whose receive bank-cycles are all taken, and an open beside a pacer write-back in every slot
+  task automatic open_wait_case();
+    int bank;
+    int bound;
+    int waiter;
+    int follower;
+    int unsent;
+    longint taken;
+    longint start;
+    longint data_start;
+    int pair [2];
+    int burst [$];
+    logic [63:0] held [2][$];
+
+    // the idle open latency, and a wait of 16 slots and a guard slot for each of the start-time read, the write and the
+    // grant-and-sent write
+    bound = 17 + 3 * 17 * 2;
+
+    // two flows of one bank return alternately in every slot, so their reads and write-backs fill both bank-cycles
+    bank = random_range(0, 3);
+    configure(1, 8, 128, 64);
+    foreach (pair[i]) begin
+      pair[i] = pick_free_flow(bank);
+      flow_hold[pair[i]] = 1;
+      open_flow(pair[i], 128 * 256);
+    end
+    foreach (pair[i])
+      wait_sent(pair[i], 128, 4000);
+    cycles(100);
+    foreach (pair[i]) begin
+      take_held(pair[i], held[i]);
+      held[i].sort() with (item[31:16]);
+      if (held[i].size() != 128)
+        fail($sformatf("flow %0d: %0d descriptors held, expected 128", pair[i], held[i].size()));
+    end
+    for (int p = 0; p < held[0].size() && p < held[1].size(); p++) begin
+      direct(held[0][p]);
+      direct(held[1][p]);
+    end
+    while (inject_queue.size() > 2 * 128 - 16)
+      cycles(1);
+    waiter = pick_free_flow(bank);
+    follower = pick_free_flow((bank + 1) % 4);
+    open_flow(waiter, bytes_for(random_range(1, 4)));
+    open_flow(follower, bytes_for(random_range(1, 4)));
+    wait_open_taken(waiter, 2000);
+    taken = last_open_transfer;
+    wait_open_taken(follower, 2000);
+    if (last_open_transfer - taken > bound)
+      fail($sformatf("open of flow %0d in bank %0d, where received descriptors use both bank-cycles in every slot, took %0d cycles; the bound is %0d",
+                     waiter, bank, last_open_transfer - taken, bound));
+    else if (inject_queue.size() == 0)
+      fail($sformatf("bench: received descriptors of bank %0d ran out before the open of flow %0d was carried out", bank, waiter));
+    else
+      $display("cases: open behind received descriptors in every slot of its bank carried out in %0d cycles",
+               last_open_transfer - taken);
+    foreach (pair[i])
+      flow_hold[pair[i]] = 0;
+    drain(100000, "open behind received descriptors");
+
+    // one-packet flows wait behind a held pe_tx, then every slot ends a turn with a write-back
+    configure(1, 8, 1, 64);
+    tx_block = 1;
+    for (int i = 0; i < 120; i++) begin
+      int f;
+      f = pick_free_flow(-1);
+      flow_hold[f] = 1;
+      burst.push_back(f);
+      open_flow(f, random_range(1, 256));
+    end
+    wait_open_taken(burst[burst.size() - 1], 20000);
+    cycles(100);
+    tx_block = 0;
+    data_start = tx_data_transfers;
+    start = cycle;
+    while (tx_data_transfers < data_start + 8 && cycle < start + 200)
+      cycles(1);
+    waiter = pick_free_flow(-1);
+    follower = pick_free_flow(-1);
+    open_flow(waiter, random_range(1, 256));
+    open_flow(follower, random_range(1, 256));
+    wait_open_taken(waiter, 2000);
+    taken = last_open_transfer;
+    wait_open_taken(follower, 2000);
+    unsent = 0;
+    foreach (burst[i])
+      if (u_model.sent[burst[i]] == 0)
+        unsent++;
+    if (last_open_transfer - taken > bound)
+      fail($sformatf("open of flow %0d beside a pacer write-back in every slot took %0d cycles; the bound is %0d",
+                     waiter, last_open_transfer - taken, bound));
+    else if (unsent == 0)
+      fail($sformatf("bench: one-packet flows ran out before the open of flow %0d was carried out", waiter));
+    else
+      $display("cases: open beside a write-back in every slot carried out in %0d cycles, %0d one-packet flows still unsent",
+               last_open_transfer - taken, unsent);
+    foreach (burst[i])
+      flow_hold[burst[i]] = 0;
+    drain(100000, "open beside write-backs");
+    check_counters("open waits");
+  endtask
+
   string case_name = "";
 
   // +case=NAME runs one case alone
@@ -2900,6 +3002,8 @@ module tgen_tb;
       zero_prefix_full_set();
     if (case_wanted("grant_held"))
       grant_held_long();
+    if (case_wanted("open_wait"))
+      open_wait_case();
     check_counters("cases");
   endtask
 
