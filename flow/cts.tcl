@@ -56,6 +56,12 @@ dict for {name stand_in} $stand_ins {
   $buffer setPlacementStatus PLACED
   odb::dbInst_destroy $stand_in
   [[$block findInst $name] findITerm clk] connect $net
+  # a leaf that held only stand-ins is left without loads, and its buffer goes
+  if {[llength [$leaf_net getITerms]] == 1} {
+    puts "removed [$leaf_buffer getName], which clocked only stand-ins"
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf_net
+  }
   puts "macro $name clocked from [$net getName], beside [$leaf_buffer getName] on [$parent_net getName]"
   incr index
 }

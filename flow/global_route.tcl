@@ -17,7 +17,9 @@ estimate_parasitics -global_routing
 report_stage 11_global_route_first
 
 # repair with the routed wires, then route again what placement moved
-repair_design
+# extraction of the detailed wires reads slews up to 2% above this estimate on long nets of many loads, so the
+# repair aims 20% under the 320 ps limit
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70
 global_route -start_incremental

@@ -4,7 +4,7 @@ read_spef -corner slow $out/12_route.spef
 read_spef -corner fast $out/12_route.spef
 report_stage 12_repair_before
 
-# the last hold and slew misses of the extracted wires are mended by moving cells between threshold flavours,
+# the last setup, hold and slew misses of the extracted wires are mended by moving cells between threshold flavours,
 # whose layouts differ only in their implant, so that no wire moves and the routing stays as it is
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -28,6 +28,43 @@ proc swap_flavour {name order} {
   puts "repair: [$inst getName] $master to [$target getName]"
   $inst swapMaster $target
   return 1
+}
+
+# setup: the logic cells of each path within 2 ps of a miss at SS move to a faster flavour, each only when every
+# path through its output keeps 10 ps of hold at FF; hold buffers keep their delay
+set setup_margin 2.0
+set hold_floor 10.0
+for {set round 0} {$round < 3} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 100 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^hold} [get_name $cell]] ||
+          [regexp {^(DFF|SDF|ICG|DLL|DHL)} [get_name [get_property $cell liberty_cell]]]} {
+        continue
+      }
+      dict set cells [get_full_name $cell] $pin
+    }
+  }
+  set candidates {}
+  dict for {name pin} $cells {
+    set hold_paths [find_timing_paths -path_delay min -corner fast -through $pin]
+    if {![llength $hold_paths] || [get_property [lindex $hold_paths 0] slack] >= $hold_floor} {
+      lappend candidates $name
+    }
+  }
+  set swapped 0
+  foreach name $candidates {
+    incr swapped [swap_flavour $name {R L SL}]
+  }
+  if {$swapped == 0} {
+    break
+  }
 }
 
 # hold: the start of each path within 3 ps of a miss at FF moves to a slower flavour when its setup slack at
