@@ -10,3 +10,5 @@ route-first,2026-12-23,final,28.8,0.0,2.5,0,0,8163.2,54.2,"routed at ACTIVE_ENTR
 cts-macro-leaves,2026-12-24,10_cts,10.3,0.0,11.3,,,8091.2,54.0,"ACTIVE_ENTRIES 44: macros on leaf buffers of their own, 62 slow leaves split; 7029 hold buffers; clk skew 121.4 ps at SS, port registers within 35.3 ps of the mean"
 route-frozen-rtl,2026-12-24,final,4.5,0.0,-4.0,0,0,8087.8,54.0,"RTL of commit 69f35ac with the grid for the bump feed; 0 global-route overflow, 0 router markers after 7 passes (71 min); sign-off: setup +4.5 ps SS, hold -0.086 ps FF on one endpoint, 12 pins over the slew limit, IR 1.19%, DRC 0"
 route-repair,2026-12-24,final,4.5,0.0,2.0,0,0,8087.8,54.0,"flavour swaps on the routed database (2 flops to RVT, 1 buffer and 1 tie to SLVT): hold +2.0 ps at FF in sign-off; slew 320.7 ps at SS on 3 pins of one net (limit 320); first attempt with buffers and incremental routing stopped on DRT-1231"
+rtl-pairing,2026-12-24,5_pdn,,,,,,,,"rtl check alone on scratch builds: 33 registers differ after packing the ages, every item passes once the duplicate refill mask bit is gone; 49,720 cells synthesized"
+signoff-clean-rebuild,2026-12-24,final,16.4,0.0,3.8,0,0,8001.0,53.8,"make signoff from a clean clone at THREADS=8: 105 min to GDS, 5 router passes to 0 markers; sign-off setup +16.4 ps SS, hold +3.8 ps FF, no slew miss, IR 1.18%, rtl pairs every register"
