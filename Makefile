@@ -127,16 +127,25 @@ early: $(BUILD)/7_scan_stitch.odb
 
 check-floorplan-test: $(BUILD)/7_scan_stitch.odb
 	sh tests/cases/check_floorplan_rotated_macro.sh $(BUILD)/7_scan_stitch.odb $(BUILD)/4_taps.odb
+	sh tests/cases/check_floorplan_short_core.sh $(BUILD)/7_scan_stitch.odb $(BUILD)/4_taps.odb
 
 ci: test ci-flow early check-floorplan-test
 
-# The project's own sign-off scripts: the SLVT share and the clock trees of the final database, a scan shift
-# simulation of the final netlist and a four-state reset simulation of the RTL, each with a test that it fails on
-# a bad input. They judge the checkpoints as they stand, and the signoff target builds them first.
+# The project's own sign-off scripts: the outline's starting utilization and aspect ratio with the rest of the
+# floorplan check, the SLVT share and the clock trees of the final database, a scan shift simulation of the final
+# netlist and a four-state reset simulation of the RTL, each with a test that it fails on a bad input. They judge
+# the checkpoints as they stand, and the signoff target builds them first.
 CHECKS ?= build/checks
 PYTHON ?= python3
 
-.PHONY: check-slvt check-slvt-test check-clocks check-clocks-test scan-shift scan-shift-test reset-x reset-x-test signoff
+.PHONY: check-floorplan check-slvt check-slvt-test check-clocks check-clocks-test scan-shift scan-shift-test reset-x \
+  reset-x-test signoff
+check-floorplan:
+	mkdir -p $(CHECKS)
+	PLACED=$(BUILD)/7_scan_stitch.odb FLOORPLAN=$(BUILD)/4_taps.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CHECKS)/floorplan.txt 2>&1 || { grep FAIL $(CHECKS)/floorplan.txt || tail -5 $(CHECKS)/floorplan.txt; exit 1; }
+	grep -E "^pass: (starting utilization|core )" $(CHECKS)/floorplan.txt
+
 check-slvt:
 	DATABASE=$(BUILD)/final.odb REPORT=$(CHECKS)/slvt.txt $(OPENROAD) scripts/check_slvt.tcl
 
@@ -168,7 +177,7 @@ signoff:
 	$(MAKE) gds
 	@status=0; \
 	signoff run signoff/tgen.toml --record -j $(THREADS) --out build/signoff/full || status=1; \
-	for target in check-slvt check-clocks scan-shift reset-x; do \
+	for target in check-floorplan check-slvt check-clocks scan-shift reset-x; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -684,9 +684,11 @@ rederived it from the synthesized scan netlist at ``ACTIVE_ENTRIES`` = 44, with
 7,133.6 um2 of cells, 12,640.3 um2 of macros and about 6,880 taps and end caps.
 The core is 240.192 by 159.840 um (aspect ratio 1.503), inset 2.16 um on each
 side, so the die is 244.512 by 164.160 um. The starting utilization measured by
-the floorplan check is 52.0%. The core's corners lie on the 0.432 um site and
-track grid in x and on the 2.16 um row grid in y. The floorplan script now takes
-these numbers as given and still prints the derived outline.
+the floorplan check was 52.0% at freeze, and is 51.9% on the netlist of the two
+later RTL changes, which removed 400 cells. The core's corners lie on the
+0.432 um site and track grid in x and on the 2.16 um row grid in y. The
+floorplan script now takes these numbers as given and still prints the derived
+outline.
 
 Macros keep orientation R0 or MY, so their pins stay on a vertical edge that
 faces the logic they serve, with a 2 um halo.
@@ -1166,6 +1168,12 @@ fail.
 
    * - Target
      - Check
+   * - ``check-floorplan``
+     - starting utilization 52% within one point, measured on the floorplan
+       with its taps against the placed core, and a core aspect ratio of 1.5
+       within 0.05, with the floorplan's macro, pin, scan chain and layer rules.
+       One test mirrors a window macro, the other cuts the core to 70% of its
+       height.
    * - ``check-slvt``
      - SLVT cells (masters ending in ``_SL``) at most 28% of the standard cells
        of the final database. Fillers and taps hold no transistor and are left

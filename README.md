@@ -37,7 +37,7 @@ nothing to judge.
 | Mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | sign-off |
 | Cells | about 50,000 | 49,704 synthesized at `ACTIVE_ENTRIES` = 44 | sign-off size check; runs/sizing-active-entries.rst for the choice of 44 |
 | Macro area | 12,640 um2 (16 macros) | 12,640.3 um2 | sign-off |
-| Starting utilization | 52%, outline about 1.5:1 | 52.0%, core aspect ratio 1.503 | floorplan check, commit 69f35ac |
+| Starting utilization | 52%, outline about 1.5:1 | 51.9%, core aspect ratio 1.503 | `make check-floorplan` |
 | SLVT share | at most 28% of cells | 10.55% of 55,532 standard cells | `make check-slvt` |
 | Clock-pin slew | at most 60 ps at TT | 44.3 ps; `clk` skew 91.8 ps at SS | sign-off, `make check-clocks` |
 | Port registers | within 5% of the period of the mean clock arrival | 35.1 ps (limit 58.8) | sign-off |
@@ -90,7 +90,7 @@ KLayout and, for `make model`, rumur with a C compiler.
 | `make place` | synthesis, scan, floorplan, taps, power grid, placement and scan stitching to `build/tgen/9_detail_place.odb` |
 | `make gds` | the rest of the flow: clock tree, global and detailed routing, the repair of the routed database, fill and GDS (105 minutes on 8 threads in the last clean rebuild) |
 | `make signoff` | a clean rebuild to GDS, the whole `signoff run` and the project's own checks below |
-| `make check-slvt`, `check-clocks`, `scan-shift`, `reset-x` | the own checks: SLVT share, clock insertion and skew, a scan shift simulation of the final netlist through every chain, and a four-state reset simulation of the RTL; each has a `-test` target that shows it failing on a bad input from tests/cases/ |
+| `make check-floorplan`, `check-slvt`, `check-clocks`, `scan-shift`, `reset-x` | the own checks: the outline's starting utilization and aspect ratio with the macro, pin, scan and layer rules of the floorplan, SLVT share, clock insertion and skew, a scan shift simulation of the final netlist through every chain, and a four-state reset simulation of the RTL; each has a `-test` target that shows it failing on a bad input from tests/cases/ |
 | `make ci-flow` | the flow through global placement with the constraint, macro, supply, floorplan and scan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the two Murphi models (outside CI) |
