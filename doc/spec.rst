@@ -1146,7 +1146,10 @@ specification by someone other than the RTL's author.
        ``PREFIX`` write swept cycle by cycle across an open, a grant held in
        the ``pe_tx`` register for longer than ``REUSE_DELAY`` across its flow's
        completion and reopen, and opens that wait behind received descriptors
-       in both bank-cycles of their bank or beside a write-back in every slot
+       in both bank-cycles of their bank or beside a write-back in every slot.
+       Six opens queued behind such descriptors must produce at least two
+       guard slots, and in every run two slots with ``pe_rx_ready`` low while
+       the completion queue has room must be at least 17 slots apart.
 
 Two Murphi models are run by ``make model``. The protocol model holds the
 messages between the emulated senders, the packet engine and the emulated

@@ -214,6 +214,14 @@ module tgen_tb;
   int rx_ready_parity = -1;
   bit outputs_tracked = 0;
 
+  // guard slots, where pe_rx_ready is low while the completion queue surely has room
+  localparam int GUARD_SPACING = 17;
+  localparam int QUEUE_ROOM = 4;
+  int queue_bound = 0;
+  longint guard_cycles [$];
+  longint guard_last = NEVER;
+  int guard_closest = 0;
+
   // statistics
   longint rx_transfers = 0;
   longint tx_transfers = 0;
@@ -258,6 +266,10 @@ module tgen_tb;
     $display("run %s seed %0d: %0d cycles, rx %0d, tx %0d (%0d data), opens %0d, completions %0d, injected %0d, discarded %0d, fillers %0d, drops %0d, ring responses %0d",
              test_name, seed, cycle, rx_transfers, tx_transfers, tx_data_transfers, open_transfers, done_transfers, injected,
              discarded, fillers, drops, u_monitor.responses);
+    if (guard_cycles.size() > 1)
+      $display("guard slots %0d, the closest two %0d slots apart", guard_cycles.size(), guard_closest);
+    else if (guard_cycles.size() == 1)
+      $display("guard slots 1");
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -580,6 +592,20 @@ module tgen_tb;
     end
   endfunction
 
+  function automatic void guard_seen();
+    if (guard_last != NEVER) begin
+      int distance;
+      distance = int'(cycle - guard_last) / 2;
+      if (guard_closest == 0 || distance < guard_closest)
+        guard_closest = distance;
+      if (distance < GUARD_SPACING)
+        fail($sformatf("guard slots at cycles %0d and %0d are %0d slots apart; at most one guard slot may fall in any %0d slots",
+                       guard_last, cycle, distance, GUARD_SPACING));
+    end
+    guard_last = cycle;
+    guard_cycles.push_back(cycle);
+  endfunction
+
   function automatic void core_step();
     bit tx_transfer;
     bit rx_transfer;
@@ -604,6 +630,7 @@ module tgen_tb;
       armed = 1;
       outputs_tracked = 0;
       rx_ready_parity = -1;
+      guard_last = NEVER;
       latency_flow.delete();
       latency_offset.delete();
       latency_time.delete();
@@ -638,7 +665,12 @@ module tgen_tb;
         else if (int'(cycle % 2) != rx_ready_parity)
           fail("pe_rx_ready high outside the first cycle of a slot");
       end
+
+      // a low slot while the queue surely had room for 4 more records in the cycle before
+      if (!pe_rx_ready && rx_ready_parity >= 0 && int'(cycle % 2) == rx_ready_parity && queue_bound <= QUEUE_ROOM)
+        guard_seen();
     end
+    queue_bound = u_model.expected_done.size() - int'(trace_done_valid);
     if (measuring && judge) begin
       if (rx_presenting && !pe_rx_ready && rx_ready_parity >= 0 && int'(cycle % 2) == rx_ready_parity) begin
         missed_rx_slots++;
@@ -2975,6 +3007,73 @@ module tgen_tb;
     check_counters("open waits");
   endtask
 
+  // opens queued behind received descriptors that fill both bank-cycles of their bank, so that each open starves in
+  // turn and its guard slots come close together
+  task automatic guard_pair_case();
+    int bank;
+    int pair [2];
+    int waiters [$];
+    int count;
+    int closest;
+    longint start;
+    longint previous;
+    logic [63:0] held [2][$];
+
+    bank = random_range(0, 3);
+    configure(1, 8, 128, 64);
+    foreach (pair[i]) begin
+      pair[i] = pick_free_flow(bank);
+      flow_hold[pair[i]] = 1;
+      open_flow(pair[i], 128 * 256);
+    end
+    foreach (pair[i])
+      wait_sent(pair[i], 128, 4000);
+    cycles(100);
+    foreach (pair[i]) begin
+      take_held(pair[i], held[i]);
+      held[i].sort() with (item[31:16]);
+      if (held[i].size() != 128)
+        fail($sformatf("flow %0d: %0d descriptors held, expected 128", pair[i], held[i].size()));
+    end
+    start = cycle;
+    for (int p = 0; p < held[0].size() && p < held[1].size(); p++) begin
+      direct(held[0][p]);
+      direct(held[1][p]);
+    end
+    while (inject_queue.size() > 2 * 128 - 8)
+      cycles(1);
+
+    // opens of the busy bank one after another
+    for (int i = 0; i < 6; i++) begin
+      int f;
+      f = pick_free_flow(bank);
+      waiters.push_back(f);
+      open_flow(f, bytes_for(random_range(1, 4)));
+    end
+    foreach (waiters[i])
+      wait_open_taken(waiters[i], 4000);
+    if (inject_queue.size() == 0)
+      fail($sformatf("bench: received descriptors of bank %0d ran out before the last open was carried out", bank));
+    foreach (pair[i])
+      flow_hold[pair[i]] = 0;
+    drain(100000, "guard pair");
+
+    count = 0;
+    closest = 0;
+    previous = NEVER;
+    foreach (guard_cycles[i])
+      if (guard_cycles[i] >= start) begin
+        count++;
+        if (previous != NEVER && (closest == 0 || int'(guard_cycles[i] - previous) / 2 < closest))
+          closest = int'(guard_cycles[i] - previous) / 2;
+        previous = guard_cycles[i];
+      end
+    $display("cases: guard pair in bank %0d: %0d guard slots, the closest two %0d slots apart", bank, count, closest);
+    if (count < 2)
+      fail($sformatf("bench: guard pair in bank %0d produced %0d guard slots, expected at least 2", bank, count));
+    check_counters("guard pair");
+  endtask
+
   string case_name = "";
 
   // +case=NAME runs one case alone
@@ -3004,6 +3103,8 @@ module tgen_tb;
       grant_held_long();
     if (case_wanted("open_wait"))
       open_wait_case();
+    if (case_wanted("guard_pair"))
+      guard_pair_case();
     check_counters("cases");
   endtask
 

@@ -65,8 +65,10 @@ Known weaknesses of the verification, found by the mutants check and by reasonin
   moves from the first eight to position 40 in the few cycles between, so by reasoning no output can show it.
   The other two only enable an idle SRAM, which no output can show. Four control-logic mutants survive as
   well (see the mutants report of `make test`).
-- No bench run produces two guard slots close together, so the bound of one guard slot in any 17 slots rests
-  on reasoning and scratch runs, not on the bench.
+- The bench checks in every run that guard slots stand at least 17 slots apart, but only counts a slot with
+  `pe_rx_ready` low when the completion queue surely had room, and cannot tell a receive-side guard from a
+  send-side one at the ports. The closest pair it produces is 18 slots apart (case `guard_pair`), so the exact
+  bound of 17 is never reached, and no run produces a starved refill beside starved opens.
 - The pipeline model does not include the write-back skip of the update pipeline, nor the idle removal and
   the direct placement of zero-allowance opens, which rest on the bench.
 - The bench cannot see an open's internal cycles, so a `PREFIX` write that lands between an open's drop check
