@@ -24,7 +24,9 @@ Figures below are from the database that `make signoff` rebuilt from a clean clo
 content (runs/signoff-clean-rebuild.rst) and from the whole `signoff run signoff/tgen.toml --record` on it,
 run from the project's root at commit 943a042 (runs/signoff.csv), unless the row says otherwise.
 That run read SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge.
+nothing to judge. The bench gained a guard-slot monitor and a case at commit 7b0c13e; the design, bench,
+coverage, mutants and gate-simulation checks were run again there on the same netlists and gave the same
+figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
