@@ -2905,25 +2905,11 @@ module tgen_tb;
     check_counters("grant held across completion and reopen");
   endtask
 
-  // an open in a bank whose receive bank-cycles are all taken, and an open beside a pacer write-back in every slot
-  task automatic open_wait_case();
-    int bank;
-    int bound;
-    int waiter;
-    int follower;
-    int unsent;
-    longint taken;
-    longint start;
-    longint data_start;
-    int pair [2];
-    int burst [$];
+  // two flows of a random bank, each with 128 descriptors held back, then returned alternately, one in every slot,
+  // so that their reads and write-backs fill both bank-cycles of the bank for about 256 slots
+  task automatic fill_bank(output int bank, output int pair [2]);
     logic [63:0] held [2][$];
 
-    // the idle open latency, and a wait of 16 slots and a guard slot for each of the start-time read, the write and the
-    // grant-and-sent write
-    bound = 17 + 3 * 17 * 2;
-
-    // two flows of one bank return alternately in every slot, so their reads and write-backs fill both bank-cycles
     bank = random_range(0, 3);
     configure(1, 8, 128, 64);
     foreach (pair[i]) begin
@@ -2944,6 +2930,26 @@ module tgen_tb;
       direct(held[0][p]);
       direct(held[1][p]);
     end
+  endtask
+
+  // an open in a bank whose receive bank-cycles are all taken, and an open beside a pacer write-back in every slot
+  task automatic open_wait_case();
+    int bank;
+    int bound;
+    int waiter;
+    int follower;
+    int unsent;
+    longint taken;
+    longint start;
+    longint data_start;
+    int pair [2];
+    int burst [$];
+
+    // the idle open latency, and a wait of 16 slots and a guard slot for each of the start-time read, the write and the
+    // grant-and-sent write
+    bound = 17 + 3 * 17 * 2;
+
+    fill_bank(bank, pair);
     while (inject_queue.size() > 2 * 128 - 16)
       cycles(1);
     waiter = pick_free_flow(bank);
@@ -3017,29 +3023,9 @@ module tgen_tb;
     int closest;
     longint start;
     longint previous;
-    logic [63:0] held [2][$];
 
-    bank = random_range(0, 3);
-    configure(1, 8, 128, 64);
-    foreach (pair[i]) begin
-      pair[i] = pick_free_flow(bank);
-      flow_hold[pair[i]] = 1;
-      open_flow(pair[i], 128 * 256);
-    end
-    foreach (pair[i])
-      wait_sent(pair[i], 128, 4000);
-    cycles(100);
-    foreach (pair[i]) begin
-      take_held(pair[i], held[i]);
-      held[i].sort() with (item[31:16]);
-      if (held[i].size() != 128)
-        fail($sformatf("flow %0d: %0d descriptors held, expected 128", pair[i], held[i].size()));
-    end
+    fill_bank(bank, pair);
     start = cycle;
-    for (int p = 0; p < held[0].size() && p < held[1].size(); p++) begin
-      direct(held[0][p]);
-      direct(held[1][p]);
-    end
     while (inject_queue.size() > 2 * 128 - 8)
       cycles(1);
 
