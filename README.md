@@ -56,7 +56,11 @@ in CI), the constraints for the functional and scan-shift modes, the flow from s
 designed clock tree and power grid and the repair of the routed database, and sign-off of the full-size
 block: the whole run on the rebuilt database reads SIGNOFF PASS, and nothing stands in signoff/pending.
 `make signoff` was run end to end from a clean clone (105 minutes to GDS on 8 threads, then the sign-off run
-and the own checks), and the own checks passed.
+and the own checks). Its own sign-off run read SIGNOFF FAIL only because the two rows then in signoff/pending
+had nothing left under them; with the rows removed, the whole run from the project's root on the same
+database read SIGNOFF PASS. The own checks passed in it, and the floorplan check, which joined `make signoff`
+afterwards, passes on the same build. A second `make signoff` that reads SIGNOFF PASS by itself has not been
+run.
 
 Open:
 - The late change (per-flow prefix) and the hand-off views are not started.
