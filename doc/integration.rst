@@ -232,13 +232,17 @@ Scan
 
 The block has eight scan chains. Chains 0 to 6 hold the ``clk`` flops and chain
 7 the ``ring_clk`` flops, so each chain shifts on one clock. ``scan_en`` also
-enables all clock gates, so the chains shift through gated flops. The chain
-lengths are given after the first routed run.
+enables all clock gates, so the chains shift through gated flops. In the
+signed-off database chains 0 to 5 hold 1,146 flops each, chain 6 holds 1,145
+and chain 7 holds 91. ``SDFHx1`` has only an inverting output, so a chain with
+an odd number of flops inverts the data it shifts: chains 6 and 7 do, the others
+do not. ``make scan-shift`` traces and simulates every chain.
 
 Hand-off views
 ==============
 
 The hand-off views are built for the frozen database and for the late change:
 GDS, a LEF abstract, a Liberty timing model, the netlist, SPEF, SDC and the pin
-order, which lists each pin with its side, layer and position. Their figures
-are given after the first routed run.
+order, which lists each pin with its side, layer and position. They are not
+built yet. Each timing view will be written in a session that loads only its
+own corner, from constraints without a driving cell on the clock ports.
