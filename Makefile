@@ -271,15 +271,30 @@ $(ECO)/eco_1_patch.inputs: $(BUILD)/final.odb $(ECO)/eco_plan.txt flow/eco_patch
 $(ECO)/eco_1_patch.odb $(ECO)/eco_2_place.odb &: $(ECO)/eco_1_patch.inputs
 	$(call run,eco_1_patch,$(OPENROAD) flow/eco_patch.tcl)
 
-$(ECO)/eco_3_route.inputs: $(ECO)/eco_2_place.odb flow/eco_route.tcl $(ECO_COMMON)
+# each attempt of the detailed route runs in a session of its own from the patched database; an attempt that stops on
+# DRT-1231 adds its pins to eco_3_route_pins.txt for the next one (flow/eco_route.tcl), and a third stop fails
+$(ECO)/eco_3_route.inputs: $(ECO)/eco_2_place.odb flow/eco_route.tcl eco/route_pins.txt $(ECO_COMMON)
 $(ECO)/eco_3_route.odb: $(ECO)/eco_3_route.inputs
+	@rm -f $(ECO)/eco_3_route_pins.txt $(ECO)/logs/eco_3_route.attempt*.log
+	@for attempt in 1 2 3; do \
+	  echo "eco_3_route: attempt $$attempt"; \
+	  if $(MAKE) --no-print-directory eco-route-attempt; then exit 0; fi; \
+	  cp $(ECO)/logs/eco_3_route.log $(ECO)/logs/eco_3_route.attempt$$attempt.log; \
+	  grep -q "^eco_3_route: retry with" $(ECO)/logs/eco_3_route.log || exit 1; \
+	done; \
+	echo "eco_3_route: stopped three times"; exit 1
+
+.PHONY: eco-route-attempt
+eco-route-attempt: private LOGS := $(ECO)/logs
+eco-route-attempt:
 	$(call run,eco_3_route,$(OPENROAD) flow/eco_route.tcl)
 
-$(ECO)/eco_4_repair.inputs: $(ECO)/eco_3_route.odb flow/eco_repair.tcl $(ECO_COMMON)
+$(ECO)/eco_4_repair.inputs: $(ECO)/eco_3_route.odb flow/eco_extract.tcl flow/eco_repair.tcl $(ECO_COMMON)
 $(ECO)/eco_4_repair.odb: $(ECO)/eco_4_repair.inputs
+	$(call run,eco_3_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run,eco_4_repair,$(OPENROAD) flow/eco_repair.tcl)
 
-$(ECO)/final.inputs: $(ECO)/eco_4_repair.odb flow/eco_finish.tcl $(ECO_COMMON)
+$(ECO)/final.inputs: $(ECO)/eco_4_repair.odb flow/eco_finish.tcl scripts/eco_rerouted.py $(ECO_COMMON)
 $(ECO)/final.odb: $(ECO)/final.inputs
 	$(call run,eco_5_finish,$(OPENROAD) flow/eco_finish.tcl)
 
@@ -325,6 +340,7 @@ eco-test: eco-src
 	signoff run signoff/tgen_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/eco-test
 	sh tests/cases/eco_src_bad_patch.sh
 	sh tests/cases/eco_frozen_except_empty.sh
+	sh tests/cases/eco_rerouted_cut_def.sh
 
 # the README's picture: a routed database's wires on M6 and M7 with the macros outlined
 PICTURE_DB ?= $(ECO)

@@ -71,38 +71,22 @@ proc read_log_tail {stage} {
   return [string range $text end-200000 end]
 }
 
-# detailed routing of the nets without wires; DRT-1231 (a pin without access point) can stop the router on nets that
-# the edit did not touch: their wires go too and the router runs again
+# the pins that a stopped detailed route names in DRT-1231 (a pin without access point), read from the stage's log
+proc eco_route_stop_pins {stage} {
+  set pins {}
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read_log_tail $stage]] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# detailed routing of the nets without wires, in one attempt; eco_route.tcl runs its attempts in sessions of their own
 proc eco_detailed_route {stage} {
   set drc_report $::eco/reports/${stage}_drc.rpt
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
-      return
-    }
-    puts "$stage: detailed_route stopped: $message"
-    # the router names either the net or the pin without an access point; a pin's net loses its wires
-    set again {}
-    foreach {- net_name} [regexp -all -inline {DRT-1231.*?net (\S+)} $message] {
-      lappend again $net_name
-    }
-    foreach {- inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have} \
-                                       [read_log_tail $stage]] {
-      set inst [[ord::get_db_block] findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
-        lappend again [[[$inst findITerm $pin_name] getNet] getName]
-      }
-    }
-    if {![llength $again]} {
-      error $message
-    }
-    foreach name $again {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+    set pins [eco_route_stop_pins $stage]
+    error "$stage: detailed_route stopped: $message[expr {[llength $pins] ? " at [join $pins { }]" : ""}]"
   }
-  error "$stage: detailed_route stopped three times"
 }
 
 # legalization that moves only the named cells: the other placed cells are locked for it and released after it

@@ -46,24 +46,11 @@ proc cell_table {block} {
   }
   return $table
 }
-proc net_table {block} {
-  set table [dict create]
-  foreach net [$block getNets] {
-    if {([$net getSigType] in {POWER GROUND})} {
-      continue
-    }
-    set wire [$net getWire]
-    dict set table [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
-  }
-  return $table
-}
 set frozen_db [odb::dbDatabase_create]
 odb::read_db $frozen_db $out/final.odb
 set frozen_block [[$frozen_db getChip] getBlock]
 set old_cells [cell_table $frozen_block]
-set old_nets [net_table $frozen_block]
 set new_cells [cell_table $block]
-set new_nets [net_table $block]
 
 set added {}
 set removed {}
@@ -87,20 +74,16 @@ dict for {name entry} $old_cells {
     lappend removed "$name [lindex $entry 0]"
   }
 }
-set rerouted 0
-set new_nets_count 0
-set removed_nets 0
-dict for {name length} $new_nets {
-  if {![dict exists $old_nets $name]} {
-    incr new_nets_count
-  } elseif {[dict get $old_nets $name] != $length} {
-    incr rerouted
-  }
+# nets by their routing in the two DEF files: the database's wire length is not readable from Tcl
+if {[catch {exec python3 scripts/eco_rerouted.py $out/final.def $eco/final.def $eco/reports/eco_rerouted_nets.txt} \
+       counts]} {
+  error "eco_5_finish: scripts/eco_rerouted.py failed: $counts"
 }
-dict for {name length} $old_nets {
-  if {![dict exists $new_nets $name]} {
-    incr removed_nets
+foreach {key pattern} {rerouted {nets rerouted (\d+)} new_nets_count {nets added (\d+)} removed_nets {nets removed (\d+)}} {
+  if {![regexp $pattern $counts -> value]} {
+    error "eco_5_finish: no '$pattern' in the output of scripts/eco_rerouted.py: $counts"
   }
+  set $key $value
 }
 
 proc figures {path} {
@@ -134,7 +117,7 @@ puts $file "cells resized (master changed) [llength $resized]"
 puts $file "cells moved [llength $moved]"
 puts $file "nets added $new_nets_count"
 puts $file "nets removed $removed_nets"
-puts $file "nets rerouted (routed length changed) $rerouted"
+puts $file "nets rerouted (routing differs from the frozen DEF) $rerouted"
 puts $file "cell area before [dict get $before cell_area_um2] um2, after [dict get $after cell_area_um2] um2"
 puts $file "cells before [dict get $before cells], after [dict get $after cells]"
 puts $file "setup WNS at SS before [dict get $before setup_wns_slow_ps] ps, after [dict get $after setup_wns_slow_ps] ps"

@@ -58,7 +58,13 @@ function take that net: 933 of 2,765 cone nets paired by simulation, 901 proven 
      - 0 router violations after 66 minutes, but setup -308.2 ps and hold -9.0 ps on the extracted wires: the
        synthesized cells came in unsized and unbuffered, one gate driving 60 loads at 737 ps of slew. The
        routed repair stopped on ODB-0370 at a dont_touch cell
-   * - Repair of the new logic on placement parasitics before routing (this run)
+   * - Repair of the new logic on placement parasitics before routing
+     - the detailed route stopped in iteration 2 on DRT-1231 at a pin of an untouched flop
+       (``u_ring_node.frame[44]``, pin SE). A retry in the same session, with that pin's net stripped, started
+       from the first attempt's state: 6,857 violations after iteration 0, and from iteration 5 to 64 the count
+       stayed at 1,059 (shorts and spacing on M2 between clock nets and the supply rails all over the block).
+       The run was stopped
+   * - Each route attempt in a session of its own, the stopping pin's net stripped first (this run)
      - see below
 
 The patch step added 997 cells (973 from the plan, 24 scan flops) and removed 251 (the 8 ``PREFIX`` flops
@@ -68,30 +74,104 @@ its clock: chains 4 and 5 grew from 1,146 to 1,154 flops, the others kept their 
 parasitics then found 20 slew and 13 capacitance violations (95 buffers), 26 setup endpoints (7 buffers, 2 pin
 swaps) and 13 hold endpoints (22 hold buffers), and estimated setup +7.6 ps at SS and hold +11.5 ps at FF.
 
-Detailed route of this run
---------------------------
+Route, repair and finish of this run
+------------------------------------
 
-The detailed router took the changed nets of the incremental global route (every multi-pin net had a guide)
-and worked over the whole block, as in the frozen route: iteration 0 ended with 5,799 violations after 21.5
-minutes and iteration 1 with 1,146 after 20.0 minutes, at a peak of 26.8 GB on 8 threads. Iteration 2 stopped
-at 90%::
+The run used the content of the commit that adds this section: route attempts in sessions of their own, the
+flavour-swap repair and the extraction in its own session. The patch step is the one above (160.7 s, 3.0 GB).
 
-    [ERROR DRT-1231] Pin u_ring_node.frame\[44\]$_DFF_P_/SE does not have access point
-    eco_3_route: detailed_route stopped: DRT-1231
-    Error: eco_route.tcl, 8 DRT-1231
+``eco_3_route`` (flow/eco_route.tcl) first stripped the wires of the net of the pin listed in eco/route_pins.txt,
+the pin on which the earlier run stopped, and routed in detail in one attempt: 5,802, 1,153, 1,007, 52, 4, 4
+and 0 violations after iterations 0 to 6, in 74.2 minutes (71.4 in the router) at a peak of 27.1 GB on 8
+threads. Setup read -38.7 ps at SS (TNS -287.5 ps) and hold +3.2 ps at FF on the extracted wires, the worst
+path running from ``u_receive.u_open.flow`` through new gates of the open's logic to the flow-size macro of
+bank 2.
 
-The pin belongs to a frozen flop that the ECO did not touch. The step's retry read only messages that name a
-net, so it gave up. It now also reads the stage's log for a pin without an access point and removes the wires
-of that pin's net before the router runs again, as the kit's notes describe; that retry has not run yet.
+``eco_4_repair`` moved logic cells on paths within 2 ps of a miss to a faster threshold flavour, each only
+where every hold path through it kept 10 ps at FF: six rounds moved 74 cells (52 from RVT to LVT, 22 from LVT
+to SLVT), and setup rose to +3.8 ps with hold unchanged at +3.2 ps. Nothing was left for repair that adds
+cells, so no wire moved and no second route ran. An extraction inside the repair session had reordered every
+wire and dropped the router's patches from its checkpoint (every net then differed from the frozen DEF); the
+extraction now runs in a session of its own (flow/eco_extract.tcl), as the frozen flow extracts only after its
+checkpoints.
 
-Result: the ECO database was not completed in this run. There is no routed, repaired or extracted ECO
-database, so no slack after the change, no nets-rerouted figure, no GDS and no sign-off run of
-signoff/tgen_eco.toml. The figures of the change that this run gives are those of the patch step above
-(997 cells added, 251 removed, 155 added or resized by repair on placement parasitics, cell area 7,810.4 um2
-before and 7,893.5 um2 estimated after, setup +16.4 ps and hold +3.8 ps before on the frozen database's
-extraction, +7.6 ps and +11.5 ps estimated on placement parasitics after).
+``eco_5_finish`` filled, extracted and compared the result with the frozen database
+(build/tgen_eco/reports/eco_summary.txt)::
 
-Next: ``make eco THREADS=8`` (the retry changed flow/eco_common.tcl, so the patch step reruns, 3 minutes, and
-the route about 70 minutes), then
-``make eco-gds``, ``scripts/eco_frozen_except.py`` on the summary, ``signoff run signoff/tgen_eco.toml``,
-``make eco-checks`` and ``make eco-views``.
+    cells added 1121
+    cells removed 251
+    cells resized (master changed) 83
+    cells moved 3
+    nets added 1121
+    nets removed 251
+    nets rerouted (routing differs from the frozen DEF) 1475
+    cell area before 7810.4 um2, after 7893.5 um2
+    setup WNS at SS before 16.4 ps, after 3.8 ps
+    hold WNS at FF before 3.8 ps, after 3.2 ps
+    detailed route violations in the last report 0
+
+The 1,121 added cells are the 997 of the patch and the 124 buffers of the repair on placement parasitics; the
+83 resized cells are the 9 resized by that repair and the 74 flavour swaps; the 3 moved cells are repair
+buffers of the frozen database that the patch step resized and legalization moved. scripts/eco_frozen_except.py
+wrote the 251 removed and 3 moved cells into the [frozen] except list of signoff/tgen_eco.toml.
+
+Sign-off of this database
+-------------------------
+
+``signoff run signoff/tgen_eco.toml --record -j 12`` (17 minutes) read SIGNOFF FAIL: 28 checks passed, among
+them frozen (outline, pins, pin order, placement with the except list), equiv (against the patched RTL's
+netlist), rtl, slack, drc, lvs, routing, ir, gatesim, bench, coverage and mutants, and one item failed::
+
+    FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: trace_open_valid
+
+The plan connects one new gate (``eco_1705``, a NAND2 of the open's logic) to the port's net itself, where
+every frozen load reads it behind the port's buffer ``wire4281``. The patch step now connects new logic behind
+an input port's buffer; that rebuild is listed in signoff/pending until it is signed off.
+
+.. list-table:: Sign-off figures of this ECO database (functional mode unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (runs/signoff.csv)
+     - ECO
+   * - Setup slack at SS
+     - +16.4 ps
+     - +3.8 ps
+   * - Hold slack at FF (both modes)
+     - +3.8 ps
+     - +0.9 ps
+   * - Cell area
+     - 7,810.39 um2
+     - 7,893.48 um2
+   * - Synthesized cells
+     - 49,704
+     - 50,191
+   * - Placed cells
+     - 55,532
+     - 56,402
+   * - Power
+     - 83.49 mW
+     - 83.96 mW
+   * - Static IR drop
+     - 1.18%
+     - 1.19% (8.3 mV)
+   * - Clock skew, port skew, clock slew
+     - 91.8 ps, 35.1 ps, 44.3 ps
+     - 91.4 ps, 35.3 ps, 50.4 ps
+   * - Wire length
+     - 425,378 um
+     - 442,454 um
+   * - Router and DRC violations
+     - 0 and 0
+     - 0 and 0
+
+The command's own ECO figures: cells_added 1,121, cells_removed 251, cells_resized 83, cells_moved 3,
+nets_rerouted 2,843 (its count of nets whose routing changed, which differs from the finish step's DEF
+comparison of 1,475). The own checks on the database (``make eco-checks``) passed: starting utilization
+51.92%, aspect ratio 1.503, SLVT 10.77% of 56,402 cells, ``clk`` register skew 91.4 ps at SS, every chain
+shifts 300 or more bits (chains 4 and 5 now 1,154 flops long), and the reset simulation of the patched RTL left
+no control output unknown.
+
+Hold at FF sits at +0.9 ps in sign-off against +3.2 ps in the flow's own figure of the same database; the
+difference has not been traced.

@@ -18,7 +18,264 @@ start = "build/tgen/final.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
 reason = "the ECO removes the PREFIX register and the logic cones that it replaces, and repair may resize cells in place"
 # begin: cells removed or moved by the ECO, written by scripts/eco_frozen_except.py from its summary
-except = []
+# 251 removed: registers of the removed PREFIX register and the gates that only they or the replaced
+# logic cones drove; 3 moved: cells that repair resized and legalization moved
+except = [
+  "_75978_",
+  "_75979_",
+  "_75980_",
+  "_75981_",
+  "_75982_",
+  "_75983_",
+  "_75985_",
+  "_75986_",
+  "_75987_",
+  "_75995_",
+  "_75996_",
+  "_75997_",
+  "_76002_",
+  "_76003_",
+  "_76010_",
+  "_76011_",
+  "_76012_",
+  "_76013_",
+  "_76014_",
+  "_76015_",
+  "_76016_",
+  "_76017_",
+  "_76018_",
+  "_76019_",
+  "_76020_",
+  "_76021_",
+  "_76022_",
+  "_76023_",
+  "_76024_",
+  "_76025_",
+  "_76026_",
+  "_76027_",
+  "_76028_",
+  "_76030_",
+  "_76031_",
+  "_76032_",
+  "_76033_",
+  "_76034_",
+  "_76035_",
+  "_76036_",
+  "_76037_",
+  "_76038_",
+  "_76039_",
+  "_76040_",
+  "_76041_",
+  "_76043_",
+  "_76044_",
+  "_76045_",
+  "_76046_",
+  "_76047_",
+  "_76048_",
+  "_76049_",
+  "_76050_",
+  "_76058_",
+  "_76059_",
+  "_76060_",
+  "_76061_",
+  "_76062_",
+  "_76063_",
+  "_76071_",
+  "_76072_",
+  "_76073_",
+  "_76074_",
+  "_76075_",
+  "_76076_",
+  "_76077_",
+  "_76078_",
+  "_76079_",
+  "_76080_",
+  "_76081_",
+  "_76082_",
+  "_76083_",
+  "_76084_",
+  "_76085_",
+  "_76088_",
+  "_76089_",
+  "_76091_",
+  "_76092_",
+  "_76093_",
+  "_76095_",
+  "_76097_",
+  "_76098_",
+  "_76099_",
+  "_76100_",
+  "_76101_",
+  "_76102_",
+  "_76103_",
+  "_76104_",
+  "_76105_",
+  "_76106_",
+  "_76107_",
+  "_76108_",
+  "_76109_",
+  "_76110_",
+  "_76111_",
+  "_76112_",
+  "_76113_",
+  "_76114_",
+  "_76115_",
+  "_76118_",
+  "_76119_",
+  "_76120_",
+  "_76121_",
+  "_76122_",
+  "_76123_",
+  "_76125_",
+  "_76126_",
+  "_76127_",
+  "_76128_",
+  "_76129_",
+  "_76130_",
+  "_76131_",
+  "_76132_",
+  "_76147_",
+  "_76150_",
+  "_76151_",
+  "_76152_",
+  "_76153_",
+  "_76155_",
+  "_76156_",
+  "_76157_",
+  "_76159_",
+  "_76160_",
+  "_76161_",
+  "_76162_",
+  "_76163_",
+  "_76166_",
+  "_76167_",
+  "_76168_",
+  "_76169_",
+  "_76170_",
+  "_76171_",
+  "_76172_",
+  "_76173_",
+  "_76175_",
+  "_76222_",
+  "_76224_",
+  "_76225_",
+  "_76227_",
+  "_76228_",
+  "_76229_",
+  "_76230_",
+  "_76231_",
+  "_76232_",
+  "_76233_",
+  "_76235_",
+  "_76236_",
+  "_76238_",
+  "_76239_",
+  "_76240_",
+  "_76242_",
+  "_76243_",
+  "_76245_",
+  "_76246_",
+  "_80020_",
+  "_80021_",
+  "_80022_",
+  "_80023_",
+  "_80024_",
+  "_80025_",
+  "_80026_",
+  "_80027_",
+  "_80028_",
+  "_80030_",
+  "_80031_",
+  "_80032_",
+  "_80033_",
+  "_80034_",
+  "_80035_",
+  "_80036_",
+  "_80037_",
+  "_80038_",
+  "_80039_",
+  "_80040_",
+  "_80041_",
+  "_80042_",
+  "_80043_",
+  "_80044_",
+  "_80045_",
+  "_80046_",
+  "_80047_",
+  "_80049_",
+  "_80050_",
+  "_80051_",
+  "_80052_",
+  "_85438_",
+  "_85442_",
+  "_85443_",
+  "_85444_",
+  "_85445_",
+  "_85447_",
+  "_86473_",
+  "_86475_",
+  "_86476_",
+  "_86494_",
+  "_86495_",
+  "_86497_",
+  "_86498_",
+  "_86499_",
+  "_86501_",
+  "_86502_",
+  "_86503_",
+  "_86505_",
+  "_86507_",
+  "_86508_",
+  "_86510_",
+  "_86511_",
+  "_86512_",
+  "_86513_",
+  "_86514_",
+  "_87116_",
+  "_87117_",
+  "_87118_",
+  "_87119_",
+  "_87120_",
+  "_87121_",
+  "_87122_",
+  "_87123_",
+  "_87124_",
+  "_87125_",
+  "_87126_",
+  "_87127_",
+  "_87128_",
+  "_87129_",
+  "_87130_",
+  "_87131_",
+  "_87132_",
+  "_87133_",
+  "_87134_",
+  "_87135_",
+  "_87136_",
+  "_87137_",
+  "_87138_",
+  "_87139_",
+  "_87239_",
+  "_87240_",
+  "_87251_",
+  "_87268_",
+  "_87269_",
+  "place8917",
+  "place8918",
+  "place8919",
+  "place8920",
+  "u_config.cfg_prefix[0]$_SDFFE_PN0P_",
+  "u_config.cfg_prefix[1]$_SDFFE_PN0P_",
+  "u_config.cfg_prefix[2]$_SDFFE_PN0P_",
+  "u_config.cfg_prefix[3]$_SDFFE_PN0P_",
+  "u_config.cfg_prefix[4]$_SDFFE_PN0P_",
+  "u_config.cfg_prefix[5]$_SDFFE_PN1P_",
+  "u_config.cfg_prefix[6]$_SDFFE_PN0P_",
+  "u_config.cfg_prefix[7]$_SDFFE_PN0P_",
+  "_66831_",
+  "place8575",
+  "place8599",
+]
 # end: cells removed or moved by the ECO
 
 # the ECO's own figures, recorded without bounds
