@@ -139,6 +139,14 @@ proc resolve {reference} {
         set net [new_net]
         $term connect $net
       }
+      # new logic reads an input port behind the port's buffer, as the frozen logic does, so that no port meets
+      # logic without a buffer between
+      if {[$term getIoType] eq "INPUT" && [llength [$net getITerms]] == 1} {
+        set load [[lindex [$net getITerms] 0] getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} {
+          return [net_of [find_iterm $load Y]]
+        }
+      }
       return $net
     }
     pin {
