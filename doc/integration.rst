@@ -243,25 +243,38 @@ The ECO database
 
 The late change (the per-flow prefix, see the interface specification's
 section Late change: per-flow prefix) is taken into the frozen database as an
-ECO (``make eco``). The ECO database has not been completed yet: its first
-full run stopped in detailed routing (runs/eco-prefix.rst), so what follows
-describes the ECO's plan and its patch step, and its views are not built. It
-keeps the outline, every pin with its shape, layer and
-order, the macros and every frozen cell in place; the sign-off configuration
-of the ECO database checks this against the frozen database. At the pins, only
-the meaning of ``trace_open_data[47:40]`` changes: the frozen database ignores
-these bits, and the ECO database reads them as the flow's prefix. A trace
-replay unit written for the frozen database sends zeros there, which the ECO
-database takes as a prefix of 0.
+ECO (``make eco``; runs/eco-prefix.rst). The ECO database keeps the outline,
+every pin with its shape, layer and order, the macros and every frozen cell in
+place, except the removed cells and three repair buffers that the patch step
+resized and legalization moved; the sign-off configuration of the ECO database
+(signoff/tgen_eco.toml, table ``frozen``) checks this against the frozen
+database. Its LEF abstract and pin order, written by ``make eco-views``, are
+the same as the frozen database's, line for line, so the chip's floorplan and
+routing to the block stay as they are.
+
+At the pins, only the meaning of ``trace_open_data[47:40]`` changes: the frozen
+database ignores these bits, and the ECO database reads them as the flow's
+prefix. Its timing model therefore carries setup and hold arcs for these eight
+inputs, which the frozen model does not (318 timing groups against 302). A
+trace replay unit written for the frozen database sends zeros there, which the
+ECO database takes as a prefix of 0.
 
 At the registers, the ECO removes the eight flops of the ``PREFIX`` register
 (``u_config.cfg_prefix``) and adds 24: the captured prefix of the open
 (``u_receive.u_open.prefix``) and the prefix in the receiver's c3 and c4
 registers (``u_receive.u_pipeline.c3_prefix``, ``c4_prefix``). Each added flop
-is a scan flop stitched in after the nearest flop of its clock; after the
-ECO's patch step chains 0 to 3 hold 1,146 flops each, chains 4 and 5 hold
-1,154, chain 6 holds 1,145 and chain 7 holds 91, so chains 6 and 7 invert, as
-in the frozen database.
+is a scan flop stitched in after the nearest flop of its clock: chains 0 to 3
+hold 1,146 flops each, chains 4 and 5 hold 1,154, chain 6 holds 1,145 and
+chain 7 holds 91, so chains 6 and 7 invert, as in the frozen database. A
+tester's scan patterns for the frozen database do not fit the ECO database.
+
+The ECO database signs off at +2.5 ps of setup at SS and +3.0 ps of hold at FF
+(against +16.4 and +3.8 ps for the frozen database), so the hold margin inside
+the block is smaller still than the 4 to 6 ps by which flat chip timing has
+been seen to read a block's hold worse; the chip's flat timing should be run on
+the ECO database's views before the top is closed. ``make eco-views`` writes
+its views into ``build/tgen_eco/views`` as described below; the figures in the
+tables below are of the frozen database.
 
 Hand-off views
 ==============

@@ -118,6 +118,9 @@ wrote the 251 removed and 3 moved cells into the [frozen] except list of signoff
 Sign-off of this database
 -------------------------
 
+(This is the first routed ECO database, built with the scripts of commit c41893e. The rebuild below replaced it.)
+
+
 ``signoff run signoff/tgen_eco.toml --record -j 12`` (17 minutes) read SIGNOFF FAIL: 28 checks passed, among
 them frozen (outline, pins, pin order, placement with the except list), equiv (against the patched RTL's
 netlist), rtl, slack, drc, lvs, routing, ir, gatesim, bench, coverage and mutants, and one item failed::
@@ -175,3 +178,79 @@ no control output unknown.
 
 Hold at FF sits at +0.9 ps in sign-off against +3.2 ps in the flow's own figure of the same database; the
 difference has not been traced.
+
+Rebuild with the port rule
+--------------------------
+
+Commit c814f3b makes the patch step connect new logic behind an input port's buffer: a port reference of an
+input whose net feeds a single buffer resolves to that buffer's output net. ``make eco eco-gds THREADS=8``
+then ran again from the patch step on the same frozen database:
+
+* ``eco_1_patch`` (190.7 s): 997 cells added, 251 removed, 1,736 nets changed; repair on placement
+  parasitics 153 cells added or resized; estimated setup +7.6 ps and hold +11.5 ps.
+* ``eco_3_route`` (78.8 minutes, 27.8 GB at 8 threads): the net of the listed pin stripped first, one attempt,
+  5,852, 1,182, 980, 45, 5, 4, 4 and 0 violations after iterations 0 to 7. Setup -41.7 ps (TNS -290.8 ps) at
+  SS and hold +3.2 ps at FF on the extracted wires.
+* ``eco_3_extract`` (50.9 s) and ``eco_4_repair`` (107.2 s): four rounds of threshold-flavour swaps (67 swaps)
+  took setup to +2.5 ps, hold unchanged at +3.2 ps; nothing left for cell-adding repair, so no second route.
+* ``eco_5_finish`` (about 100 s) and ``eco-gds`` (14.3 s)::
+
+    cells added 1119
+    cells removed 251
+    cells resized (master changed) 71
+    cells moved 3
+    nets added 1119
+    nets removed 251
+    nets rerouted (routing differs from the frozen DEF) 1459
+    cell area before 7810.4 um2, after 7893.3 um2
+    setup WNS at SS before 16.4 ps, after 2.5 ps
+    hold WNS at FF before 3.8 ps, after 3.2 ps
+    detailed route violations in the last report 0
+
+scripts/eco_frozen_except.py wrote the same except list (251 removed, 3 moved). ``signoff run
+signoff/tgen_eco.toml --record -j 12`` (about 17 minutes) read SIGNOFF PASS: 29 passed, with antenna, rebuilt,
+levels, faults and record not applicable (record: the run wrote the figures). ``electrical`` passes all 13 items.
+The ``rtl`` check notes that 8 of 25,816 compare points (bits of ``u_receive.u_open.open_request_allowance``)
+rest on 20,000 random cycles rather than a proof.
+
+.. list-table:: Sign-off figures of the rebuilt ECO database (functional mode unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (runs/signoff.csv)
+     - ECO
+   * - Setup slack at SS
+     - +16.4 ps
+     - +2.5 ps
+   * - Hold slack at FF (both modes)
+     - +3.8 ps
+     - +3.0 ps
+   * - Cell area
+     - 7,810.39 um2
+     - 7,893.28 um2
+   * - Synthesized cells, placed cells
+     - 49,704 and 55,532
+     - 50,191 and 56,400
+   * - Power, static IR drop
+     - 83.49 mW, 1.18%
+     - 83.96 mW, 1.19% (8.3 mV)
+   * - Clock skew, port skew, clock slew
+     - 91.8 ps, 35.1 ps, 44.3 ps
+     - 91.5 ps, 35.3 ps, 46.2 ps
+   * - Wire length
+     - 425,378 um
+     - 442,383 um
+   * - Router and DRC violations
+     - 0 and 0
+     - 0 and 0
+
+The command's ECO figures: cells_added 1,119, cells_removed 251, cells_resized 71, cells_moved 3, nets_rerouted
+2,824. ``make eco-checks`` passed on this database: starting utilization 51.92%, aspect ratio 1.503, SLVT
+10.76% of 56,400 cells, ``clk`` register skew 91.5 ps at SS, all eight chains shift (chains 4 and 5 of 1,154
+flops), and the reset simulation of the patched RTL left no control output unknown. ``make eco-views`` built
+the views; the LEF abstract and the pin order equal those of the frozen database line for line (a run of
+``make views`` on the frozen database), the four standalone SDC files read back without the sign-off helper,
+and the timing models hold 318 timing groups against the frozen 302 (setup and hold of
+``trace_open_data[47:40]``, which the ECO database reads).
+
+Not run: ``make signoff`` in its two-database form as one command, and the release run.

@@ -16,3 +16,4 @@ hold-buffers,2026-12-24,final,16.4,0.0,3.8,0,0,8001.0,53.8,"read-only analysis o
 signoff-make,2026-12-24,final,16.4,0.0,3.8,0,0,8001.0,53.8,"one make signoff THREADS=8 from a fresh clone of 0e41953 with empty build and HOME: 115 min, SIGNOFF PASS with the record compared (23 of 23 equal) and the die-area goal, own checks pass; DEF identical to the earlier rebuild"
 eco-prefix,2026-12-24,eco_2_place,7.6,0.0,11.5,,,7893.5,,"late change as an ECO on the frozen database: 57 changed endpoints, 997 cells added, 251 removed, 155 by repair on placement parasitics; detailed route stopped in iteration 2 on DRT-1231 at an untouched pin (u_ring_node.frame[44]/SE); no routed ECO database"
 eco-prefix-route,2026-12-24,final,3.8,0.0,0.9,0,0,7893.5,54.0,"ECO routed in one attempt with the stopping pin's net stripped first: 0 violations in 74 min; 74 flavour swaps took setup from -38.7 to +3.8 ps; sign-off 28 passed, electrical:port_buffers failed (new gate on trace_open_valid ahead of its buffer)"
+eco-prefix-port,2026-12-24,final,2.5,0.0,3.0,0,0,7893.3,54.0,"ECO rebuilt with new logic behind an input port's buffer: one route attempt to 0 violations in 79 min, 67 flavour swaps took setup from -41.7 to +2.5 ps; SIGNOFF PASS on signoff/tgen_eco.toml (29 passed), eco-checks and eco-views pass"

@@ -17,86 +17,79 @@ in doc/layout_placed.png.
 
 The RTL was frozen at commit e0234c8, and the outline with it: a die of 244.512 x 164.160 um around a core of
 240.192 x 159.840 um. After freeze an RTL change needs a reason from a report, a review or a failing test. Two
-changes followed, both for the `rtl` check's report, which could not pair the netlist with the RTL: the
-active-set ages became one packed vector, and a refill mask bit that duplicated a one-hot bit was removed
-(commit 798db25, runs/rtl-pairing.rst). Neither changes the function.
+changes followed, both for the `rtl` check's report, which could not pair the netlist with the RTL (commit
+798db25, runs/rtl-pairing.rst); neither changes the function. The late change is taken as an ECO (below).
 
-Figures below are of the frozen database. They are from the database that `make signoff` rebuilt from a
-clean clone of commit 943a042's content (runs/signoff-clean-rebuild.rst) and from the whole
-`signoff run signoff/tgen.toml --record` on it, run from the project's root at commit 943a042
-(runs/signoff.csv), unless the row says otherwise. The single `make signoff` from a clean clone of commit
-0e41953 (runs/signoff-make.rst) rebuilt the same database bit for bit and its record check found all 23
-figures equal. The ECO database has no figures yet: see The late change below.
-That run read SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge. The bench gained a guard-slot monitor and a case at commit 7b0c13e; the design, bench,
-coverage, mutants and gate-simulation checks were run again there on the same netlists and gave the same
-figures.
+Sources. Frozen database: the whole `signoff run signoff/tgen.toml --record` at commit 943a042 on the database
+that `make signoff` rebuilt from a clean clone (runs/signoff.csv, rows `tgen`); one `make signoff` from a fresh
+clone of commit 0e41953 rebuilt it bit for bit and its record check found all 23 figures equal
+(runs/signoff-make.rst). ECO database: one `make eco THREADS=8` with the scripts of commit c814f3b on the frozen database above, the whole `signoff run signoff/tgen_eco.toml --record` on it (runs/eco-prefix.rst; runs/signoff.csv, rows `tgen_eco`), `make eco-checks` and `make eco-views` on the same database.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Frozen database | ECO database |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +16.4 ps at SS after extraction | sign-off |
-| Hold | no violation at any corner | +3.8 ps at FF in both modes (func, shift) | sign-off |
-| Received descriptors | one every 2 cycles | 2.000 cycles per descriptor | sign-off bench `+test=workload` |
-| Transmit descriptors | one every 2 cycles | 2.000 cycles per descriptor | sign-off bench `+test=workload` |
-| Grant latency | at most 10 cycles | 8 cycles | sign-off bench `+test=latency` |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | sign-off |
-| Mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | sign-off |
-| Cells | about 50,000 | 49,704 synthesized at `ACTIVE_ENTRIES` = 44 | sign-off size check; runs/sizing-active-entries.rst for the choice of 44 |
-| Macro area | 12,640 um2 (16 macros) | 12,640.3 um2 | sign-off |
-| Starting utilization | 52%, outline about 1.5:1 | 51.9%, core aspect ratio 1.503 | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 10.55% of 55,532 standard cells | `make check-slvt` |
-| Clock-pin slew | at most 60 ps at TT | 44.3 ps; `clk` skew 91.8 ps at SS | sign-off, `make check-clocks` |
-| Port registers | within 5% of the period of the mean clock arrival | 35.1 ps (limit 58.8) | sign-off |
-| Slew and capacitance | Liberty limits | no pin over a limit at SS or FF | sign-off |
-| Static IR drop | at most 3% per rail | 1.18% (8.3 mV) at 83.5 mW, fed from 16 um bumps at a 50 um pitch | sign-off |
-| Routing | signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 0 overflow, 0 router markers, DRC 0, LVS clean | sign-off |
-| Scan and reset | every chain shifts, no control output unknown after reset | 8 chains, 300 or more bits each; all control outputs known | `make scan-shift`, `make reset-x` |
+| Sign-off | SIGNOFF PASS | PASS: 28 passed, nothing pending | PASS: 29 passed, nothing pending |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +16.4 ps at SS | +2.5 ps at SS |
+| Hold | no violation at any corner | +3.8 ps at FF in both modes | +3.0 ps at FF in both modes |
+| Received and transmitted descriptors | one every 2 cycles each | 2.000 and 2.000 cycles per descriptor | 2.000 and 2.000 |
+| Grant latency | at most 10 cycles | 8 cycles | 8 cycles |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | 99.39% and 98.88% |
+| Mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | 27 of 30, 17 of 20 |
+| Cells | about 50,000 | 49,704 synthesized at `ACTIVE_ENTRIES` = 44 (runs/sizing-active-entries.rst) | 50,191 synthesized |
+| Macro area | 12,640 um2 (16 macros) | 12,640.3 um2 | 12,640.3 um2 |
+| Starting utilization | 52%, outline about 1.5:1 | 51.9%, core aspect ratio 1.503 (`make check-floorplan`) | the same outline and floorplan (`make eco-checks`) |
+| SLVT share | at most 28% of cells | 10.55% of 55,532 standard cells (`make check-slvt`) | 10.76% of 56,400 standard cells (`make eco-checks`) |
+| Clock-pin slew, skew | at most 60 ps at TT | 44.3 ps; `clk` skew 91.8 ps at SS | 46.2 ps; `clk` skew 91.5 ps at SS |
+| Port registers | within 5% of the period of the mean clock arrival | 35.1 ps (limit 58.8) | 35.3 ps |
+| Slew and capacitance | Liberty limits | no pin over a limit at SS or FF | no pin over a limit at SS or FF |
+| Power, static IR drop | at most 3% per rail | 83.5 mW, 1.18% (8.3 mV) from 16 um bumps at a 50 um pitch | 84.0 mW, 1.19% (8.3 mV) |
+| Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, 0 router markers, DRC 0, LVS clean | M2 to M7, 0 router markers, DRC 0, LVS clean |
+| Scan and reset | every chain shifts, no control output unknown after reset | 8 chains, 300 or more bits each; all control outputs known | 8 chains, 300 or more bits each; all control outputs known on the patched RTL |
 
 ## The late change
 
 The unscheduled prefix moves from the `PREFIX` register to each flow: bits 47:40 of the open command, stored
 in the spare byte of the flow-size word and read with it (doc/spec.rst and doc/interface.rst, section Late
 change: per-flow prefix, reviewed in doc/design_review.rst rows 25 to 29). It is taken as an ECO on the frozen
-routed database: eco/ holds the patches of the RTL, the bench, design.json and the models, and `make eco`
-applies them to a copy, synthesizes it with the frozen script and edits the database (runs/eco-prefix.rst).
+routed database, whose RTL, bench and flow scripts stay as they are: eco/ holds the patches of the RTL, the
+bench, design.json and the models, `make eco-src` applies them to a copy, and `make eco` synthesizes the copy
+with the frozen script, finds the changed registers' cones (scripts/eco_points.py), takes them into the
+database with the other cells locked, repairs, routes incrementally and fills (flow/eco_*.tcl;
+runs/eco-prefix.rst).
 
-All ECO figures come from one `make eco THREADS=8` on the content of commit 9704134 (runs/eco-prefix.rst).
+The ECO's cell report, from its finish step (build/tgen_eco/reports/eco_summary.txt) and sign-off:
 
-| ECO figure | Value | Source |
-|---|---|---|
-| Changed endpoints | 57 of 18,057 (8,469 of another structure proven equal by ABC) | eco_points |
-| Registers | 24 added (open prefix, c3 and c4 prefix), 8 removed (`PREFIX`) | eco_points |
-| Cells added by the patch | 997 (973 logic cells, 24 scan flops); 251 removed | patch step |
-| Cells added or resized by repair | 155 on placement parasitics, among them 124 inserted buffers (95 for slew and capacitance, 7 for setup, 22 for hold) | patch step |
-| Cell area | 7,810.4 um2 before, 7,893.5 um2 after the patch step | patch step |
-| Setup at SS, hold at FF | +16.4 ps and +3.8 ps before; +7.6 ps and +11.5 ps estimated on placement parasitics after | patch step; no routed figure yet |
-| Detailed route | stopped in iteration 2 on DRT-1231 at an untouched pin; 1,146 violations after iteration 1 | route step |
-| Patched bench | 12 runs pass; coverage 99.39% / 98.88%; mutants 27 of 30 and 17 of 20 | `make eco-test`; coverage and mutants from a run on the same patches |
+| ECO figure | Value |
+|---|---|
+| Changed endpoints | 57 of 18,057 (8,469 of another structure proven equal by ABC) |
+| Registers | 24 added (open prefix, c3 and c4 prefix), 8 removed (`PREFIX`) |
+| Cells added | 1,119: 997 by the patch (973 logic cells, 24 scan flops) and 122 buffers of its repair on placement parasitics |
+| Cells removed | 251: the 8 `PREFIX` flops and 243 gates left without loads |
+| Cells resized | 71 frozen cells whose master changed: by the patch step's repair on placement parasitics and by 67 threshold-flavour swaps after routing |
+| Cells moved | 3 repair buffers of the frozen database, resized and legalized; every other frozen cell stands where it stood |
+| Nets rerouted | 1,459 whose routing differs from the frozen DEF (sign-off's own count: 2,824), 1,119 added, 251 removed |
+| Cell area | 7,810.4 um2 before, 7,893.3 um2 after |
+| Setup at SS, hold at FF | +16.4 ps and +3.8 ps before; +2.5 ps and +3.0 ps after (sign-off) |
+| Detailed route | one attempt in 79 minutes to 0 violations (8 passes), at 27.8 GB on 8 threads, after stripping the net of the pin on which an earlier run stopped (DRT-1231); setup read -41.7 ps on the routed wires, and 67 threshold-flavour swaps, which move no wire, brought it to +2.5 ps |
+| Patched bench | 12 runs pass; coverage 99.39% / 98.88%; mutants 27 of 30 and 17 of 20 |
+
+## Release 1.0
+
+Release 1.0 has not been run. Both databases are signed off (SIGNOFF PASS), but the release run, one `make signoff` from a fresh clone with an empty build folder followed by `signoff run --release` on both configurations, takes about four hours on 8 threads (87 minutes for the frozen database, about 90 for the ECO, 17 to 23 for each sign-off run, then the checks and views) and has not been started.
 
 ## Status
 
 Closed: the specification (doc/), the protocol and pipeline model checks (`make model`), the RTL (frozen), the
 self-checking testbench with its reference model (all 12 runs pass, coverage and mutants above their bars and
 in CI), the constraints for the functional and scan-shift modes, the flow from synthesis to GDS with scan, the
-designed clock tree and power grid and the repair of the routed database, and sign-off of the full-size
-block: the whole run on the rebuilt database reads SIGNOFF PASS, and nothing stands in signoff/pending.
-One `make signoff THREADS=8` from a fresh clone of commit 0e41953, with an empty build folder and an empty
-home folder, read SIGNOFF PASS by itself in 115 minutes: 28 checks passed, the record check compared all 23
-figures with runs/signoff.csv and found them equal, the die-area goal held, nothing stood in signoff/pending,
-and the five own checks passed (runs/signoff-make.rst). Its database is identical to the one the figures
-above come from. `make signoff` no longer rewrites the record; `make record` does, after a change that moves
-the figures.
+designed clock tree and power grid and the repair of the routed database, and sign-off of the frozen
+full-size block: SIGNOFF PASS with nothing pending, by itself in one `make signoff` from a fresh clone of
+commit 0e41953 (runs/signoff-make.rst). The late change: specified, reviewed, patched with its bench (12 runs
+pass in `make eco-test`, in CI) and models (`make eco-model`). The ECO database: built by `make eco` on the frozen database, routed to 0 violations, and signed off: the whole `signoff run signoff/tgen_eco.toml --record` reads SIGNOFF PASS (29 passed, among them frozen, equiv, rtl, slack at both corners in both modes, drc, lvs and gatesim; runs/eco-prefix.rst), and its own checks pass (`make eco-checks`). The hand-off views of both databases are built by `make views` and `make eco-views` (doc/integration.rst).
 
 Open:
-- The ECO database: specified, reviewed, patched in eco/ with its bench (12 runs pass on the patched copy in
-  `make eco-test`) and models (`make eco-model`), and built through the patch step; its detailed route
-  stopped on DRT-1231 at an untouched pin in its first complete run, so it has no routed database, no
-  sign-off run of signoff/tgen_eco.toml, no own checks and no views yet. The route step's retry now handles
-  a pin without an access point; it has not run.
-- Hand-off views: `make views` builds those of the frozen database (doc/integration.rst gives the figures of
-  one run on the signed-off database); those of the ECO database wait for it.
-- `make signoff` now rebuilds and signs off both databases; in that form it has not been run.
-- Release 1.0: not run.
+- `make signoff` in its two-database form (both databases rebuilt from a clean checkout, both sign-off runs, the
+  own checks and the views of both) has not been run as one command; its parts were run one by one.
+- Release 1.0: not run (see above).
 
 Known weaknesses of the implementation:
 - Hold repair adds 6,633 buffers, 11.9% of the placed cells, and 90% of them sit on scan links. The chains are
@@ -104,16 +97,23 @@ Known weaknesses of the implementation:
   clock-gate branches, where the hold check keeps most of the 5% clock derate. Stitching the chains again by
   clock leaf after the tree is estimated to remove about 5,500 of them (runs/hold-buffers.rst); the frozen
   flow is not changed for it.
-
 - The ECO's change finder reuses a database net only where ABC proves it equal to a net of the new cones,
   and copies the rest of each changed cone: 973 cells for a change of a few dozen gates of function. Its
-  synthesis of the patched copy also came out differently in two folders for the same RTL (a working-folder
-  effect not traced), so the plan depends on where the copy is synthesized; `make eco` always uses
-  build/tgen_eco/src.
-- The ECO's detailed route works over the whole block (about 65 minutes and 27 GB on 8 threads), not only
-  over the changed nets.
-- Hold inside the block closed at +3.8 ps, below the 4 to 6 ps by which flat chip timing has been seen to read
-  a block's hold worse than the block alone.
+  synthesis of the patched copy came out differently when run from another folder inside the checkout (not
+  traced); a second clone at another absolute path gave the same netlist byte for byte, and `make eco`
+  always synthesizes in build/tgen_eco/src.
+- The ECO's detailed route works over the whole block (about 75 minutes and 27 GB on 8 threads), not only
+  over the changed nets. An attempt that stops on DRT-1231 (a pin without access point) costs a whole new
+  attempt; eco/route_pins.txt lists the one pin on which an earlier run stopped, so that its net is stripped
+  first.
+- The ECO's repair after routing moves cells between threshold flavours by a copy of the frozen flow's swap,
+  since the frozen scripts stay unchanged.
+- Hold inside the block closed at +3.8 ps in the frozen database and at +3.0 ps in the ECO database, below the
+  4 to 6 ps by which flat chip timing has been seen to read a block's hold worse than the block alone. Setup
+  of the ECO database closed at +2.5 ps.
+- In the ECO database's `rtl` check, 8 of 25,816 compare points (bits of
+  `u_receive.u_open.open_request_allowance`) rest on 20,000 random cycles, not on a proof; the check passes
+  and says so in a note.
 
 Known weaknesses of the verification, found by the mutants check and by reasoning:
 - Three mutants of the general draw survive. One holds bit 1 of entry 40's age at 0 in the idle test; an idle
@@ -171,7 +171,7 @@ KLayout, GNU patch for the late change's copy and, for `make model`, rumur with 
 | model/ | Murphi models of the grant protocol and the update pipeline |
 | constraints/ | SDC for the modes `func` and `shift`, and the flow's variant |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the ECO stages (eco_*.tcl) |
-| eco/ | the late change as patches of the RTL, the bench, design.json and the models, applied to a copy by `make eco-src` |
+| eco/ | the late change as patches of the RTL, the bench, design.json and the models, applied to a copy by `make eco-src`, and the pins whose nets the ECO's detailed route strips before it starts (route_pins.txt) |
 | scripts/ | the floorplan check, the own sign-off checks, the bump feed points, the layout picture, the ECO's change finder and the hand-off views |
 | signoff/ | the sign-off configuration and the locked limits; a pending list stands there while any check is open |
 | runs/ | the table of runs and a record of each run that decided something |
