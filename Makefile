@@ -37,9 +37,16 @@ define run
 	@cat $(LOGS)/$(1).time
 endef
 
+# Synthesis does not repeat itself run to run with the installed yosys: the same RTL and script give one of a few
+# netlists (runs/synthesis-repeatability.rst). The frozen database was built from the netlist whose checksum is in
+# flow/synth.sha256, so synthesis runs again, up to SYNTH_ATTEMPTS times, until it draws that one
+# (scripts/synth_pinned.sh), and stops if it does not, rather than build a database that sign-off's record and
+# frozen checks would reject hours later. SYNTH_PIN= (empty) takes the first netlist drawn.
+SYNTH_ATTEMPTS ?= 12
+SYNTH_PIN ?= flow/synth.sha256
 $(BUILD)/1_synth.inputs: $(RTL) flow/synth.tcl
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
-	$(call run,1_synth,$(YOSYS) -c flow/synth.tcl)
+	$(call run,1_synth,sh scripts/synth_pinned.sh $(SYNTH_ATTEMPTS) "$(SYNTH_PIN)" $@ $(YOSYS) -c flow/synth.tcl)
 
 $(BUILD)/2_scan.inputs: $(BUILD)/1_synth.v flow/scan.tcl $(STAGE_COMMON)
 $(BUILD)/2_scan.odb: $(BUILD)/2_scan.inputs
@@ -254,9 +261,12 @@ $(ECO)/src/sources.sha256 $(ECO)/src/rtl.sha256 &: $(ECO)/src.inputs
 	cd $(ECO)/src && find . -type f ! -name "*.sha256" | sort | xargs sha256sum > sources.sha256
 
 # the frozen synthesis script reads rtl/ and writes build/tgen/ under its working folder
+# the ECO was built from the patched netlist whose checksum is in eco/synth.sha256 (see SYNTH_PIN above)
+ECO_SYNTH_PIN ?= eco/synth.sha256
 $(ECO)/1_synth.inputs: $(ECO)/src/rtl.sha256 flow/synth.tcl
 $(ECO)/1_synth.v: $(ECO)/1_synth.inputs
-	$(call run,eco_synth,sh -c 'cd $(ECO)/src && $(YOSYS) -c "$(CURDIR)/flow/synth.tcl"')
+	$(call run,eco_synth,sh scripts/synth_pinned.sh $(SYNTH_ATTEMPTS) "$(ECO_SYNTH_PIN)" $(ECO)/src/build/tgen/1_synth.v \
+	  sh -c 'cd $(ECO)/src && $(YOSYS) -c "$(CURDIR)/flow/synth.tcl"')
 	cp $(ECO)/src/build/tgen/reports/synth_stat.txt $(ECO)/reports/synth_stat.txt
 	cp $(ECO)/src/build/tgen/1_synth.v $@
 
@@ -289,7 +299,7 @@ eco-route-attempt: private LOGS := $(ECO)/logs
 eco-route-attempt:
 	$(call run,eco_3_route,$(OPENROAD) flow/eco_route.tcl)
 
-$(ECO)/eco_4_repair.inputs: $(ECO)/eco_3_route.odb flow/eco_extract.tcl flow/eco_repair.tcl $(ECO_COMMON)
+$(ECO)/eco_4_repair.inputs: $(ECO)/eco_3_route.odb flow/eco_extract.tcl flow/eco_repair.tcl eco/hold_swaps.txt $(ECO_COMMON)
 $(ECO)/eco_4_repair.odb: $(ECO)/eco_4_repair.inputs
 	$(call run,eco_3_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run,eco_4_repair,$(OPENROAD) flow/eco_repair.tcl)
@@ -341,6 +351,7 @@ eco-test: eco-src
 	sh tests/cases/eco_src_bad_patch.sh
 	sh tests/cases/eco_frozen_except_empty.sh
 	sh tests/cases/eco_rerouted_cut_def.sh
+	sh tests/cases/synth_pinned_draws.sh
 
 # the README's picture: a routed database's wires on M6 and M7 with the macros outlined
 PICTURE_DB ?= $(ECO)

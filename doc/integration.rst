@@ -245,7 +245,7 @@ The late change (the per-flow prefix, see the interface specification's
 section Late change: per-flow prefix) is taken into the frozen database as an
 ECO (``make eco``; runs/eco-prefix.rst). The ECO database keeps the outline,
 every pin with its shape, layer and order, the macros and every frozen cell in
-place, except the removed cells and three repair buffers that the patch step
+place, except the 261 removed cells and one repair buffer that the patch step
 resized and legalization moved; the sign-off configuration of the ECO database
 (signoff/tgen_eco.toml, table ``frozen``) checks this against the frozen
 database. Its LEF abstract and pin order, written by ``make eco-views``, are
@@ -268,11 +268,14 @@ hold 1,146 flops each, chains 4 and 5 hold 1,154, chain 6 holds 1,145 and
 chain 7 holds 91, so chains 6 and 7 invert, as in the frozen database. A
 tester's scan patterns for the frozen database do not fit the ECO database.
 
-The ECO database signs off at +2.5 ps of setup at SS and +3.0 ps of hold at FF
-(against +16.4 and +3.8 ps for the frozen database), so the hold margin inside
-the block is smaller still than the 4 to 6 ps by which flat chip timing has
-been seen to read a block's hold worse; the chip's flat timing should be run on
-the ECO database's views before the top is closed. ``make eco-views`` writes
+The ECO database signs off at +6.4 ps of setup at SS and +0.7 ps of hold at FF
+(against +16.4 and +3.8 ps for the frozen database). The +0.7 ps is the path
+from the input ``trace_open_data[47]`` to the new flop
+``u_receive.u_open.prefix[7]``, timed against the port budget of the reference
+register; the next worst hold path inside the block has +3.2 ps. Both lie
+below the 4 to 6 ps by which flat chip timing has been seen to read a block's
+hold worse, so the chip's flat timing should be run on the ECO database's views,
+with the real arrival of ``trace_open_data``, before the top is closed. ``make eco-views`` writes
 its views into ``build/tgen_eco/views`` as described below; the figures in the
 tables below are of the frozen database.
 

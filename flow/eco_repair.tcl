@@ -78,6 +78,40 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 unset_case_analysis [get_ports scan_en]
+
+# hold misses that only sign-off's timing showed (its own extraction of the routed database), mended by moving the
+# capturing flop to a slower threshold flavour, which keeps the layout: eco/hold_swaps.txt lists each cell and its
+# new master, with the miss that it mends
+set file [open eco/hold_swaps.txt]
+set hold_swaps [split [read $file] "\n"]
+close $file
+foreach line $hold_swaps {
+  set line [string trim [lindex [split $line "#"] 0]]
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 2} {
+    error "eco_4_repair: eco/hold_swaps.txt: cannot read the line '$line'"
+  }
+  lassign $line name master_name
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "eco_4_repair: eco/hold_swaps.txt names no instance of this database: $name"
+  }
+  set target [[ord::get_db] findMaster $master_name]
+  set master [$inst getMaster]
+  if {$target eq "NULL"} {
+    error "eco_4_repair: eco/hold_swaps.txt names no master $master_name"
+  }
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem] ||
+      ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> target_stem] || $stem ne $target_stem} {
+    error "eco_4_repair: eco/hold_swaps.txt: $master_name is not another flavour of $name's [$master getName]"
+  }
+  puts "eco_4_repair: [$inst getName] [$master getName] to $master_name (eco/hold_swaps.txt)"
+  $inst swapMaster $target
+}
+puts "eco_4_repair: after the listed hold swaps setup [format %.1f [sta::worst_slack -max -corner slow]] ps,\
+  hold [format %.1f [sta::worst_slack -min -corner fast]] ps"
 eco_figures eco_4_swapped
 
 set before [dict create]

@@ -253,4 +253,98 @@ the views; the LEF abstract and the pin order equal those of the frozen database
 and the timing models hold 318 timing groups against the frozen 302 (setup and hold of
 ``trace_open_data[47:40]``, which the ECO database reads).
 
-Not run: ``make signoff`` in its two-database form as one command, and the release run.
+Rebuild on the likelier netlist
+-------------------------------
+
+The database above was built from the patched netlist ``e2ea3b4a`` (first digits of its SHA-256). The release
+run of commit ef92e8f (``make signoff THREADS=8`` in a fresh clone placed beside the locked limits, started
+2026-12-24 21:28 UTC) rebuilt the frozen database bit for bit, and its whole ``signoff run signoff/tgen.toml``
+read SIGNOFF PASS (29 passed, lock among them; record 23 of 23 equal), but its ECO step synthesized the patched
+RTL to another netlist, ``18fafd8c``. Synthesis does not repeat itself run to run (runs/synthesis-repeatability.rst),
+and ``18fafd8c`` came out in 13 of 14 later runs with the tool's defaults and in 4 of 4 with the flow's new
+synthesis settings, so the ECO database is now the one the release run built from it, and make pins that
+netlist (eco/synth.sha256). The release run was stopped as its ``signoff run signoff/tgen_eco.toml`` began,
+since that configuration's except list named the cells of the other netlist's ECO. Its stages, at 8 threads:
+
+* ``eco_synth`` (117.9 s) and ``eco_points`` (145.3 s): 57 changed endpoints, 24 new and 8 removed registers; of
+  8,550 endpoints of another structure ABC proved 8,493 equal; 458 cells to create, 232 nets reused from the
+  database.
+* ``eco_1_patch`` (160.8 s): 482 cells added (458 logic cells and 24 scan flops), 261 removed (8 registers),
+  935 nets changed; repair on placement parasitics added or resized 91 cells; estimated setup +5.2 ps, hold
+  +10.1 ps.
+* ``eco_3_route`` (71.7 minutes, 27.9 GB): one attempt, 3,815, 783, 749, 32, 4, 4 and 0 violations after
+  iterations 0 to 6. Setup -33.0 ps (TNS -176.0 ps) at SS and hold +2.6 ps at FF on the extracted wires.
+* ``eco_3_extract`` (52.8 s) and ``eco_4_repair`` (109.4 s): five rounds of threshold-flavour swaps (47 swaps)
+  took setup to +6.4 ps, hold +2.6 ps; nothing left for cell-adding repair, so no second route.
+* ``eco_5_finish`` (112.9 s) and ``eco-gds`` (11.9 s)::
+
+    cells added 565
+    cells removed 261
+    cells resized (master changed) 54
+    cells moved 1
+    nets added 565
+    nets removed 261
+    nets rerouted (routing differs from the frozen DEF) 1098
+    cell area before 7810.4 um2, after 7842.0 um2
+    cells before 55532, after 55836
+    setup WNS at SS before 16.4 ps, after 6.4 ps
+    hold WNS at FF before 3.8 ps, after 2.6 ps
+    detailed route violations in the last report 0
+
+The database was copied into the project's build folder in place of the earlier one (kept aside, not signed off
+any more), scripts/eco_frozen_except.py wrote the new except list (261 removed, 1 moved), and
+``signoff run signoff/tgen_eco.toml --record -j 8`` ran on it:
+
+the first run (about 27 minutes) read SIGNOFF FAIL on ``slack`` only: hold -0.8 ps at FF in both modes on one
+of 17,679 endpoints, from the input ``trace_open_data[47]`` through the hold buffer ``hold16720`` to the new flop
+``u_receive.u_open.prefix[7]``, whose capture clock runs through the open's clock gate; the flow's own timing
+found no hold miss (worst +2.6 ps over the block). A timing session with sign-off's parasitics and constraints (read
+only) showed the flop as RVT at +0.7 ps, as SLVT at -1.4 ps, and the buffer as LVT or SLVT worse; no other swap
+of the same layout helped. eco/hold_swaps.txt lists the swap, and flow/eco_repair.tcl applies the listed swaps
+after its setup swaps; ``make eco-gds`` then ran the extraction, repair (118.2 s), finish (114.3 s) and GDS
+steps again, and the final DEF differs from the release run's in that flop's master only. The second
+``signoff run signoff/tgen_eco.toml --record -j 8`` (about 27 minutes) read SIGNOFF PASS: 29 passed, with
+antenna, rebuilt, levels, faults and record not applicable (record: the run wrote the figures). The ``rtl``
+check again notes 8 of 25,816 compare points of ``u_receive.u_open.open_request_allowance`` on random cycles.
+
+.. list-table:: Sign-off figures of the ECO database on the patched netlist 18fafd8c (functional mode unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (runs/signoff.csv)
+     - ECO
+   * - Setup slack at SS
+     - +16.4 ps
+     - +6.4 ps
+   * - Hold slack at FF (both modes)
+     - +3.8 ps
+     - +0.7 ps (next worst +3.2 ps)
+   * - Cell area
+     - 7,810.39 um2
+     - 7,842.03 um2
+   * - Synthesized cells, placed cells
+     - 49,704 and 55,532
+     - 49,971 and 55,836
+   * - Power, static IR drop
+     - 83.49 mW, 1.18%
+     - 83.80 mW, 1.19% (8.3 mV)
+   * - Clock skew, port skew, clock slew
+     - 91.8 ps, 35.1 ps, 44.3 ps
+     - 91.9 ps, 34.9 ps, 44.6 ps
+   * - Wire length
+     - 425,378 um
+     - 434,754 um
+   * - Coverage, mutants
+     - 99.4% / 98.9%, 27 of 30 and 16 of 20
+     - 99.39% / 98.88%, 27 of 30 and 17 of 20
+
+The command's ECO figures: cells_added 565, cells_removed 261, cells_resized 54, cells_moved 1, nets_rerouted
+1,919. ``make eco-checks`` passed on this database: starting utilization 51.92%, aspect ratio 1.503, SLVT 10.74%
+of 55,836 cells, ``clk`` register skew 91.9 ps at SS, all eight chains shift (1,146 flops in chains 0 to 3,
+1,154 in 4 and 5, 1,145 in 6 and 91 in 7), and the reset simulation of the patched RTL left no control output
+unknown. ``make eco-views`` built the views; the LEF abstract and the pin order equal those of the earlier ECO
+database line for line (and so the frozen database's), the four standalone SDC files read back without the
+sign-off helper, and each timing model holds 318 timing groups.
+
+Not run: ``make signoff`` in its two-database form as one command to its end, and the release run's
+``signoff run --release`` on both configurations.

@@ -18,15 +18,14 @@ start = "build/tgen/final.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
 reason = "the ECO removes the PREFIX register and the logic cones that it replaces, and repair may resize cells in place"
 # begin: cells removed or moved by the ECO, written by scripts/eco_frozen_except.py from its summary
-# 251 removed: registers of the removed PREFIX register and the gates that only they or the replaced
-# logic cones drove; 3 moved: cells that repair resized and legalization moved
+# 261 removed: registers of the removed PREFIX register and the gates that only they or the replaced
+# logic cones drove; 1 moved: cells that repair resized and legalization moved
 except = [
-  "_75978_",
-  "_75979_",
   "_75980_",
   "_75981_",
   "_75982_",
   "_75983_",
+  "_75984_",
   "_75985_",
   "_75986_",
   "_75987_",
@@ -44,8 +43,6 @@ except = [
   "_76016_",
   "_76017_",
   "_76018_",
-  "_76019_",
-  "_76020_",
   "_76021_",
   "_76022_",
   "_76023_",
@@ -74,12 +71,22 @@ except = [
   "_76048_",
   "_76049_",
   "_76050_",
+  "_76051_",
+  "_76052_",
+  "_76054_",
+  "_76055_",
+  "_76056_",
+  "_76057_",
   "_76058_",
   "_76059_",
   "_76060_",
   "_76061_",
   "_76062_",
   "_76063_",
+  "_76066_",
+  "_76067_",
+  "_76068_",
+  "_76069_",
   "_76071_",
   "_76072_",
   "_76073_",
@@ -88,8 +95,6 @@ except = [
   "_76076_",
   "_76077_",
   "_76078_",
-  "_76079_",
-  "_76080_",
   "_76081_",
   "_76082_",
   "_76083_",
@@ -105,8 +110,6 @@ except = [
   "_76098_",
   "_76099_",
   "_76100_",
-  "_76101_",
-  "_76102_",
   "_76103_",
   "_76104_",
   "_76105_",
@@ -134,7 +137,13 @@ except = [
   "_76130_",
   "_76131_",
   "_76132_",
+  "_76143_",
+  "_76144_",
+  "_76145_",
+  "_76146_",
   "_76147_",
+  "_76148_",
+  "_76149_",
   "_76150_",
   "_76151_",
   "_76152_",
@@ -206,26 +215,27 @@ except = [
   "_80050_",
   "_80051_",
   "_80052_",
-  "_85438_",
+  "_85440_",
+  "_85441_",
   "_85442_",
   "_85443_",
   "_85444_",
   "_85445_",
   "_85447_",
   "_86473_",
-  "_86475_",
   "_86476_",
   "_86494_",
   "_86495_",
-  "_86497_",
   "_86498_",
   "_86499_",
   "_86501_",
   "_86502_",
   "_86503_",
   "_86505_",
+  "_86506_",
   "_86507_",
   "_86508_",
+  "_86509_",
   "_86510_",
   "_86511_",
   "_86512_",
@@ -273,8 +283,6 @@ except = [
   "u_config.cfg_prefix[6]$_SDFFE_PN0P_",
   "u_config.cfg_prefix[7]$_SDFFE_PN0P_",
   "_66831_",
-  "place8575",
-  "place8599",
 ]
 # end: cells removed or moved by the ECO
 

@@ -23,25 +23,30 @@ changes followed, both for the `rtl` check's report, which could not pair the ne
 Sources. Frozen database: the whole `signoff run signoff/tgen.toml --record` at commit 943a042 on the database
 that `make signoff` rebuilt from a clean clone (runs/signoff.csv, rows `tgen`); one `make signoff` from a fresh
 clone of commit 0e41953 rebuilt it bit for bit and its record check found all 23 figures equal
-(runs/signoff-make.rst). ECO database: one `make eco THREADS=8` with the scripts of commit c814f3b on the frozen database above, the whole `signoff run signoff/tgen_eco.toml --record` on it (runs/eco-prefix.rst; runs/signoff.csv, rows `tgen_eco`), `make eco-checks` and `make eco-views` on the same database.
+(runs/signoff-make.rst); the release run of commit ef92e8f rebuilt it bit for bit again and its whole sign-off
+run found all 23 figures equal (section Release 1.0). ECO database: the ECO step of that release run (scripts of
+commit ef92e8f, patched netlist `18fafd8c`), then the repair, finish and GDS steps again with the one hold swap
+of eco/hold_swaps.txt (commit COMMIT_B), the whole `signoff run signoff/tgen_eco.toml --record` on it
+(runs/eco-prefix.rst, section Rebuild on the likelier netlist; runs/signoff.csv, rows `tgen_eco`), and
+`make eco-checks` and `make eco-views` on the same database.
 
 | Target | Specification | Frozen database | ECO database |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS: 28 passed, nothing pending | PASS: 29 passed, nothing pending |
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +16.4 ps at SS | +2.5 ps at SS |
-| Hold | no violation at any corner | +3.8 ps at FF in both modes | +3.0 ps at FF in both modes |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +16.4 ps at SS | +6.4 ps at SS |
+| Hold | no violation at any corner | +3.8 ps at FF in both modes | +0.7 ps at FF in both modes (one port path; next +3.2 ps) |
 | Received and transmitted descriptors | one every 2 cycles each | 2.000 and 2.000 cycles per descriptor | 2.000 and 2.000 |
 | Grant latency | at most 10 cycles | 8 cycles | 8 cycles |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | 99.39% and 98.88% |
 | Mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | 27 of 30, 17 of 20 |
-| Cells | about 50,000 | 49,704 synthesized at `ACTIVE_ENTRIES` = 44 (runs/sizing-active-entries.rst) | 50,191 synthesized |
+| Cells | about 50,000 | 49,704 synthesized at `ACTIVE_ENTRIES` = 44 (runs/sizing-active-entries.rst) | 49,971 synthesized |
 | Macro area | 12,640 um2 (16 macros) | 12,640.3 um2 | 12,640.3 um2 |
 | Starting utilization | 52%, outline about 1.5:1 | 51.9%, core aspect ratio 1.503 (`make check-floorplan`) | the same outline and floorplan (`make eco-checks`) |
-| SLVT share | at most 28% of cells | 10.55% of 55,532 standard cells (`make check-slvt`) | 10.76% of 56,400 standard cells (`make eco-checks`) |
-| Clock-pin slew, skew | at most 60 ps at TT | 44.3 ps; `clk` skew 91.8 ps at SS | 46.2 ps; `clk` skew 91.5 ps at SS |
-| Port registers | within 5% of the period of the mean clock arrival | 35.1 ps (limit 58.8) | 35.3 ps |
+| SLVT share | at most 28% of cells | 10.55% of 55,532 standard cells (`make check-slvt`) | 10.74% of 55,836 standard cells (`make eco-checks`) |
+| Clock-pin slew, skew | at most 60 ps at TT | 44.3 ps; `clk` skew 91.8 ps at SS | 44.6 ps; `clk` skew 91.9 ps at SS |
+| Port registers | within 5% of the period of the mean clock arrival | 35.1 ps (limit 58.8) | 34.9 ps |
 | Slew and capacitance | Liberty limits | no pin over a limit at SS or FF | no pin over a limit at SS or FF |
-| Power, static IR drop | at most 3% per rail | 83.5 mW, 1.18% (8.3 mV) from 16 um bumps at a 50 um pitch | 84.0 mW, 1.19% (8.3 mV) |
+| Power, static IR drop | at most 3% per rail | 83.5 mW, 1.18% (8.3 mV) from 16 um bumps at a 50 um pitch | 83.8 mW, 1.19% (8.3 mV) |
 | Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, 0 router markers, DRC 0, LVS clean | M2 to M7, 0 router markers, DRC 0, LVS clean |
 | Scan and reset | every chain shifts, no control output unknown after reset | 8 chains, 300 or more bits each; all control outputs known | 8 chains, 300 or more bits each; all control outputs known on the patched RTL |
 
@@ -60,21 +65,29 @@ The ECO's cell report, from its finish step (build/tgen_eco/reports/eco_summary.
 
 | ECO figure | Value |
 |---|---|
-| Changed endpoints | 57 of 18,057 (8,469 of another structure proven equal by ABC) |
+| Changed endpoints | 57 of 18,057 (8,493 of 8,550 endpoints of another structure proven equal by ABC) |
 | Registers | 24 added (open prefix, c3 and c4 prefix), 8 removed (`PREFIX`) |
-| Cells added | 1,119: 997 by the patch (973 logic cells, 24 scan flops) and 122 buffers of its repair on placement parasitics |
-| Cells removed | 251: the 8 `PREFIX` flops and 243 gates left without loads |
-| Cells resized | 71 frozen cells whose master changed: by the patch step's repair on placement parasitics and by 67 threshold-flavour swaps after routing |
-| Cells moved | 3 repair buffers of the frozen database, resized and legalized; every other frozen cell stands where it stood |
-| Nets rerouted | 1,459 whose routing differs from the frozen DEF (sign-off's own count: 2,824), 1,119 added, 251 removed |
-| Cell area | 7,810.4 um2 before, 7,893.3 um2 after |
-| Setup at SS, hold at FF | +16.4 ps and +3.8 ps before; +2.5 ps and +3.0 ps after (sign-off) |
-| Detailed route | one attempt in 79 minutes to 0 violations (8 passes), at 27.8 GB on 8 threads, after stripping the net of the pin on which an earlier run stopped (DRT-1231); setup read -41.7 ps on the routed wires, and 67 threshold-flavour swaps, which move no wire, brought it to +2.5 ps |
+| Cells added | 565: 482 by the patch (458 logic cells, 24 scan flops) and 83 buffers of its repair on placement parasitics |
+| Cells removed | 261: the 8 `PREFIX` flops and 253 gates left without loads |
+| Cells resized | 54 frozen cells whose master changed: by the patch step's repair on placement parasitics and by 47 threshold-flavour swaps after routing (one more swap, of the new flop `u_receive.u_open.prefix[7]` to RVT for hold, is of an added cell) |
+| Cells moved | 1 repair buffer of the frozen database, resized and legalized; every other frozen cell stands where it stood |
+| Nets rerouted | 1,098 whose routing differs from the frozen DEF (sign-off's own count: 1,919), 565 added, 261 removed |
+| Cell area | 7,810.4 um2 before, 7,842.0 um2 after |
+| Setup at SS, hold at FF | +16.4 ps and +3.8 ps before; +6.4 ps and +0.7 ps after (sign-off) |
+| Detailed route | one attempt in 72 minutes to 0 violations (7 passes), at 27.9 GB on 8 threads, after stripping the net of the pin on which an earlier run stopped (DRT-1231); setup read -33.0 ps on the routed wires, and 47 threshold-flavour swaps, which move no wire, brought it to +6.4 ps; sign-off then read hold -0.8 ps on one port path, which the listed swap of its flop to RVT brought to +0.7 ps |
 | Patched bench | 12 runs pass; coverage 99.39% / 98.88%; mutants 27 of 30 and 17 of 20 |
 
 ## Release 1.0
 
-Release 1.0 has not been run. Both databases are signed off (SIGNOFF PASS), but the release run, one `make signoff` from a fresh clone with an empty build folder followed by `signoff run --release` on both configurations, takes about four hours on 8 threads (87 minutes for the frozen database, about 90 for the ECO, 17 to 23 for each sign-off run, then the checks and views) and has not been started.
+Release 1.0 is not complete. The release run started from a fresh clone of commit ef92e8f placed beside the
+locked limits, with an empty build folder and an empty home folder (`make signoff THREADS=8`, 2026-12-24 21:28
+UTC). It rebuilt the frozen database bit for bit (synthesized netlist and final DEF equal to the recorded build's),
+and its whole `signoff run signoff/tgen.toml` read SIGNOFF PASS: 29 passed, the lock check among them, and the
+record check found all 23 figures equal. Its ECO step then synthesized the patched RTL to another netlist than
+the one the ECO database of that commit was built from, since synthesis does not repeat itself run to run
+(runs/synthesis-repeatability.rst), and the run was stopped as its ECO sign-off began, whose except list named
+the other netlist's cells. The ECO database it built became the signed-off one after one listed hold swap (the
+ECO column above). `signoff run --release` has not been run on either configuration.
 
 ## Status
 
@@ -84,12 +97,19 @@ in CI), the constraints for the functional and scan-shift modes, the flow from s
 designed clock tree and power grid and the repair of the routed database, and sign-off of the frozen
 full-size block: SIGNOFF PASS with nothing pending, by itself in one `make signoff` from a fresh clone of
 commit 0e41953 (runs/signoff-make.rst). The late change: specified, reviewed, patched with its bench (12 runs
-pass in `make eco-test`, in CI) and models (`make eco-model`). The ECO database: built by `make eco` on the frozen database, routed to 0 violations, and signed off: the whole `signoff run signoff/tgen_eco.toml --record` reads SIGNOFF PASS (29 passed, among them frozen, equiv, rtl, slack at both corners in both modes, drc, lvs and gatesim; runs/eco-prefix.rst), and its own checks pass (`make eco-checks`). The hand-off views of both databases are built by `make views` and `make eco-views` (doc/integration.rst).
+pass in `make eco-test`, in CI) and models (`make eco-model`). The ECO database: built by the ECO stages on the frozen database (the release run's, from the patched netlist
+`18fafd8c`, with one listed hold swap), routed to 0 violations, and signed off: the whole `signoff run
+signoff/tgen_eco.toml --record` reads SIGNOFF PASS (29 passed, among them frozen, equiv, rtl, slack at both
+corners in both modes, drc, lvs and gatesim; runs/eco-prefix.rst), and its own checks pass (`make eco-checks`). The hand-off views of both databases are built by `make views` and `make eco-views` (doc/integration.rst).
 
 Open:
-- `make signoff` in its two-database form (both databases rebuilt from a clean checkout, both sign-off runs, the
-  own checks and the views of both) has not been run as one command; its parts were run one by one.
-- Release 1.0: not run (see above).
+- Synthesis does not repeat itself run to run: the same RTL and script give one of a few netlists, and the
+  databases rest on one each (runs/synthesis-repeatability.rst). Make synthesizes again, up to 12 times, until it
+  draws the pinned netlist (flow/synth.sha256, eco/synth.sha256) and stops if it does not; under load, twenty
+  attempts in a row drew the other frozen netlist. A repeatable synthesis would change both databases, which
+  would then need sign-off again; not done.
+- Release 1.0 is not complete (see above): `make signoff` in its two-database form ran in a fresh clone up to the
+  ECO's sign-off and was stopped there, and `signoff run --release` has not been run.
 
 Known weaknesses of the implementation:
 - Hold repair adds 6,633 buffers, 11.9% of the placed cells, and 90% of them sit on scan links. The chains are
@@ -98,19 +118,20 @@ Known weaknesses of the implementation:
   clock leaf after the tree is estimated to remove about 5,500 of them (runs/hold-buffers.rst); the frozen
   flow is not changed for it.
 - The ECO's change finder reuses a database net only where ABC proves it equal to a net of the new cones,
-  and copies the rest of each changed cone: 973 cells for a change of a few dozen gates of function. Its
-  synthesis of the patched copy came out differently when run from another folder inside the checkout (not
-  traced); a second clone at another absolute path gave the same netlist byte for byte, and `make eco`
-  always synthesizes in build/tgen_eco/src.
+  and copies the rest of each changed cone: 458 logic cells for a change of a few dozen gates of function
+  (973 from the other patched netlist, `e2ea3b4a`).
 - The ECO's detailed route works over the whole block (about 75 minutes and 27 GB on 8 threads), not only
   over the changed nets. An attempt that stops on DRT-1231 (a pin without access point) costs a whole new
   attempt; eco/route_pins.txt lists the one pin on which an earlier run stopped, so that its net is stripped
   first.
 - The ECO's repair after routing moves cells between threshold flavours by a copy of the frozen flow's swap,
-  since the frozen scripts stay unchanged.
-- Hold inside the block closed at +3.8 ps in the frozen database and at +3.0 ps in the ECO database, below the
-  4 to 6 ps by which flat chip timing has been seen to read a block's hold worse than the block alone. Setup
-  of the ECO database closed at +2.5 ps.
+  since the frozen scripts stay unchanged. Its own timing found no hold miss (worst +2.6 ps over the block) where
+  sign-off read -0.8 ps on the path from `trace_open_data[47]` to `u_receive.u_open.prefix[7]`; the fix is a listed swap found by sign-off
+  (eco/hold_swaps.txt), not a margin in the repair, and a hold buffer there would cost another whole-block
+  detailed route.
+- Hold inside the block closed at +3.8 ps in the frozen database and at +0.7 ps in the ECO database (one input
+  port path; the next is +3.2 ps), below the 4 to 6 ps by which flat chip timing has been seen to read a
+  block's hold worse than the block alone.
 - In the ECO database's `rtl` check, 8 of 25,816 compare points (bits of
   `u_receive.u_open.open_request_allowance`) rest on 20,000 random cycles, not on a proof; the check passes
   and says so in a note.
@@ -161,6 +182,9 @@ KLayout, GNU patch for the late change's copy and, for `make model`, rumur with 
 | `bash .ci/run` | what CI runs |
 
 `build/` may be a link to a cache folder. Every checkpoint is rebuilt when the content of its inputs changes.
+Synthesis runs again, up to `SYNTH_ATTEMPTS` = 12 times, until it draws the netlist whose checksum is pinned in
+flow/synth.sha256 (ECO: eco/synth.sha256), and stops if it does not (runs/synthesis-repeatability.rst);
+`SYNTH_PIN=` takes the first netlist drawn, as CI does.
 
 ## Contents
 
@@ -170,8 +194,8 @@ KLayout, GNU patch for the late change's copy and, for `make model`, rumur with 
 | tb/ | the testbench `tgen_tb`, the reference model and own models of the SRAM macros |
 | model/ | Murphi models of the grant protocol and the update pipeline |
 | constraints/ | SDC for the modes `func` and `shift`, and the flow's variant |
-| flow/ | Yosys and OpenROAD scripts, one per stage, and the ECO stages (eco_*.tcl) |
-| eco/ | the late change as patches of the RTL, the bench, design.json and the models, applied to a copy by `make eco-src`, and the pins whose nets the ECO's detailed route strips before it starts (route_pins.txt) |
+| flow/ | Yosys and OpenROAD scripts, one per stage, the ECO stages (eco_*.tcl), and the checksum of the netlist the frozen database was built from (synth.sha256) |
+| eco/ | the late change as patches of the RTL, the bench, design.json and the models, applied to a copy by `make eco-src`, the pins whose nets the ECO's detailed route strips before it starts (route_pins.txt), the flavour swaps that mend hold misses found by sign-off (hold_swaps.txt), and the checksum of the patched netlist the ECO database was built from (synth.sha256) |
 | scripts/ | the floorplan check, the own sign-off checks, the bump feed points, the layout picture, the ECO's change finder and the hand-off views |
 | signoff/ | the sign-off configuration and the locked limits; a pending list stands there while any check is open |
 | runs/ | the table of runs and a record of each run that decided something |
