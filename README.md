@@ -26,7 +26,7 @@ clone of commit 0e41953 rebuilt it bit for bit and its record check found all 23
 (runs/signoff-make.rst); the release run of commit ef92e8f rebuilt it bit for bit again and its whole sign-off
 run found all 23 figures equal (section Release 1.0). ECO database: the ECO step of that release run (scripts of
 commit ef92e8f, patched netlist `18fafd8c`), then the repair, finish and GDS steps again with the one hold swap
-of eco/hold_swaps.txt (commit COMMIT_B), the whole `signoff run signoff/tgen_eco.toml --record` on it
+of eco/hold_swaps.txt (commit 6a72a81), the whole `signoff run signoff/tgen_eco.toml --record` on it
 (runs/eco-prefix.rst, section Rebuild on the likelier netlist; runs/signoff.csv, rows `tgen_eco`), and
 `make eco-checks` and `make eco-views` on the same database.
 
