@@ -37,16 +37,21 @@ define run
 	@cat $(LOGS)/$(1).time
 endef
 
-# Synthesis does not repeat itself run to run with the installed yosys: the same RTL and script give one of a few
-# netlists (runs/synthesis-repeatability.rst). The frozen database was built from the netlist whose checksum is in
-# flow/synth.sha256, so synthesis runs again, up to SYNTH_ATTEMPTS times, until it draws that one
-# (scripts/synth_pinned.sh), and stops if it does not, rather than build a database that sign-off's record and
-# frozen checks would reject hours later. SYNTH_PIN= (empty) takes the first netlist drawn.
-SYNTH_ATTEMPTS ?= 12
+# Synthesis with the installed yosys repeats itself only in a fixed process environment: its netlist follows the
+# heap's layout, which follows parser threads, address randomization, the environment and the working folder's path
+# (runs/synthesis-repeatability.rst). scripts/synth_fixed.sh runs flow/synth.tcl in the fixed folder SYNTH_WORK
+# (ECO_SYNTH_WORK for the patched RTL) under a fixed environment; these folders are part of the recipe, and other
+# paths give other netlists. The databases were built from the netlists whose checksums are in flow/synth.sha256
+# and eco/synth.sha256, and scripts/synth_pinned.sh stops the build if synthesis writes another, rather than build a
+# database that sign-off's record and frozen checks would reject hours later. It tries up to SYNTH_ATTEMPTS times,
+# which only helps if the environment stops being fixed. SYNTH_PIN= (empty) takes the first netlist drawn.
+SYNTH_WORK ?= /tmp/tgen-synthesis-frozen
+SYNTH_ATTEMPTS ?= 3
 SYNTH_PIN ?= flow/synth.sha256
-$(BUILD)/1_synth.inputs: $(RTL) flow/synth.tcl
+$(BUILD)/1_synth.inputs: $(RTL) flow/synth.tcl scripts/synth_fixed.sh
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
-	$(call run,1_synth,sh scripts/synth_pinned.sh $(SYNTH_ATTEMPTS) "$(SYNTH_PIN)" $@ $(YOSYS) -c flow/synth.tcl)
+	$(call run,1_synth,sh scripts/synth_pinned.sh $(SYNTH_ATTEMPTS) "$(SYNTH_PIN)" $@ \
+	  sh scripts/synth_fixed.sh $(SYNTH_WORK) . $(BUILD) flow/synth.tcl)
 
 $(BUILD)/2_scan.inputs: $(BUILD)/1_synth.v flow/scan.tcl $(STAGE_COMMON)
 $(BUILD)/2_scan.odb: $(BUILD)/2_scan.inputs
@@ -263,10 +268,11 @@ $(ECO)/src/sources.sha256 $(ECO)/src/rtl.sha256 &: $(ECO)/src.inputs
 # the frozen synthesis script reads rtl/ and writes build/tgen/ under its working folder
 # the ECO was built from the patched netlist whose checksum is in eco/synth.sha256 (see SYNTH_PIN above)
 ECO_SYNTH_PIN ?= eco/synth.sha256
-$(ECO)/1_synth.inputs: $(ECO)/src/rtl.sha256 flow/synth.tcl
+ECO_SYNTH_WORK ?= /tmp/tgen-synthesis-eco
+$(ECO)/1_synth.inputs: $(ECO)/src/rtl.sha256 flow/synth.tcl scripts/synth_fixed.sh
 $(ECO)/1_synth.v: $(ECO)/1_synth.inputs
 	$(call run,eco_synth,sh scripts/synth_pinned.sh $(SYNTH_ATTEMPTS) "$(ECO_SYNTH_PIN)" $(ECO)/src/build/tgen/1_synth.v \
-	  sh -c 'cd $(ECO)/src && $(YOSYS) -c "$(CURDIR)/flow/synth.tcl"')
+	  sh scripts/synth_fixed.sh $(ECO_SYNTH_WORK) $(ECO)/src $(ECO)/src/build/tgen flow/synth.tcl)
 	cp $(ECO)/src/build/tgen/reports/synth_stat.txt $(ECO)/reports/synth_stat.txt
 	cp $(ECO)/src/build/tgen/1_synth.v $@
 
@@ -352,6 +358,7 @@ eco-test: eco-src
 	sh tests/cases/eco_frozen_except_empty.sh
 	sh tests/cases/eco_rerouted_cut_def.sh
 	sh tests/cases/synth_pinned_draws.sh
+	sh tests/cases/synth_fixed_inputs.sh
 
 # the README's picture: a routed database's wires on M6 and M7 with the macros outlined
 PICTURE_DB ?= $(ECO)

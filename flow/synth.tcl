@@ -35,7 +35,9 @@ foreach lib [concat $cell_libs $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-read_slang -D SYNTHESIS --ignore-assertions --top tgen {*}[lsort [glob rtl/*.sv]]
+# one parser thread: with several, the heap's layout, and with it the netlist, changes from run to run
+# (runs/synthesis-repeatability.rst; scripts/synth_fixed.sh fixes the rest of the process's environment)
+read_slang --threads 1 -D SYNTHESIS --ignore-assertions --top tgen {*}[lsort [glob rtl/*.sv]]
 hierarchy -check -top tgen
 
 synth -flatten -top tgen -run :fine

@@ -93,24 +93,87 @@ repeatable, and the cause inside yosys was not found:
      - 0 of 8
      - 8, all ``af7923f0``
 
+A repeatable synthesis
+----------------------
+
+Run on 2026-12-25 from 02:47 UTC, in scratch folders beside the frozen route of a release run (eight threads), one
+to six syntheses at a time, each with a copy of ``rtl/`` (frozen, or patched as ``make eco-src`` writes it) and of
+``flow/synth.tcl``, from one shell:
+
+.. list-table:: Draws by setting and working folder
+   :header-rows: 1
+
+   * - Setting
+     - Runs
+     - Result
+   * - tool defaults, six folders ``/var/cache/sx/a`` to ``.../abcdef``, frozen, twice each
+     - 12
+     - five of the six folders drew the same netlist twice, one drew both; three folders drew ``aa2e4f04`` and
+       three ``af7923f0`` in the first round
+   * - empty environment (``env -i`` with PATH, FLOW_HOME and HOME), ``setarch -R``, ``YOSYS_MAX_THREADS=1``, the
+       same six folders, twice each and once more
+     - 13
+     - five of six folders repeated their draw, one changed from ``af7923f0`` to ``aa2e4f04``; yosys ran with one
+       thread throughout (``/proc/PID/task``)
+   * - as above and ``read_slang --threads 1``, six folders ``/var/cache/sx/ta`` to ``.../tabcdef``, twice each
+     - 12
+     - every folder repeated its draw, 12 of 12; the three shortest paths drew ``aa2e4f04``, the three longest
+       ``af7923f0``
+   * - as above, folders made by ``mktemp -d`` with random names of one length (``/tmp/tgen-synth.XXXXXXXX``)
+     - 6
+     - frozen ``aa2e4f04`` 3 of 3; patched ``e2ea3b4a`` 3 of 3
+   * - as above, random names of lengths 26 to 31 (``/tmp/tgen-synth-a.XXXXXXXX`` and longer), frozen and patched
+     - 12
+     - frozen ``aa2e4f04`` at four lengths and ``af7923f0`` at two; patched ``e2ea3b4a`` at all six
+   * - as above, random names of lengths 20 to 25 under /var/cache/sx, patched
+     - 6
+     - ``18fafd8c`` at four lengths, ``e2ea3b4a`` at two
+   * - as above, fixed folder names
+     - 10
+     - patched ``18fafd8c`` in ``/tmp/tgen-synth-eco``, ``/tmp/tgen_synth-eco``, ``/tmp/tgen.synth-eco`` and
+       ``/tmp/tgen-synthesis-eco``; frozen ``af7923f0`` in ``/tmp/tgen-synth-frozen`` (and with ``_`` or ``.``) and
+       ``aa2e4f04`` in ``/tmp/tgen-synth-frozen-rtl``, ``/tmp/tgen-frozen-synthesis``,
+       ``/tmp/tgen-synthesis-frozen`` and ``/tmp/tgen-synth-frozen-1``
+   * - as above, one fixed folder each, five runs in a row, three chains side by side
+     - 15
+     - ``/tmp/tgen-synthesis-frozen``: ``aa2e4f04`` 5 of 5; ``/tmp/tgen-synthesis-eco``: ``18fafd8c`` 5 of 5;
+       ``/tmp/tgen-synth-eco``: ``18fafd8c`` 5 of 5
+
+Reading: the netlist follows the layout of the yosys process's heap. The front end's parser threads
+(``read_slang`` parses on several threads by default) and address randomization make that layout change from run
+to run; the environment and the working folder's path (its length, and its text through the file names the
+front end keeps) shift it in a fixed way. With one parser thread, one worker thread, no address randomization and an
+empty environment (61 runs, the last six rows), the folder decides the netlist: every folder run more than once
+repeated its netlist (12 of 12 in six folders, 15 of 15 in three folders run five times each), and random names of
+one length drew one netlist (3 of 3, twice). This fits a pass that picks between equal nets by their objects' order
+in memory; the pass itself was not identified.
+
 What the flow does about it
 ---------------------------
 
-The ECO database is now the one built from the patched netlist ``18fafd8c`` (the release run's ECO step, the
-likelier draw; runs/eco-prefix.rst, section Rebuild on the likelier netlist); the database built from
-``e2ea3b4a`` is no longer the signed-off one. Make runs scripts/synth_pinned.sh around each synthesis: it
-compares the netlist's SHA-256 with flow/synth.sha256 (frozen, ``aa2e4f04``) or eco/synth.sha256 (ECO,
-``18fafd8c``), synthesizes again, up to ``SYNTH_ATTEMPTS`` = 12 times in all, until they match, and stops with an
-error if none does, rather than build a database that the sign-off run's record and frozen checks would reject
-hours later. tests/cases/synth_pinned_draws.sh (in ``make eco-test``) shows it stopping when no attempt matches,
-on a pin file without a checksum and on a command that writes no netlist, and taking the second attempt's netlist
-when that one matches. CI sets ``SYNTH_PIN=`` and takes the first netlist drawn, since its checks judge
-constraints and placement, not one particular netlist.
+``flow/synth.tcl`` now reads the sources with ``read_slang --threads 1``, and scripts/synth_fixed.sh runs it in a
+fixed folder under a fixed environment: it copies ``rtl/`` and the script into the folder, runs yosys there with
+``env -i`` (PATH ``/usr/local/bin:/usr/bin:/bin``, FLOW_HOME, ``HOME=/tmp``, ``YOSYS_MAX_THREADS=1``) under
+``setarch -R``, copies the netlist, the ABC constraints and the reports back and removes the folder; a lock on the
+folder lets two builds on one machine take turns. The folders are ``/tmp/tgen-synthesis-frozen`` for the frozen RTL
+and ``/tmp/tgen-synthesis-eco`` for the patched RTL (Makefile, ``SYNTH_WORK`` and ``ECO_SYNTH_WORK``). They were
+chosen from the rows above because they draw the netlists that the two signed-off databases were built from: a
+path is part of the recipe, as a seed would be, and another path may give another netlist. The databases are not
+rebuilt by this change: the netlists are the same files.
 
-This guards a rebuild; it does not make synthesis repeatable, and the draws above show that it can stop one: in
-the copy of the project used to try it, under the load of a sign-off run, twenty attempts in a row drew the other
-frozen netlist. Every build of the frozen database by make on an otherwise idle machine so far drew the recorded
-netlist, which is why the release run starts with it. The settings tried (one worker thread, no address
-randomization) gave no better draws under make and are not used. A repeatable synthesis would give other
-netlists, so both databases would have to be rebuilt and signed off again; that is not done, and it is the open
-item that decides whether a release run can rebuild these databases.
+scripts/synth_pinned.sh still compares each netlist with its pin, flow/synth.sha256 (frozen, ``aa2e4f04``) or
+eco/synth.sha256 (ECO, ``18fafd8c``), and stops the build if they differ, rather than build a database that
+sign-off's record and frozen checks would reject hours later; ``SYNTH_ATTEMPTS`` is 3, which only helps if the
+environment stops being fixed. tests/cases/synth_pinned_draws.sh shows the pin check stopping on bad input, and
+tests/cases/synth_fixed_inputs.sh (both in ``make eco-test``) shows scripts/synth_fixed.sh stopping on a relative
+folder, missing sources or script, an unset FLOW_HOME, a failing yosys and a run without a netlist, and repeating a
+small design's netlist. CI sets ``SYNTH_PIN=``: its checks judge constraints and placement, and its machine's
+tools and paths may differ.
+
+Through make (``make synth eco-synth`` in a copy of the project's working tree under /var/cache/sx/proj, the
+netlists deleted before each run, beside the same route): 3 of 3 runs wrote ``aa2e4f04`` and ``18fafd8c``, each
+on its first attempt.
+
+Limits: the draw rests on the installed yosys, its libraries and the kernel; another machine image may draw other
+netlists in the same folders, and the pin check then stops the build. The runs above were made on one machine,
+under the load of one eight-thread route; they are evidence of repeatability, not a proof.

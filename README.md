@@ -103,11 +103,12 @@ signoff/tgen_eco.toml --record` reads SIGNOFF PASS (29 passed, among them frozen
 corners in both modes, drc, lvs and gatesim; runs/eco-prefix.rst), and its own checks pass (`make eco-checks`). The hand-off views of both databases are built by `make views` and `make eco-views` (doc/integration.rst).
 
 Open:
-- Synthesis does not repeat itself run to run: the same RTL and script give one of a few netlists, and the
-  databases rest on one each (runs/synthesis-repeatability.rst). Make synthesizes again, up to 12 times, until it
-  draws the pinned netlist (flow/synth.sha256, eco/synth.sha256) and stops if it does not; under load, twenty
-  attempts in a row drew the other frozen netlist. A repeatable synthesis would change both databases, which
-  would then need sign-off again; not done.
+- Synthesis repeats itself only in its fixed environment: the installed yosys's netlist follows the process's
+  heap layout, which follows the working folder's path and the environment (runs/synthesis-repeatability.rst).
+  scripts/synth_fixed.sh fixes them, and its two folders were chosen because they draw the netlists the databases
+  were built from; in that environment every folder run more than once repeated its netlist, but that rests on
+  runs on this machine, not a proof, and another machine image may draw other netlists, which the pin check then
+  stops.
 - Release 1.0 is not complete (see above): `make signoff` in its two-database form ran in a fresh clone up to the
   ECO's sign-off and was stopped there, and `signoff run --release` has not been run.
 
@@ -170,7 +171,7 @@ KLayout, GNU patch for the late change's copy and, for `make model`, rumur with 
 | `make gds` | the rest of the flow: clock tree, global and detailed routing, the repair of the routed database, fill and GDS (105 minutes on 8 threads in the last clean rebuild) |
 | `make signoff` | a clean rebuild of the frozen database to GDS and of the ECO on it, the whole `signoff run` on both configurations (comparing with runs/signoff.csv), the own checks below on both databases, and the views of both |
 | `make eco-src`, `make eco`, `make eco-gds` | the late change: eco/*.patch applied to a copy of the sources in build/tgen_eco/src, synthesized with the frozen script, and taken into the frozen routed database by the ECO stages (scripts/eco_points.py, flow/eco_*.tcl) |
-| `make eco-test` | the locked limits, design.json and every bench run on the patched copy, and two failing-input cases of the ECO scripts (in CI) |
+| `make eco-test` | the locked limits, design.json and every bench run on the patched copy, and the failing-input cases of the ECO and synthesis scripts (in CI) |
 | `make eco-model` | the two Murphi models with eco/model.patch applied |
 | `make views`, `make eco-views`, `make views-sdc-test` | the hand-off views of each database into its views/ folder: GDS, LEF abstract, netlist, SPEF and Liberty at SS and FF, standalone SDC per mode and corner, pin order; the SDC read back without the sign-off tool's files |
 | `make record` | rewrites runs/signoff.csv from whole runs on both databases; only after a change that moves the figures, with a run record |
@@ -182,9 +183,12 @@ KLayout, GNU patch for the late change's copy and, for `make model`, rumur with 
 | `bash .ci/run` | what CI runs |
 
 `build/` may be a link to a cache folder. Every checkpoint is rebuilt when the content of its inputs changes.
-Synthesis runs again, up to `SYNTH_ATTEMPTS` = 12 times, until it draws the netlist whose checksum is pinned in
-flow/synth.sha256 (ECO: eco/synth.sha256), and stops if it does not (runs/synthesis-repeatability.rst);
-`SYNTH_PIN=` takes the first netlist drawn, as CI does.
+Synthesis runs in a fixed folder under a fixed process environment (scripts/synth_fixed.sh; `SYNTH_WORK` =
+/tmp/tgen-synthesis-frozen, `ECO_SYNTH_WORK` = /tmp/tgen-synthesis-eco), since with the installed yosys the netlist
+follows the process's heap layout and hence its environment (runs/synthesis-repeatability.rst). The build stops
+if the netlist's checksum differs from the one pinned in flow/synth.sha256 (ECO: eco/synth.sha256), after up to
+`SYNTH_ATTEMPTS` = 3 tries; `SYNTH_PIN=` takes the netlist as written, as CI does. The tools `flock` and `setarch`
+(util-linux) are needed for it.
 
 ## Contents
 
@@ -196,7 +200,7 @@ flow/synth.sha256 (ECO: eco/synth.sha256), and stops if it does not (runs/synthe
 | constraints/ | SDC for the modes `func` and `shift`, and the flow's variant |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the ECO stages (eco_*.tcl), and the checksum of the netlist the frozen database was built from (synth.sha256) |
 | eco/ | the late change as patches of the RTL, the bench, design.json and the models, applied to a copy by `make eco-src`, the pins whose nets the ECO's detailed route strips before it starts (route_pins.txt), the flavour swaps that mend hold misses found by sign-off (hold_swaps.txt), and the checksum of the patched netlist the ECO database was built from (synth.sha256) |
-| scripts/ | the floorplan check, the own sign-off checks, the bump feed points, the layout picture, the ECO's change finder and the hand-off views |
+| scripts/ | the synthesis wrappers (fixed environment, pinned netlist), the floorplan check, the own sign-off checks, the bump feed points, the layout picture, the ECO's change finder and the hand-off views |
 | signoff/ | the sign-off configuration and the locked limits; a pending list stands there while any check is open |
 | runs/ | the table of runs and a record of each run that decided something |
 | doc/ | specification, interface, integration notes, design review and model check |
