@@ -172,7 +172,8 @@ tools and paths may differ.
 
 Through make (``make synth eco-synth`` in a copy of the project's working tree under /var/cache/sx/proj, the
 netlists deleted before each run, beside the same route): 3 of 3 runs wrote ``aa2e4f04`` and ``18fafd8c``, each
-on its first attempt.
+on its first attempt. A fresh clone of commit 6559484 with an empty home folder (``make synth eco-synth``, 04:25
+UTC, beside the ECO route of a release run and a CI dry run) wrote both on its first attempt.
 
 Limits: the draw rests on the installed yosys, its libraries and the kernel; another machine image may draw other
 netlists in the same folders, and the pin check then stops the build. The runs above were made on one machine,
