@@ -346,5 +346,6 @@ unknown. ``make eco-views`` built the views; the LEF abstract and the pin order 
 database line for line (and so the frozen database's), the four standalone SDC files read back without the
 sign-off helper, and each timing model holds 318 timing groups.
 
-Not run: ``make signoff`` in its two-database form as one command to its end, and the release run's
-``signoff run --release`` on both configurations.
+Not run at that point: ``make signoff`` in its two-database form as one command to its end, and
+``signoff run --release`` on both configurations. Both ran later, in the release run of commit fef3222, which
+rebuilt this database bit for bit (runs/release-1.0.rst).

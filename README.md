@@ -23,16 +23,17 @@ changes followed, both for the `rtl` check's report, which could not pair the ne
 Sources. Frozen database: the whole `signoff run signoff/tgen.toml --record` at commit 943a042 on the database
 that `make signoff` rebuilt from a clean clone (runs/signoff.csv, rows `tgen`); one `make signoff` from a fresh
 clone of commit 0e41953 rebuilt it bit for bit and its record check found all 23 figures equal
-(runs/signoff-make.rst); the release run of commit ef92e8f rebuilt it bit for bit again and its whole sign-off
-run found all 23 figures equal (section Release 1.0). ECO database: the ECO step of that release run (scripts of
-commit ef92e8f, patched netlist `18fafd8c`), then the repair, finish and GDS steps again with the one hold swap
-of eco/hold_swaps.txt (commit 6a72a81), the whole `signoff run signoff/tgen_eco.toml --record` on it
+(runs/signoff-make.rst); a first release run, of commit ef92e8f, rebuilt it bit for bit again and its whole
+sign-off run found all 23 figures equal. ECO database: the ECO step of that first release run (scripts of commit
+ef92e8f, patched netlist `18fafd8c`), then the repair, finish and GDS steps again with the one hold swap of
+eco/hold_swaps.txt (commit 6a72a81), the whole `signoff run signoff/tgen_eco.toml --record` on it
 (runs/eco-prefix.rst, section Rebuild on the likelier netlist; runs/signoff.csv, rows `tgen_eco`), and
-`make eco-checks` and `make eco-views` on the same database.
+`make eco-checks` and `make eco-views` on the same database. The release run of commit fef3222 rebuilt both
+databases bit for bit and signed both off again with every recorded figure equal (section Release 1.0).
 
 | Target | Specification | Frozen database | ECO database |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS: 28 passed, nothing pending | PASS: 29 passed, nothing pending |
+| Sign-off | SIGNOFF PASS | PASS, also with `--release`: 29 passed beside the locked limits, nothing pending (release run of fef3222) | PASS, also with `--release`: 30 passed, nothing pending (release run of fef3222) |
 | Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +16.4 ps at SS | +6.4 ps at SS |
 | Hold | no violation at any corner | +3.8 ps at FF in both modes | +0.7 ps at FF in both modes (one port path; next +3.2 ps) |
 | Received and transmitted descriptors | one every 2 cycles each | 2.000 and 2.000 cycles per descriptor | 2.000 and 2.000 |
@@ -79,15 +80,18 @@ The ECO's cell report, from its finish step (build/tgen_eco/reports/eco_summary.
 
 ## Release 1.0
 
-Release 1.0 is not complete. The release run started from a fresh clone of commit ef92e8f placed beside the
-locked limits, with an empty build folder and an empty home folder (`make signoff THREADS=8`, 2026-12-24 21:28
-UTC). It rebuilt the frozen database bit for bit (synthesized netlist and final DEF equal to the recorded build's),
-and its whole `signoff run signoff/tgen.toml` read SIGNOFF PASS: 29 passed, the lock check among them, and the
-record check found all 23 figures equal. Its ECO step then synthesized the patched RTL to another netlist than
-the one the ECO database of that commit was built from, since synthesis does not repeat itself run to run
-(runs/synthesis-repeatability.rst), and the run was stopped as its ECO sign-off began, whose except list named
-the other netlist's cells. The ECO database it built became the signed-off one after one listed hold swap (the
-ECO column above). `signoff run --release` has not been run on either configuration.
+Release 1.0 is commit fef3222, built by the release run: `make signoff THREADS=8` in a fresh clone placed beside
+the locked limits, with an empty build folder and an empty home folder (2026-12-25, 02:42 to 06:38 UTC, exit
+status 0; runs/release-1.0.rst). It rebuilt both databases bit for bit: the frozen and the patched netlists were
+the pinned ones at the first attempt, and the final DEF and netlist of each equal those of the signed-off
+database. Its `signoff run signoff/tgen.toml` read SIGNOFF PASS (29 passed, the lock check among them; record 23
+of 23 equal), its `signoff run signoff/tgen_eco.toml` read SIGNOFF PASS (30 passed; frozen 5 of 5, record 24 of
+24), and the own checks and the views of both databases passed. Then `signoff run --release` read SIGNOFF PASS
+on both configurations (29 and 30 passed, nothing pending).
+
+The commits after it (6559484, ca53018 and the records) change how synthesis runs, not what it writes: a fresh
+clone of 6559484 synthesized both pinned netlists at the first attempt, so its stages see inputs of the same
+content; the databases were not rebuilt from it (runs/synthesis-repeatability.rst, section A repeatable synthesis).
 
 ## Status
 
@@ -95,22 +99,22 @@ Closed: the specification (doc/), the protocol and pipeline model checks (`make 
 self-checking testbench with its reference model (all 12 runs pass, coverage and mutants above their bars and
 in CI), the constraints for the functional and scan-shift modes, the flow from synthesis to GDS with scan, the
 designed clock tree and power grid and the repair of the routed database, and sign-off of the frozen
-full-size block: SIGNOFF PASS with nothing pending, by itself in one `make signoff` from a fresh clone of
-commit 0e41953 (runs/signoff-make.rst). The late change: specified, reviewed, patched with its bench (12 runs
-pass in `make eco-test`, in CI) and models (`make eco-model`). The ECO database: built by the ECO stages on the frozen database (the release run's, from the patched netlist
-`18fafd8c`, with one listed hold swap), routed to 0 violations, and signed off: the whole `signoff run
-signoff/tgen_eco.toml --record` reads SIGNOFF PASS (29 passed, among them frozen, equiv, rtl, slack at both
-corners in both modes, drc, lvs and gatesim; runs/eco-prefix.rst), and its own checks pass (`make eco-checks`). The hand-off views of both databases are built by `make views` and `make eco-views` (doc/integration.rst).
+full-size block: SIGNOFF PASS with nothing pending. The late change: specified, reviewed, patched with its bench
+(12 runs pass in `make eco-test`, in CI) and models (`make eco-model`). The ECO database: built by the ECO stages
+on the frozen database (from the patched netlist `18fafd8c`, with one listed hold swap), routed to 0 violations,
+and signed off: SIGNOFF PASS with nothing pending (30 passed beside the locked limits, among them lock, frozen,
+equiv, rtl, slack at both corners in both modes, drc, lvs and gatesim; runs/eco-prefix.rst), and its own checks
+pass (`make eco-checks`). The hand-off views of both databases (`make views`, `make eco-views`;
+doc/integration.rst). Release 1.0: one `make signoff` from a fresh clone of commit fef3222 rebuilt both databases
+bit for bit, signed both off and passed the own checks and views, and `signoff run --release` read SIGNOFF PASS
+on both configurations (section Release 1.0, runs/release-1.0.rst). Synthesis repeats itself in its fixed
+environment (runs/synthesis-repeatability.rst).
 
 Open:
-- Synthesis repeats itself only in its fixed environment: the installed yosys's netlist follows the process's
-  heap layout, which follows the working folder's path and the environment (runs/synthesis-repeatability.rst).
-  scripts/synth_fixed.sh fixes them, and its two folders were chosen because they draw the netlists the databases
-  were built from; in that environment every folder run more than once repeated its netlist, but that rests on
-  runs on this machine, not a proof, and another machine image may draw other netlists, which the pin check then
-  stops.
-- Release 1.0 is not complete (see above): `make signoff` in its two-database form ran in a fresh clone up to the
-  ECO's sign-off and was stopped there, and `signoff run --release` has not been run.
+- Nothing in signoff/pending. The repeatability of synthesis rests on runs on this machine, not on a proof: the
+  installed yosys's netlist follows the process's heap layout, which follows the working folder's path and the
+  environment, and scripts/synth_fixed.sh fixes them; its two folders were chosen because they draw the netlists
+  the databases were built from. Another machine image may draw other netlists, which the pin check then stops.
 
 Known weaknesses of the implementation:
 - Hold repair adds 6,633 buffers, 11.9% of the placed cells, and 90% of them sit on scan links. The chains are
