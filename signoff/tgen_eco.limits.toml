@@ -85,3 +85,8 @@ min = 12640.0
 figure = "die_area_um2"
 min = 40139.0
 max = 40140.0
+
+# standard-cell area once the hold buffers on scan links are recovered (release 1.0: 7,810.4 um2, ECO 7,842.0 um2)
+[[goal]]
+figure = "cell_area_um2"
+max = 7550.0
