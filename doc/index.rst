@@ -16,3 +16,7 @@ to 1,024 flows on one 800 Gb/s test port. Its documents are these:
   review findings and their fixes.
 * `Model check <model_check.html>`_ gives the Murphi
   models of the protocol and the update pipeline, and what they found.
+* `Verification gaps <verification_gaps.html>`_ gives the cases that
+  the testbench and the models leave unchecked.
+* `Building tgen <build.html>`_ gives the make targets, the synthesis
+  settings and the repository's folders.

@@ -268,15 +268,17 @@ hold 1,146 flops each, chains 4 and 5 hold 1,154, chain 6 holds 1,145 and
 chain 7 holds 91, so chains 6 and 7 invert, as in the frozen database. A
 tester's scan patterns for the frozen database do not fit the ECO database.
 
-The ECO database signs off at +6.4 ps of setup at SS and +0.7 ps of hold at FF
-(against +16.4 and +3.8 ps for the frozen database). The +0.7 ps is the path
+In the sign-off run of release 1.0 (runs/release-1.0.rst), the ECO database
+signs off at +6.4 ps of setup at SS and +0.7 ps of hold at FF (against +16.4
+and +3.8 ps for the frozen database). The +0.7 ps is the path
 from the input ``trace_open_data[47]`` to the new flop
 ``u_receive.u_open.prefix[7]``, timed against the port budget of the reference
-register; the next worst hold path inside the block has +3.2 ps. Both lie
-below the 4 to 6 ps by which flat chip timing has been seen to read a block's
-hold worse, so the chip's flat timing should be run on the ECO database's views,
-with the real arrival of ``trace_open_data``, before the top is closed. ``make eco-views`` writes
-its views into ``build/tgen_eco/views`` as described below; the figures in the
+register. The next worst hold path inside the block has +3.2 ps. These are
+the figures that ``signoff run`` measured on the block alone. The project ran no
+flat chip-level timing, so the chip team should time the block flat in its own
+run, on the ECO database's views and with the real arrival of
+``trace_open_data``, before the top is closed. ``make eco-views`` writes its
+views into ``build/tgen_eco/views`` as described below. The figures in the
 tables below are of the frozen database.
 
 Hand-off views
@@ -366,10 +368,11 @@ The clock-tree path of ``clk`` to its reference register arrives 302.9 ps
 ``ring_clk`` 182.3 to 216.4 ps at SS and 99.7 to 116.1 ps at FF. These are the
 arrivals from which the port budgets count.
 
-Hold inside the block closed at +3.8 ps at FF (sign-off). Flat timing of a
-chip has been seen to read hold inside a block 4 to 6 ps worse than the block
-alone, so this margin does not cover it, and the chip's flat timing may show
-hold misses of up to about 2 ps inside the block. Paths through the SRAM
+In the sign-off run of release 1.0 (runs/release-1.0.rst), ``signoff run``
+measured a hold slack at FF of +3.8 ps on the frozen database and +0.7 ps on the
+ECO database. These figures are of the block alone. The project ran no flat
+chip-level timing, so the chip team should time the block flat in its own run
+and check hold inside the block there. Paths through the SRAM
 macros rest on the macros' typical view, derated by 10% at both corners, and
 are estimates. The timing models are of the functional mode only; the shift
 mode's SDC files are given, and its model is not written.

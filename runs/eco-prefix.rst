@@ -349,3 +349,24 @@ sign-off helper, and each timing model holds 318 timing groups.
 Not run at that point: ``make signoff`` in its two-database form as one command to its end, and
 ``signoff run --release`` on both configurations. Both ran later, in the release run of commit fef3222, which
 rebuilt this database bit for bit (runs/release-1.0.rst).
+
+Known weaknesses
+----------------
+
+The change finder reuses a database net only where ABC proves it equal to a net of the new cones, and it copies
+the rest of each changed cone. The patch therefore holds 458 logic cells for a change of a few dozen gates of
+function (973 from the other patched netlist, ``e2ea3b4a``).
+
+The ECO's detailed route works over the whole block (about 75 minutes and 27 GB on 8 threads), not only over the
+changed nets. An attempt that stops on DRT-1231 (a pin without an access point) costs a whole new attempt.
+eco/route_pins.txt lists the one pin on which an earlier run stopped, so that its net is stripped first.
+
+The ECO's repair after routing moves cells between threshold flavours by a copy of the frozen flow's swap, since
+the frozen scripts stay unchanged. Its own timing found no hold miss (worst +2.6 ps over the block) where sign-off
+read -0.8 ps on the path from ``trace_open_data[47]`` to ``u_receive.u_open.prefix[7]``. The fix is a listed swap
+found by sign-off (eco/hold_swaps.txt), not a margin in the repair, because a hold buffer there would cost another
+whole-block detailed route.
+
+In the ECO database's ``rtl`` check, 8 of 25,816 compare points (bits of
+``u_receive.u_open.open_request_allowance``) rest on 20,000 random cycles, not on a proof. The check passes and
+says so in a note.

@@ -166,3 +166,22 @@ Commits 6559484 and ca53018 change how synthesis runs (one parser thread, a fixe
 runs/synthesis-repeatability.rst, section A repeatable synthesis) and the records; they change no RTL, constraint or
 flow stage after synthesis. A fresh clone of 6559484 synthesized both pinned netlists at the first attempt, so every
 later stage's inputs have the same content as in the release run; the databases were not rebuilt from that commit.
+
+Provenance of the figures
+-------------------------
+
+The frozen database's recorded figures (runs/signoff.csv, rows ``tgen``) come from the whole
+``signoff run signoff/tgen.toml --record`` at commit 943a042, on the database that ``make signoff`` rebuilt from a
+clean clone (runs/signoff-clean-rebuild.rst). One ``make signoff`` from a fresh clone of commit 0e41953 rebuilt that
+database bit for bit, and its record check found all 23 figures equal (runs/signoff-make.rst). The first release
+run, of commit ef92e8f, rebuilt it bit for bit again, and its whole sign-off run found all 23 figures equal.
+
+The ECO database was built by the ECO step of that first release run (scripts of commit ef92e8f, patched netlist
+``18fafd8c``). The repair, finish and GDS steps then ran again with the one hold swap of eco/hold_swaps.txt (commit
+6a72a81). Its recorded figures (runs/signoff.csv, rows ``tgen_eco``) come from the whole
+``signoff run signoff/tgen_eco.toml --record`` on that database (runs/eco-prefix.rst, section Rebuild on the likelier
+netlist), and ``make eco-checks`` and ``make eco-views`` ran on the same database.
+
+The release run of commit fef3222 rebuilt both databases bit for bit and signed both off again with every recorded
+figure equal. The 30 checks that passed on the ECO database include lock, frozen, equiv, rtl, slack at both corners
+in both modes, drc, lvs and gatesim.

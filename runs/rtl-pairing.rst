@@ -36,6 +36,9 @@ now keeps bit 0 only in the one-hot register, and the mask register holds bits 1
 The run then passed every item; eight points rest on 20,000 random cycles, the open control's allowance register
 bits 8 to 15. The synthesized netlist has 49,720 cells, against 50,154 with the first change alone.
 
-Both changes come after RTL freeze, each for this report of the check. Both are renamings or a removed
+The RTL was frozen at commit e0234c8, and the outline with it, a die of 244.512 x 164.160 um around a core of
+240.192 x 159.840 um. After freeze an RTL change needs a reason from a report, a review or a failing test, and the
+late change is taken as an ECO (runs/eco-prefix.rst). Both changes above come after RTL freeze, each for this
+report of the check, and both are in commit 798db25. Neither changes the function. Both are renamings or a removed
 duplicate register; the bench, coverage and mutants were run again on the changed RTL (record Clean rebuild and
 whole sign-off run).

@@ -1,0 +1,127 @@
+=============
+Building tgen
+=============
+
+tgen is built by make from its own checkout, with the installed tools of the
+machine and the ASAP7 platform in place. The README lists the tools.
+
+Commands
+========
+
+.. list-table:: Make targets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make test``
+     - the test command: ``signoff run`` of the locked limits, design.json,
+       every bench run, coverage and the mutants
+   * - ``make place``
+     - synthesis, scan, floorplan, taps, power grid, placement and scan
+       stitching to ``build/tgen/9_detail_place.odb``
+   * - ``make gds``
+     - the rest of the flow: clock tree, global and detailed routing, the
+       repair of the routed database, fill and GDS (105 minutes on 8 threads in
+       the last clean rebuild)
+   * - ``make signoff``
+     - a clean rebuild of the frozen database to GDS and of the ECO on it, the
+       whole ``signoff run`` on both configurations (comparing with
+       runs/signoff.csv), the own checks below on both databases, and the views
+       of both
+   * - ``make eco-src``, ``make eco``, ``make eco-gds``
+     - the late change: ``eco/*.patch`` applied to a copy of the sources in
+       build/tgen_eco/src, synthesized with the frozen script, and taken into
+       the frozen routed database by the ECO stages (scripts/eco_points.py,
+       ``flow/eco_*.tcl``)
+   * - ``make eco-test``
+     - the locked limits, design.json and every bench run on the patched copy,
+       and the failing-input cases of the ECO and synthesis scripts (in CI)
+   * - ``make eco-model``
+     - the two Murphi models with eco/model.patch applied
+   * - ``make views``, ``make eco-views``, ``make views-sdc-test``
+     - the hand-off views of each database into its views/ folder: GDS, LEF
+       abstract, netlist, SPEF and Liberty at SS and FF, standalone SDC per mode
+       and corner, pin order. The last target reads the SDC back without the
+       sign-off tool's files.
+   * - ``make record``
+     - rewrites runs/signoff.csv from whole runs on both databases. It is run
+       only after a change that moves the figures, with a run record.
+   * - ``make eco-checks``
+     - the own checks on the ECO database
+   * - ``make check-floorplan``, ``check-slvt``, ``check-clocks``,
+       ``scan-shift``, ``reset-x``
+     - the own checks: the outline's starting utilization and aspect ratio with
+       the macro, pin, scan and layer rules of the floorplan, SLVT share, clock
+       insertion and skew, a scan shift simulation of the final netlist through
+       every chain, and a four-state reset simulation of the RTL. Each has a
+       ``-test`` target that shows it failing on a bad input from tests/cases/.
+   * - ``make ci-flow``
+     - the flow through global placement with the constraint, macro, supply,
+       floorplan and scan checks
+   * - ``make early``
+     - ``signoff run --early`` on the placed database
+   * - ``make model``
+     - the two Murphi models (outside CI)
+   * - ``make layout-picture-routed PICTURE_DB=build/tgen``
+     - the picture of the routed database in doc/layout_routed.png
+   * - ``bash .ci/run``
+     - what CI runs
+
+Build folder and synthesis
+==========================
+
+``build/`` may be a link to a cache folder. Every checkpoint is rebuilt when
+the content of its inputs changes.
+
+Synthesis runs in a fixed folder under a fixed process environment
+(scripts/synth_fixed.sh), with ``SYNTH_WORK`` set to
+/tmp/tgen-synthesis-frozen and ``ECO_SYNTH_WORK`` to /tmp/tgen-synthesis-eco.
+With the installed yosys the netlist follows the process's heap layout and hence
+its environment (runs/synthesis-repeatability.rst). The build stops if the
+netlist's checksum differs from the one pinned in flow/synth.sha256 (ECO:
+eco/synth.sha256), after up to ``SYNTH_ATTEMPTS`` = 3 tries. ``SYNTH_PIN=``
+takes the netlist as written, as CI does. The tools ``flock`` and ``setarch``
+(util-linux) are needed for it.
+
+Repository layout
+=================
+
+.. list-table:: Folders
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Content
+   * - rtl/
+     - the SystemVerilog RTL, one module per file, top ``tgen``
+   * - tb/
+     - the testbench ``tgen_tb``, the reference model and own models of the
+       SRAM macros
+   * - model/
+     - Murphi models of the grant protocol and the update pipeline
+   * - constraints/
+     - SDC for the modes ``func`` and ``shift``, and the flow's variant
+   * - flow/
+     - Yosys and OpenROAD scripts, one per stage, the ECO stages
+       (``eco_*.tcl``), and the checksum of the netlist the frozen database was
+       built from (synth.sha256)
+   * - eco/
+     - the late change as patches of the RTL, the bench, design.json and the
+       models, applied to a copy by ``make eco-src``, the pins whose nets the
+       ECO's detailed route strips before it starts (route_pins.txt), the
+       flavour swaps that mend hold misses found by sign-off (hold_swaps.txt),
+       and the checksum of the patched netlist the ECO database was built from
+       (synth.sha256)
+   * - scripts/
+     - the synthesis wrappers (fixed environment, pinned netlist), the
+       floorplan check, the own sign-off checks, the bump feed points, the
+       layout picture, the ECO's change finder and the hand-off views
+   * - signoff/
+     - the sign-off configuration and the locked limits, and a pending list
+       while any check is open
+   * - runs/
+     - the table of runs and a record of each run that decided something
+   * - doc/
+     - specification, interface, integration notes, design review, model
+       check, verification gaps and this build description

@@ -1,0 +1,43 @@
+======================
+tgen verification gaps
+======================
+
+The testbench and the two Murphi models leave the cases below unchecked, or
+checked only by their outcome or by reasoning. They were found by the mutants
+check and by reasoning.
+
+Surviving mutants
+=================
+
+Three mutants of the general draw survive. One holds bit 1 of entry 40's age at
+0 in the idle test. An idle removal names a flow among the first K and is
+applied only while that entry is still idle, and no entry moves from the first
+eight to position 40 in the few cycles between, so by reasoning no output can
+show this mutant. The other two only enable an idle SRAM, which no output can
+show. Four control-logic mutants survive as well, and the mutants report of
+``make test`` lists them.
+
+Guard slots
+===========
+
+The bench checks in every run that guard slots stand at least 17 slots apart.
+It counts a slot with ``pe_rx_ready`` low only when the completion queue surely
+had room, and it cannot tell a receive-side guard from a send-side one at the
+ports. The closest pair that it produces is 18 slots apart (case
+``guard_pair``), so the exact bound of 17 is never reached. No run produces a
+starved refill beside starved opens.
+
+Other gaps
+==========
+
+* The pipeline model does not include the write-back skip of the update
+  pipeline, the idle removal or the direct placement of zero-allowance opens.
+  These rest on the bench.
+* The bench cannot see an open's internal cycles, so a ``PREFIX`` write that
+  lands between an open's drop check and its memory write is checked only by its
+  outcome.
+* The two backpressure runs were merged into one run of two rounds, because the
+  bench may hold at most 12 runs.
+* The bound on an open's wait in the case ``open_wait`` takes its 17 cycles of
+  uncontended latency from the bench, since the specification gives no figure
+  for it. The waits of 16 slots and a guard slot come from the specification.
