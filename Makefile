@@ -73,7 +73,7 @@ $(BUILD)/6_global_place.inputs: $(BUILD)/5_pdn.odb flow/global_place.tcl $(STAGE
 $(BUILD)/6_global_place.odb: $(BUILD)/6_global_place.inputs
 	$(call run,6_global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(BUILD)/7_scan_stitch.inputs: $(BUILD)/6_global_place.odb flow/scan_stitch.tcl $(STAGE_COMMON)
+$(BUILD)/7_scan_stitch.inputs: $(BUILD)/6_global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl $(STAGE_COMMON)
 $(BUILD)/7_scan_stitch.odb: $(BUILD)/7_scan_stitch.inputs
 	$(call run,7_scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
 
@@ -88,7 +88,7 @@ $(BUILD)/9_detail_place.odb: $(BUILD)/9_detail_place.inputs
 # stages from the clock tree on load both corners
 ROUTE_COMMON := $(STAGE_COMMON) flow/corners.tcl
 
-$(BUILD)/10_cts.inputs: $(BUILD)/9_detail_place.odb flow/cts.tcl $(ROUTE_COMMON)
+$(BUILD)/10_cts.inputs: $(BUILD)/9_detail_place.odb flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(ROUTE_COMMON)
 $(BUILD)/10_cts.odb: $(BUILD)/10_cts.inputs
 	$(call run,10_cts,$(OPENROAD) flow/cts.tcl)
 

@@ -148,7 +148,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
 report_clock_tree 10_cts_built
 report_stage 10_cts_built
 
-# setup at the slow corner, then hold at the fast corner with a margin for routing and for flat timing above
+# the chains were stitched by gate branch before the tree existed; now that the leaves are known, each branch's
+# flops go leaf by leaf, so that most links see no clock derate below their common buffer
+source flow/scan_reorder.tcl
+reorder_scan_chains
+estimate_parasitics -placement
+report_stage 10_cts_scan
+
+# setup at the slow corner, then hold at the fast corner with a margin for the routed wires
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 15 -max_utilization 70
 detailed_placement

@@ -1,35 +1,7 @@
 source flow/common.tcl
+source flow/scan_common.tcl
 read_design $out/6_global_place.odb
 set block [ord::get_db_block]
-
-# the net that feeds a net through buffers and inverters, and through clock gates when asked
-proc source_net {net {through_gates 0}} {
-  while {![llength [$net getBTerms]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
-      return $net
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {$through_gates && [string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return $net
-    }
-  }
-  return $net
-}
-
-proc clock_of {flop} {
-  set root [source_net [[$flop findITerm CLK] getNet] 1]
-  set ports [$root getBTerms]
-  if {![llength $ports]} {
-    error "[$flop getName] has no clock port behind its clock pin"
-  }
-  return [[lindex $ports 0] getName]
-}
 
 # scan flops by clock
 set flops(clk) {}
@@ -41,23 +13,6 @@ foreach inst [$block getInsts] {
 }
 if {[array size flops] != 2} {
   error "scan flops on clocks other than clk and ring_clk: [array names flops]"
-}
-
-# flops that take D from an input port or from a flop on the other clock, a synchronizer's first stage among them
-proc is_first_stage {flop} {
-  set net [source_net [[$flop findITerm D] getNet]]
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $driver eq ""} {
-    return 0
-  }
-  set from [$driver getInst]
-  if {![string match SDFH* [[$from getMaster] getName]]} {
-    return 0
-  }
-  return [expr {[clock_of $from] ne [clock_of $flop]}]
 }
 
 # order by place: rows of 10 um from south to north, west to east and back again, so neighbours in a chain
@@ -73,14 +28,44 @@ proc by_place {insts} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# the tree builder clusters the flops of each clock gate apart, and a link between two gate branches parts near
+# the root, where the clock derate makes it miss hold, so the flops of one gate follow each other, in order of
+# place, and the gates follow their centres in rows of 20 um
+proc by_branch {insts} {
+  set members {}
+  foreach inst $insts {
+    dict lappend members [branch_of $inst] $inst
+  }
+  set keyed {}
+  dict for {branch group} $members {
+    set xs 0.0
+    set ys 0.0
+    foreach inst $group {
+      lassign [$inst getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set y [expr {$ys / [llength $group]}]
+    set row [expr {int([ord::dbu_to_microns [expr {round($y)}]] / 20.0)}]
+    set x [expr {round($xs / [llength $group])}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $branch]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[by_place [dict get $members [lindex $item 2]]]
+  }
+  puts "[llength $insts] flops below [dict size $members] clock gate branches"
+  return $ordered
+}
+
 # chains 0 to 6 share the core flops in equal parts, chain 7 holds the ring flops
 set chains {}
-set ordered [by_place $flops(clk)]
+set ordered [by_branch $flops(clk)]
 set length [expr {int(ceil([llength $ordered] / 7.0))}]
 for {set chain 0} {$chain < 7} {incr chain} {
   lappend chains [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 }
-lappend chains [by_place $flops(ring_clk)]
+lappend chains [by_branch $flops(ring_clk)]
 
 # no chain may end on a synchronizer's first stage, whose output must feed its second stage only
 set fixed_chains {}
