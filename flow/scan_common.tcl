@@ -52,3 +52,15 @@ proc branch_of {flop} {
   }
   return [[[$net getFirstOutput] getInst] getName]
 }
+
+# mean location of instances, in database units
+proc centre_of {insts} {
+  set xs 0.0
+  set ys 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  return [list [expr {round($xs / [llength $insts])}] [expr {round($ys / [llength $insts])}]]
+}

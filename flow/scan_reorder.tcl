@@ -86,10 +86,6 @@ proc scan_link_kinds {flops} {
   return $kinds
 }
 
-proc scan_center {flop} {
-  lassign [[$flop findITerm CLK] getAvgXY] found x y
-  return [list $x $y]
-}
 
 proc reorder_scan_chains {} {
   set block [ord::get_db_block]
@@ -127,20 +123,13 @@ proc reorder_scan_chains {} {
       }
       set centres {}
       dict for {leaf members} $leaves {
-        set xs 0
-        set ys 0
-        foreach flop $members {
-          lassign [scan_center $flop] fx fy
-          incr xs $fx
-          incr ys $fy
-        }
-        lappend centres [list [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}] $leaf]
+        lappend centres [list {*}[centre_of $members] $leaf]
       }
       foreach leaf [scan_nearest_walk $centres $x $y] {
-        set items [lmap flop [dict get $leaves $leaf] {list {*}[scan_center $flop] $flop}]
+        set items [lmap flop [dict get $leaves $leaf] {list {*}[$flop getLocation] $flop}]
         foreach flop [scan_nearest_walk $items $x $y] {
           lappend ordered $flop
-          lassign [scan_center $flop] x y
+          lassign [$flop getLocation] x y
         }
       }
     }

@@ -38,16 +38,8 @@ proc by_branch {insts} {
   }
   set keyed {}
   dict for {branch group} $members {
-    set xs 0.0
-    set ys 0.0
-    foreach inst $group {
-      lassign [$inst getLocation] x y
-      set xs [expr {$xs + $x}]
-      set ys [expr {$ys + $y}]
-    }
-    set y [expr {$ys / [llength $group]}]
-    set row [expr {int([ord::dbu_to_microns [expr {round($y)}]] / 20.0)}]
-    set x [expr {round($xs / [llength $group])}]
+    lassign [centre_of $group] x y
+    set row [expr {int([ord::dbu_to_microns $y] / 20.0)}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $branch]
   }
   set ordered {}
