@@ -87,12 +87,13 @@ $(BUILD)/9_detail_place.odb: $(BUILD)/9_detail_place.inputs
 
 # stages from the clock tree on load both corners
 ROUTE_COMMON := $(STAGE_COMMON) flow/corners.tcl
+HOLD_MARGINS := flow/hold_margins.tcl flow/scan_reorder.tcl flow/scan_common.tcl
 
-$(BUILD)/10_cts.inputs: $(BUILD)/9_detail_place.odb flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(ROUTE_COMMON)
+$(BUILD)/10_cts.inputs: $(BUILD)/9_detail_place.odb flow/cts.tcl $(HOLD_MARGINS) $(ROUTE_COMMON)
 $(BUILD)/10_cts.odb: $(BUILD)/10_cts.inputs
 	$(call run,10_cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/11_global_route.inputs: $(BUILD)/10_cts.odb flow/global_route.tcl $(ROUTE_COMMON)
+$(BUILD)/11_global_route.inputs: $(BUILD)/10_cts.odb flow/global_route.tcl $(HOLD_MARGINS) $(ROUTE_COMMON)
 $(BUILD)/11_global_route.odb: $(BUILD)/11_global_route.inputs
 	$(call run,11_global_route,$(OPENROAD) flow/global_route.tcl)
 
@@ -141,7 +142,12 @@ check-floorplan-test: $(BUILD)/7_scan_stitch.odb
 	sh tests/cases/check_floorplan_rotated_macro.sh $(BUILD)/7_scan_stitch.odb $(BUILD)/4_taps.odb
 	sh tests/cases/check_floorplan_short_core.sh $(BUILD)/7_scan_stitch.odb $(BUILD)/4_taps.odb
 
-ci: test ci-flow early check-floorplan-test
+# the hold correlation table behind the repair margins, on a small pair of tables and three bad ones
+.PHONY: hold-correlation-test
+hold-correlation-test:
+	sh tests/cases/hold_correlation_bad_rows.sh
+
+ci: test ci-flow early check-floorplan-test hold-correlation-test
 
 # The project's own sign-off scripts: the outline's starting utilization and aspect ratio with the rest of the
 # floorplan check, the SLVT share and the clock trees of the final database, a scan shift simulation of the final

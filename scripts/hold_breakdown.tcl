@@ -2,6 +2,7 @@
 # run from the checkout with BREAKDOWN_DB, BREAKDOWN_SPEF, BREAKDOWN_LOGS and BREAKDOWN_OUT set
 
 source flow/corners.tcl
+source scripts/sta_common.tcl
 
 foreach name {BREAKDOWN_DB BREAKDOWN_SPEF BREAKDOWN_LOGS BREAKDOWN_OUT} {
   if {![info exists ::env($name)]} {
@@ -69,18 +70,6 @@ foreach cell $holds {
   set is_hold([get_full_name $cell]) 1
 }
 
-proc ref {cell} {
-  return [get_property $cell ref_name]
-}
-proc is_register {cell} {
-  return [regexp {^(SDF|DFF|DHL|DLL)} [ref $cell]]
-}
-proc is_macro {cell} {
-  return [string match fakeram* [ref $cell]]
-}
-proc pin_name {pin} {
-  return [get_property $pin lib_pin_name]
-}
 proc output_pin {cell} {
   return [get_pins -of_objects $cell -filter "direction == output"]
 }
@@ -91,18 +80,6 @@ proc input_pin {cell name} {
     }
   }
   error "hold breakdown: [get_full_name $cell] has no pin $name"
-}
-# the driver of a net, as {pin object}, {port object} or nothing
-proc driver_of {net} {
-  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $drivers]} {
-    return [list pin [lindex $drivers 0]]
-  }
-  set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $ports]} {
-    return [list port [lindex $ports 0]]
-  }
-  return {}
 }
 
 # endpoints behind each hold buffer: register and macro input pins and output ports reached through hold
@@ -142,28 +119,6 @@ foreach cell $holds {
   endpoints_of $cell
 }
 
-# clock structure: the buffer that drives each register's clock net, and the nearest clock gate above it
-proc clock_place {pin} {
-  set net [get_nets -of_objects $pin]
-  set key [get_full_name $net]
-  if {[info exists ::clock_place($key)]} {
-    return $::clock_place($key)
-  }
-  lassign [driver_of $net] kind driver
-  if {$kind ne "pin"} {
-    set place [list port port]
-  } else {
-    set cell [get_cells -of_objects $driver]
-    set leaf [get_full_name $cell]
-    if {[string match ICG* [ref $cell]]} {
-      set place [list $leaf $leaf]
-    } else {
-      set place [list $leaf [lindex [clock_place [input_pin $cell A]] 1]]
-    }
-  }
-  set ::clock_place($key) $place
-  return $place
-}
 proc clock_pin {cell} {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {[pin_name $pin] in {CLK clk}} {
