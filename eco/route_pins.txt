@@ -1,3 +1,4 @@
 # Pins on which a run of the ECO route stopped with DRT-1231 (no access point); each pin's net loses its wires
-# before the detailed router starts. Found by make eco at THREADS=8 (runs/eco-prefix.rst).
-u_ring_node.frame\[44\]$_DFF_P_/SE
+# before the detailed router starts. Empty for the release 1.1 database: the pin of release 1.0
+# (u_ring_node.frame[44]/SE) was found by that database's route, and a stop on this one adds its pins to the
+# attempt's own list (flow/eco_route.tcl) and is copied here only if it recurs.
