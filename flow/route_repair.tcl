@@ -30,6 +30,100 @@ proc swap_flavour {name order} {
   return 1
 }
 
+# clock spread: the arrivals of clk at its registers at SS may spread over a tenth of the period at most (make
+# check-clocks), and the tree as built can miss that by a few picoseconds; the leaf buffers above the earliest
+# registers move to a slower flavour, or those above the latest to a faster one, until the spread is 5 ps inside
+# the limit, which changes no wire
+proc clk_register_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {[dict exists $found clk slow]} {
+      dict set arrivals [get_full_name [$pin instance]] [expr {[dict get $found clk slow] * 1e12}]
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "repair: no clk arrival at a register"
+  }
+  return $arrivals
+}
+proc leaves_of {names} {
+  set leaves {}
+  foreach name $names {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set leaves [string map {\\[ [ \\] ]} [[$driver getInst] getName]] 1
+    }
+  }
+  return [dict keys $leaves]
+}
+# a buffer of the tree that has no slower or faster flavour left passes the swap to the buffer above it
+proc swap_in_tree {name order} {
+  for {set level 0} {$level < 4} {incr level} {
+    if {[dict exists $::tree_swapped $name]} {
+      return 0
+    }
+    dict set ::tree_swapped $name 1
+    if {[swap_flavour $name $order]} {
+      return 1
+    }
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set name [string map {\\[ [ \\] ]} [[$driver getInst] getName]]
+  }
+  return 0
+}
+set spread_aim [expr {0.1 * [get_property [get_clocks clk] period] - 5.0}]
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [clk_register_arrivals]
+  set values [dict values $arrivals]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set latest [tcl::mathfunc::max {*}$values]
+  puts [format "repair: clk register arrivals at SS %.1f to %.1f ps, spread %.1f ps (aim %.1f)" \
+    $earliest $latest [expr {$latest - $earliest}] $spread_aim]
+  if {$latest - $earliest <= $spread_aim} {
+    break
+  }
+  set early {}
+  set late {}
+  dict for {name value} $arrivals {
+    if {$value < $latest - $spread_aim} {
+      lappend early $name
+    }
+    if {$value > $earliest + $spread_aim} {
+      lappend late $name
+    }
+  }
+  set swapped 0
+  set ::tree_swapped {}
+  foreach leaf [leaves_of $early] {
+    incr swapped [swap_in_tree $leaf {SL L R}]
+  }
+  if {$swapped == 0} {
+    set ::tree_swapped {}
+    foreach leaf [leaves_of $late] {
+      incr swapped [swap_in_tree $leaf {R L SL}]
+    }
+  }
+  if {$swapped == 0} {
+    puts "repair: no leaf buffer left to swap for the clock spread"
+    break
+  }
+}
+
 # setup: the logic cells of each path within 2 ps of a miss at SS move to a faster flavour, each only when every
 # path through its output keeps 10 ps of hold at FF; hold buffers keep their delay
 set setup_margin 2.0
