@@ -238,6 +238,14 @@ and chain 7 holds 91. ``SDFHx1`` has only an inverting output, so a chain with
 an odd number of flops inverts the data it shifts: chains 6 and 7 do, the others
 do not. ``make scan-shift`` traces and simulates every chain.
 
+Within a chain the flops of one clock gate follow each other, and after the
+clock tree is built they are ordered leaf buffer by leaf buffer, so that most
+links join two flops on the same leaf and need no hold buffer. A chain crosses
+into another clock gate's branch about once for each branch it visits. The
+chain lengths are those of release 1.0, but the order of the flops along each
+chain changed in release 1.1, so a tester's scan patterns written for release
+1.0 do not fit release 1.1.
+
 The ECO database
 ================
 

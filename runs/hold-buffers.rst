@@ -382,3 +382,6 @@ The flow was not changed and not run. No database before hold repair was timed: 
 out of the routed paths instead, so the wire of the first buffer stays in each figure. The delay of the kit's
 hold cells (``HB1xp67`` to ``HB4xp67``), which the flow's ``dont_use`` pattern ``*xp*`` excludes, was not
 measured, and neither was the effect of a smaller repair margin on the routed hold slack.
+
+The change proposed above was taken in release 1.1, together with hold margins derived by class
+(runs/scan-along-tree.rst, runs/hold-margins.rst).

@@ -1,0 +1,178 @@
+Hold repair margins
+===================
+
+Hold is repaired twice before detailed routing: in the clock-tree stage on wires estimated from placement, and in
+the global-route stage on the global router's wires. After detailed routing the flow only swaps threshold flavours
+(3 ps margin), so each stage's margin must cover the fall of hold slack from its estimate to the routed wires.
+Release 1.0 used 15 ps and 10 ps for every endpoint. This record sets them from the estimated and the routed hold
+slack of the same endpoints, class by class.
+
+Data
+----
+
+The release 1.0 database was rebuilt from commit 5c3cb02 at eight threads; its ``final.def`` and ``final.v`` are
+equal to those of the release run (``e00706fb``, ``dbd3ef43``). scripts/hold_correlation.tcl timed hold at FF
+with the flow constraints (``scan_en`` free, so the shift paths into ``SI`` are timed) on three of its
+checkpoints, loaded as the stage that repairs on them loads them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checkpoint
+     - Wires
+     - Run time, peak memory (4 threads)
+   * - ``10_cts.odb``, after the clock-tree stage's repair
+     - estimated from placement
+     - 1 min 6 s, 1.5 GB
+   * - ``11_global_route.odb``
+     - the stage's global routes (guides of every net in the checkpoint)
+     - 1 min 17 s, 2.2 GB
+   * - ``12_route.odb``, detailed routing, before the flavour swaps
+     - extracted (``12_route.spef``)
+     - 1 min 48 s, 1.9 GB
+
+The routed figures are those of ``12_route``, since the flavour swaps of the routed repair (3 flops LVT to RVT,
+one buffer and one tie cell to SLVT) mended what the margins missed: there one scan link missed hold by 2.8 ps
+and two more endpoints stood under 3 ps. The checkpoint of the clock-tree stage is after that stage's repair, and
+the global-route stage later added 24 hold buffers, 49 resizes and 4 clones, so part of each fall is a netlist
+change rather than an estimate. scripts/hold_correlation.py joins two tables by endpoint. For each class it gives
+the fall (routed less estimated slack), and as the margin the largest fall among the endpoints whose estimate lies
+within 20 ps above the stage's margin, which are the ones that repair leaves near it. It was seen to stop on an
+unreadable slack, on two tables without a common endpoint and on a table without a class
+(tests/cases/hold_correlation_bad_rows.sh, ``make hold-correlation-test``).
+
+Estimated against routed slack
+------------------------------
+
+.. list-table:: Fall of hold slack at FF from each stage's estimate to the routed wires (ps)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Clock tree: median, 1st percentile
+     - Clock tree: margin
+     - Global route: median, 1st percentile
+     - Global route: margin
+   * - Scan link within one leaf
+     - 1,823
+     - -0.1, -2.6
+     - 7.5
+     - -0.7, -3.2
+     - 6.0
+   * - Scan link to another leaf of one gate branch
+     - 1,173
+     - 0.0, -4.1
+     - 8.5
+     - -0.5, -4.6
+     - 9.0
+   * - Scan link into another gate branch
+     - 5,108
+     - +0.2, -6.4
+     - 20.5
+     - -0.4, -6.2
+     - 21.0
+   * - ``scan_in`` into the first flop of a chain
+     - 8
+     - -12.1, -20.4
+     - 13.0
+     - -5.1, -17.9
+     - 7.0
+   * - Active set, entry moves
+     - 2,057
+     - +0.1, -4.8
+     - 3.0
+     - -1.0, -5.9
+     - 4.5
+   * - Other functional paths
+     - 5,975
+     - 0.0, -15.8
+     - 10.0
+     - -1.4, -10.4
+     - 8.0
+   * - Port registers
+     - 73
+     - -1.2, -13.7
+     - 13.0
+     - -1.0, -9.1
+     - 9.5
+   * - Registers into macro inputs
+     - 1,248
+     - -3.1, -19.3
+     - 26.5
+     - -2.4, -16.0
+     - 16.5
+   * - Clock gate enables, output ports
+     - 158, 131
+     - -0.2, -2.9
+     - 0.0, 3.5
+     - -6.6, -6.4
+     - 0.0, 0.0
+
+The classes differ. Links within a leaf and the active set lose little, while links into another gate branch lose up
+to 21 ps and macro inputs up to 26.5 ps. The largest falls of the scan links and macro inputs rest on three endpoints. Their
+launching flops (``u_receive.u_port.flow[0]`` and ``[1]``, ``u_receive.u_pipeline.c4_window[101]``,
+``u_send.received_c4_word[23]``) include the three that the routed repair swapped; how much of their fall comes
+from netlist changes rather than from the wires was not traced. The 1.0 margins of 15 ps and 10 ps covered most classes, and the flavour
+swaps after routing covered the rest.
+
+Chosen margins
+--------------
+
+``repair_timing`` takes one margin, so flow/hold_margins.tcl gives the common class the repair's own margin and sets
+the difference of every other class as hold uncertainty on its capturing clock pins while the repair runs (a pin's
+uncertainty replaces the clock's 8 ps, which a probe on one macro and one flop confirmed). A flop's clock pin
+captures both its ``D`` and its ``SI``, so the classes are drawn by capturing pin: the 16 macro clock pins, the
+144 flops that capture from an input port, and the 166 flops whose ``SI`` comes from ``scan_in`` or from a flop
+below another clock gate. Each margin is the class's largest fall rounded up to the whole picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Clock-tree stage (ps)
+     - Global-route stage (ps)
+   * - Every other endpoint (the largest of links within a leaf or a branch, active set, functional paths)
+     - 10
+     - 9
+   * - Port registers
+     - 13
+     - 10
+   * - First flop after a gate branch crossing, first flop of a chain
+     - 21
+     - 21
+   * - Macro inputs
+     - 17
+     - 17
+   * - Release 1.0, every endpoint
+     - 15
+     - 10
+
+Macro inputs are repaired to the global-route stage's 17 ps already in the clock-tree stage, not to their 26.5 ps.
+With 27 ps the repair put five hold buffers on the path from ``u_receive.u_open.flow[0]`` into ``wd_in`` of a
+grant macro and setup at the stage fell from +2.0 to -24.4 ps (4 threads, ``10_cts`` report). The rest of their
+fall is the error of the placement estimate, which the global-route stage's repair sees with better wires.
+
+With the chains stitched along the clock tree (runs/scan-along-tree.rst), the two stages read as follows. The
+first and last rows ran at eight threads, the middle one at four; the clock-tree stage gave the same figures at
+four and at eight threads with the chosen margins. Hold cells are counted in the stage's netlist (the resizer's
+own message said 1,020 inserted for the first row).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margins
+     - Clock-tree stage: hold cells, setup, cell area
+     - Global-route stage: hold buffers inserted, setup, hold, cell area
+   * - 15 ps and 10 ps for every endpoint
+     - 1,518, +2.0 ps, 7,617.9 um2
+     - 14, +5.0 ps, +10.5 ps, 7,628.7 um2
+   * - By class, macros 27 ps at the clock tree
+     - 935, -24.4 ps, 7,615.3 um2
+     - not run
+   * - By class, as chosen
+     - 1,290, +0.7 ps, 7,601.3 um2
+     - 46, +3.6 ps, +9.2 ps, 7,614.6 um2
+
+The stage figures are those of flow/common.tcl's stage report (functional mode, slow corner for setup, fast for
+hold, and every placed cell in the area, well taps included). Whether the routed database then needs no hold buffer is
+judged on the database built with these margins (runs/scan-along-tree.rst).

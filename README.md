@@ -8,35 +8,39 @@ about 50,000 cells and 16 SRAM macros, and the chip places four instances.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed, signed-off frozen database (`make layout-picture-routed PICTURE_DB=build/tgen`),
+The picture shows the routed, signed-off frozen database of the release 1.1 build (commit 006f207, drawn by
+`make layout-picture-routed PICTURE_DB=build/tgen`),
 with the signal wires on M7 in orange and the supply straps on M6 in cyan over the 16 macros, whose outlines
 show thinly. The standard cells fill the south band and the channels between the macro columns. The placed
 view is in doc/layout_placed.png.
 
 ## Targets and results
 
-The figures are those recorded in runs/signoff.csv, and the release run of commit fef3222 rebuilt both
-databases bit for bit and read every one of them again. The runs behind each database are listed in
-runs/release-1.0.rst, section Provenance of the figures. The RTL and the outline were frozen at commit e0234c8,
-and the two RTL changes after freeze are described in runs/rtl-pairing.rst.
+The frozen database is the release 1.1 build of commit 006f207, with the scan chains stitched along the clock
+tree and the hold margins derived by class (runs/scan-along-tree.rst, runs/hold-margins.rst); its figures are
+those that `signoff run signoff/tgen.toml --record` wrote to runs/signoff.csv. The ECO column is still release
+1.0's ECO database (commit fef3222, runs/release-1.0.rst), since the ECO has not yet been taken again on the new
+frozen database. The RTL and the outline were frozen at commit e0234c8, and the two RTL changes after freeze are
+described in runs/rtl-pairing.rst.
 
-| Target | Specification | Frozen database | ECO database |
+| Target | Specification | Frozen database (release 1.1 build) | ECO database (release 1.0) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, also with `--release` (29 passed beside the locked limits, nothing pending) | PASS, also with `--release` (30 passed, nothing pending) |
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +16.4 ps at SS | +6.4 ps at SS |
-| Hold | no violation at any corner | +3.8 ps at FF in both modes | +0.7 ps at FF in both modes (one port path, next +3.2 ps) |
+| Sign-off | SIGNOFF PASS | PASS beside the locked limits (28 passed, record rewritten by `--record`) | PASS in release 1.0, also with `--release` (30 passed) |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +13.3 ps at SS | +6.4 ps at SS |
+| Hold | no violation at any corner | +5.6 ps at FF in both modes | +0.7 ps at FF in both modes (one port path, next +3.2 ps) |
 | Received and transmitted descriptors | one every 2 cycles each | 2.000 and 2.000 cycles per descriptor | 2.000 and 2.000 |
 | Grant latency | at most 10 cycles | 8 cycles | 8 cycles |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | 99.39% and 98.88% |
 | Mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | 27 of 30, 17 of 20 |
 | Cells | about 50,000 | 49,704 synthesized at `ACTIVE_ENTRIES` = 44 (runs/sizing-active-entries.rst) | 49,971 synthesized |
+| Cell area | at most 7,550 um2 (goal of the locked limits) | 7,423.9 um2, 1,335 hold buffers (release 1.0: 7,810.4 um2, 6,633) | 7,842.0 um2 |
 | Macro area | 12,640 um2 (16 macros) | 12,640.3 um2 | 12,640.3 um2 |
 | Starting utilization | 52%, outline about 1.5:1 | 51.9%, core aspect ratio 1.503 | the same outline and floorplan |
-| SLVT share | at most 28% of cells | 10.55% of 55,532 standard cells | 10.74% of 55,836 standard cells |
-| Clock-pin slew, skew | at most 60 ps at TT | 44.3 ps, `clk` skew 91.8 ps at SS | 44.6 ps, `clk` skew 91.9 ps at SS |
-| Port registers | within 5% of the period of the mean clock arrival | 35.1 ps (limit 58.8) | 34.9 ps |
+| SLVT share | at most 28% of cells | 11.72% of 50,246 standard cells | 10.74% of 55,836 standard cells |
+| Clock-pin slew, skew | at most 60 ps at TT | 46.1 ps, `clk` register skew 112.5 ps at SS, 72.2 ps at FF (`make check-clocks`, at most 117.6) | 44.6 ps, `clk` skew 91.9 ps at SS |
+| Port registers | within 5% of the period of the mean clock arrival | 36.4 ps at SS (`make check-clocks`, limit 58.8) | 34.9 ps |
 | Slew and capacitance | Liberty limits | no pin over a limit at SS or FF | no pin over a limit at SS or FF |
-| Power, static IR drop | at most 3% per rail | 83.5 mW, 1.18% (8.3 mV) from 16 um bumps at a 50 um pitch | 83.8 mW, 1.19% (8.3 mV) |
+| Power, static IR drop | at most 3% per rail | 83.5 mW (standard cells 8.8, macros 74.7), 1.19% (8.3 mV) | 83.8 mW, 1.19% (8.3 mV) |
 | Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, 0 router markers, DRC 0, LVS clean | M2 to M7, 0 router markers, DRC 0, LVS clean |
 | Scan and reset | every chain shifts, no control output unknown after reset | 8 chains of 300 or more bits, all control outputs known | the same, on the patched RTL |
 
@@ -46,7 +50,7 @@ The unscheduled prefix moves from the `PREFIX` register to bits 47:40 of each fl
 the spare byte of the flow-size word (doc/spec.rst and doc/interface.rst, section Late change: per-flow prefix,
 reviewed in doc/design_review.rst rows 25 to 29). It is taken as an ECO on the frozen routed database by the
 patches in eco/ and the stages flow/eco_*.tcl, and runs/eco-prefix.rst records its route, repair and hold swap.
-The cell report below comes from the finish step (build/tgen_eco/reports/eco_summary.txt) and sign-off.
+The cell report below is that of release 1.0 and comes from the finish step (build/tgen_eco/reports/eco_summary.txt) and sign-off.
 
 | ECO figure | Value |
 |---|---|
@@ -65,27 +69,35 @@ The cell report below comes from the finish step (build/tgen_eco/reports/eco_sum
 
 Release 1.0 is commit fef3222. Its release run, `make signoff THREADS=8` in a fresh clone, rebuilt both
 databases bit for bit and signed both off, and `signoff run --release` then read SIGNOFF PASS on both
-configurations (runs/release-1.0.rst). The commits after it change how synthesis runs, not what it writes
-(runs/release-1.0.rst, section After the release).
+configurations (runs/release-1.0.rst). The commits after it first changed how synthesis runs, not what it writes
+(runs/release-1.0.rst, section After the release), and then, for release 1.1, how the scan chains are stitched,
+how hold is repaired and how the routed repair holds the clock spread (runs/scan-along-tree.rst).
 
 ## Status
 
 The specification, the model checks, the frozen RTL with its testbench (12 runs pass, with coverage and mutants
 in CI), the constraints of both modes, the flow from synthesis to GDS with scan, clock tree, power grid and routed
-repair, and the sign-off of the frozen database are closed. The late change is
-specified, reviewed and patched with its bench (`make eco-test`) and models (`make eco-model`), and the ECO
-database is signed off and passes `make eco-checks`. The hand-off views of both databases are built
-(doc/integration.rst).
+repair, and the sign-off of the frozen database of release 1.1 are closed, and its own checks pass (floorplan,
+SLVT share, clocks, scan shift, reset). The late change is specified, reviewed and patched with its bench
+(`make eco-test`) and models (`make eco-model`), and its ECO database of release 1.0 is signed off and passes
+`make eco-checks`. The hand-off views were built for both databases of release 1.0 (doc/integration.rst), and not
+yet for release 1.1.
 
 Open:
-- signoff/pending lists the cell-area goal of 7,550 um2 that the locked limits now set for both databases.
+- The ECO has not yet been taken again on the release 1.1 frozen database, and signoff/pending lists the cell-area
+  goal of the ECO database (7,842.0 um2 in release 1.0) until it is.
+- The release 1.1 run (a fresh clone, `make signoff`, then `signoff run --release` on both configurations) has not
+  been run.
 - Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
 
 Known weaknesses of the implementation:
-- Hold repair adds 6,633 buffers, 90% of them on scan links stitched before the clock tree (runs/hold-buffers.rst).
+- Hold repair adds 1,335 buffers (release 1.0: 6,633), 520 of them at macro inputs, and the flow's own routed hold
+  reads +0.9 ps, so the margins have nothing to give back (runs/scan-along-tree.rst, runs/hold-margins.rst).
+- The margins rest on one database's routed slack, and their largest values on three endpoints (runs/hold-margins.rst).
+- The clock tree as built spreads the `clk` arrivals over 123 ps at SS; flavour swaps in the routed repair bring it
+  to 112.5 ps, 5 ps inside the limit (runs/scan-along-tree.rst).
 - The ECO's change finder copies whole changed cones, 458 logic cells for a small change (runs/eco-prefix.rst).
 - The ECO's detailed route runs over the whole block, and a DRT-1231 stop costs a new attempt (runs/eco-prefix.rst).
-- The ECO's repair missed one hold path that sign-off found, mended by eco/hold_swaps.txt (runs/eco-prefix.rst).
 - Hold at FF closed at +3.8 ps (frozen) and +0.7 ps (ECO) in the release 1.0 sign-off run, and no flat chip-level
   timing was run (doc/integration.rst).
 - In the ECO's `rtl` check, 8 of 25,816 compare points rest on random cycles (runs/eco-prefix.rst).
