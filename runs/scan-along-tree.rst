@@ -139,3 +139,22 @@ gates 5, 9, 10 and 24 and the root buffer of gate 5 from LVT to RVT, in two roun
     repair: clk register arrivals at SS 286.4 to 398.9 ps, spread 112.5 ps (aim 112.6)
 
 The stages from the routed repair on were run again from the same routed checkpoint (commit 006f207).
+
+The ECO on the release 1.1 database
+-----------------------------------
+
+``make eco-gds THREADS=8`` started on this database with both database-specific lists of eco/ emptied. The patched
+netlist was the pinned one (18fafd8c) at the first attempt, and the patch and placement step placed the same 482
+cells as in release 1.0. Its stage report (flow timing, estimated wires) reads::
+
+    stage eco_2_place setup_wns_slow_ps 5.8 setup_tns_slow_ps 0.0 hold_wns_fast_ps 10.0 cells 50572 cell_area_um2 7457.5
+
+The first route attempt stopped after 55 minutes with DRT-1231 on ``u_active_set.g_entry[31].word[18]``, pin
+``SE``, a frozen flop that the patch did not touch. That pin is now listed in eco/route_pins.txt, so that the next
+run strips its net before the router starts. The second attempt was still running when this record was written;
+the ECO database of release 1.1 is therefore not built or signed off here.
+
+The ECO stitches each new scan flop in after the nearest flop of its clock and takes the eight removed ``PREFIX``
+flops out of their chain. With the chains along the tree the new flops gather in one chain: chains 0 to 6 hold
+1,146, 1,146, 1,138, 1,146, 1,154, 1,162 and 1,145 flops (release 1.0: 1,146 to 1,154), a spread of 2.1%, above the
+1% that the core chains are held to. The ECO's stitching does not yet balance the chains.

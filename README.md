@@ -84,8 +84,9 @@ SLVT share, clocks, scan shift, reset). The late change is specified, reviewed a
 yet for release 1.1.
 
 Open:
-- The ECO has not yet been taken again on the release 1.1 frozen database, and signoff/pending lists the cell-area
-  goal of the ECO database (7,842.0 um2 in release 1.0) until it is.
+- The ECO has not yet been taken again on the release 1.1 frozen database: its first route attempt stopped on
+  DRT-1231 (pin now in eco/route_pins.txt), and its stitching leaves the core chains 2.1% apart, above the 1%
+  they are held to (runs/scan-along-tree.rst). signoff/pending lists the ECO database's cell-area goal until then.
 - The release 1.1 run (a fresh clone, `make signoff`, then `signoff run --release` on both configurations) has not
   been run.
 - Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
