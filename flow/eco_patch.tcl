@@ -462,6 +462,72 @@ proc by_distance {flop names} {
   return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
 }
 
+# the next scan pin from a chain net, through buffers that may also drive logic
+proc chain_next {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([string match scan_out_*_buffer [$inst getName]] ||
+        ([string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"))} {
+      return $iterm
+    }
+  }
+  if {$depth > 8} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        set next [chain_next $out [expr {$depth + 1}]]
+        if {$next ne ""} {
+          return $next
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc trace_chains {} {
+  set members {}
+  set lengths {}
+  for {set index 0} {[$::block findNet "scan_in_${index}_buffered"] ne "NULL"} {incr index} {
+    set net [$::block findNet "scan_in_${index}_buffered"]
+    set length 0
+    while {1} {
+      set next [chain_next $net]
+      if {$next eq ""} {
+        error "eco: chain $index breaks after $length flops at net [$net getName]"
+      }
+      set inst [$next getInst]
+      if {[string match scan_out_*_buffer [$inst getName]]} {
+        break
+      }
+      incr length
+      dict set members [$inst getName] $index
+      set net [[$inst findITerm QN] getNet]
+    }
+    lappend lengths $length
+  }
+  return [list $members $lengths]
+}
+
+# the chains follow the clock tree, so the registers nearest to the new flops mostly lie in one chain; a new flop
+# joins the nearest register whose core chain holds less than an equal share of the core flops after the edit, so
+# that the seven core chains stay within 1% of each other
+lassign [trace_chains] chain_of chain_lengths
+set core_flops [tcl::mathop::+ {*}[lrange $chain_lengths 0 6]]
+foreach name $new_registers {
+  set siblings [dict get $clock_siblings $name]
+  set first [lindex [by_distance [find_inst $name] $siblings] 0]
+  if {$first ne "" && [dict exists $chain_of [$first getName]] && [dict get $chain_of [$first getName]] < 7} {
+    incr core_flops
+  }
+}
+set chain_cap [expr {int(ceil($core_flops / 7.0))}]
+puts "eco: core chains of [lrange $chain_lengths 0 6] flops before the new ones, at most $chain_cap after"
+
 # clock, scan enable and chain from the nearest register on the same clock: its leaf clock net, its leaf of the scan
 # enable tree, and its place in the chain, which the new flop takes just after it
 set stitched {}
@@ -478,17 +544,41 @@ dict for {name siblings} $clock_siblings {
   }
   connect [find_iterm $flop SE] [[find_iterm $sibling SE] getNet]
   set done 0
-  foreach sibling $nearest {
-    set next [chain_load $sibling]
-    if {$next eq ""} {
-      continue
+  set candidates $nearest
+  set core [expr {[dict exists $chain_of [$sibling getName]] && [dict get $chain_of [$sibling getName]] < 7}]
+  foreach pass {siblings chains} {
+    # when the nearest registers' chains are full, the nearest core register of a chain with room
+    if {$pass eq "chains" && $core} {
+      set keyed {}
+      dict for {other chain} $chain_of {
+        if {$chain < 7 && [lindex $chain_lengths $chain] < $chain_cap} {
+          set inst [$block findInst $other]
+          lappend keyed [list [distance $flop $inst] $inst]
+        }
+      }
+      set candidates [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
     }
-    set qn [[find_iterm $sibling QN] getNet]
-    connect $next [[find_iterm $flop QN] getNet]
-    connect [find_iterm $flop SI] $qn
-    lappend stitched "$name after [$sibling getName]"
-    set done 1
-    break
+    foreach sibling $candidates {
+      set next [chain_load $sibling]
+      if {$next eq "" || ![dict exists $chain_of [$sibling getName]]} {
+        continue
+      }
+      set chain [dict get $chain_of [$sibling getName]]
+      if {$chain < 7 && [lindex $chain_lengths $chain] >= $chain_cap} {
+        continue
+      }
+      lset chain_lengths $chain [expr {[lindex $chain_lengths $chain] + 1}]
+      dict set chain_of [$flop getName] $chain
+      set qn [[find_iterm $sibling QN] getNet]
+      connect $next [[find_iterm $flop QN] getNet]
+      connect [find_iterm $flop SI] $qn
+      lappend stitched "$name after [$sibling getName]"
+      set done 1
+      break
+    }
+    if {$done} {
+      break
+    }
   }
   if {!$done} {
     error "eco: no chain place for $name"
@@ -582,52 +672,13 @@ dict for {name pins} $touched {
   }
 }
 
-# chain lengths after the edit, from each scan input to its scan output; a chain may pass through buffers that also
-# drive logic
-proc chain_next {net {depth 0}} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ([string match scan_out_*_buffer [$inst getName]] ||
-        ([string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"))} {
-      return $iterm
-    }
-  }
-  if {$depth > 8} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL"} {
-        set next [chain_next $out [expr {$depth + 1}]]
-        if {$next ne ""} {
-          return $next
-        }
-      }
-    }
-  }
-  return ""
-}
-
+# chain lengths after the edit
 set file [open $eco/reports/eco_scan_chains.txt w]
-for {set index 0} {[$block findNet "scan_in_${index}_buffered"] ne "NULL"} {incr index} {
-  set net [$block findNet "scan_in_${index}_buffered"]
-  set length 0
-  while {1} {
-    set next [chain_next $net]
-    if {$next eq ""} {
-      error "eco: chain $index breaks after $length flops at net [$net getName]"
-    }
-    set inst [$next getInst]
-    if {[string match scan_out_*_buffer [$inst getName]]} {
-      break
-    }
-    incr length
-    set net [[$inst findITerm QN] getNet]
-  }
+set index 0
+foreach length [lindex [trace_chains] 1] {
   puts $file "chain $index: $length flops"
   puts "eco: chain $index: $length flops"
+  incr index
 }
 close $file
 

@@ -151,10 +151,20 @@ cells as in release 1.0. Its stage report (flow timing, estimated wires) reads::
 
 The first route attempt stopped after 55 minutes with DRT-1231 on ``u_active_set.g_entry[31].word[18]``, pin
 ``SE``, a frozen flop that the patch did not touch. That pin is now listed in eco/route_pins.txt, so that the next
-run strips its net before the router starts. The second attempt was still running when this record was written;
-the ECO database of release 1.1 is therefore not built or signed off here.
+run strips its net before the router starts.
 
-The ECO stitches each new scan flop in after the nearest flop of its clock and takes the eight removed ``PREFIX``
-flops out of their chain. With the chains along the tree the new flops gather in one chain: chains 0 to 6 hold
-1,146, 1,146, 1,138, 1,146, 1,154, 1,162 and 1,145 flops (release 1.0: 1,146 to 1,154), a spread of 2.1%, above the
-1% that the core chains are held to. The ECO's stitching does not yet balance the chains.
+The ECO stitches each new scan flop in after the nearest register of its clock and takes the eight removed
+``PREFIX`` flops out of their chain. With the chains along the tree the new flops gathered in one chain: chains 0
+to 6 held 1,146, 1,146, 1,138, 1,146, 1,154, 1,162 and 1,145 flops (release 1.0: 1,146 to 1,154), 2.1% apart,
+above the 1% that the core chains are held to. flow/eco_patch.tcl now traces the chains before stitching and lets a
+new flop join the nearest register whose core chain holds less than an equal share of the core flops after the
+edit (1,149 here), or else the nearest core register of a chain with room. The patch step alone, run again in a
+scratch folder on this database (4 threads), gave::
+
+    eco: core chains of 1146 1146 1138 1146 1146 1146 1145 flops before the new ones, at most 1149 after
+    eco: chain 0: 1149 flops   ... chain 2: 1143 flops ... chain 6: 1149 flops
+    stage eco_2_place setup_wns_slow_ps 5.8 setup_tns_slow_ps 0.0 hold_wns_fast_ps 10.0 cells 50589 cell_area_um2 7458.8
+
+so the core chains lie 0.5% apart. The second route attempt, on the first stitching, was stopped once the stitching
+changed. The ECO database of release 1.1 is therefore not built or signed off here: its route, repair, sign-off,
+``make eco-checks`` and the re-derived ``except`` list of signoff/tgen_eco.toml remain to be run.

@@ -84,9 +84,10 @@ SLVT share, clocks, scan shift, reset). The late change is specified, reviewed a
 yet for release 1.1.
 
 Open:
-- The ECO has not yet been taken again on the release 1.1 frozen database: its first route attempt stopped on
-  DRT-1231 (pin now in eco/route_pins.txt), and its stitching leaves the core chains 2.1% apart, above the 1%
-  they are held to (runs/scan-along-tree.rst). signoff/pending lists the ECO database's cell-area goal until then.
+- The ECO has not yet been taken again on the release 1.1 frozen database. Its first route attempt stopped on
+  DRT-1231 (pin now in eco/route_pins.txt), and its stitching, which left the core chains 2.1% apart, now keeps
+  them within 0.5% at the patch step (runs/scan-along-tree.rst). signoff/pending lists the ECO database's
+  cell-area goal until it is built and signed off.
 - The release 1.1 run (a fresh clone, `make signoff`, then `signoff run --release` on both configurations) has not
   been run.
 - Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
