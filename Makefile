@@ -211,17 +211,23 @@ eco-checks:
 # The full run removes the flow's checkpoints, builds the frozen database to GDS and the ECO on it, then runs the
 # command on both configurations, every own check on both databases and the hand-off views of both. All of them run,
 # and the target fails if any of them failed. The command compares the run's figures with runs/signoff.csv (the
-# record check); it does not rewrite them.
+# record check); it does not rewrite them. Once both databases are built, the two sign-off runs go side by side in
+# the background with SIGNOFF_JOBS jobs each (their output in build/signoff/*.log, shown when they end) while the own
+# checks and the views run one after another: these only read the finished databases, the sign-off runs write only
+# under their --out folders, and only one make works on the build folder at a time.
+SIGNOFF_JOBS ?= 5
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds
 	$(MAKE) eco-gds
-	@status=0; \
-	signoff run signoff/tgen.toml -j $(THREADS) --out build/signoff/full || status=1; \
-	signoff run signoff/tgen_eco.toml -j $(THREADS) --out build/signoff/eco || status=1; \
+	@mkdir -p build/signoff; status=0; \
+	signoff run signoff/tgen.toml -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & full=$$!; \
+	signoff run signoff/tgen_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco > build/signoff/eco.log 2>&1 & eco=$$!; \
 	for target in check-floorplan check-slvt check-clocks scan-shift reset-x eco-checks views eco-views; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
+	wait $$full || status=1; cat build/signoff/full.log; \
+	wait $$eco || status=1; cat build/signoff/eco.log; \
 	exit $$status
 
 # Rewrites runs/signoff.csv from a whole run on the checkpoints as they stand. Run it only after a change that moves

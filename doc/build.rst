@@ -28,7 +28,10 @@ Commands
      - a clean rebuild of the frozen database to GDS and of the ECO on it, the
        whole ``signoff run`` on both configurations (comparing with
        runs/signoff.csv), the own checks below on both databases, and the views
-       of both
+       of both; the two sign-off runs go side by side in the background
+       (``SIGNOFF_JOBS`` jobs each, 5 by default, output in
+       ``build/signoff/full.log`` and ``eco.log``) while the checks and views
+       run one after another
    * - ``make eco-src``, ``make eco``, ``make eco-gds``
      - the late change: ``eco/*.patch`` applied to a copy of the sources in
        build/tgen_eco/src, synthesized with the frozen script, and taken into
