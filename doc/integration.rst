@@ -271,18 +271,19 @@ At the registers, the ECO removes the eight flops of the ``PREFIX`` register
 (``u_config.cfg_prefix``) and adds 24: the captured prefix of the open
 (``u_receive.u_open.prefix``) and the prefix in the receiver's c3 and c4
 registers (``u_receive.u_pipeline.c3_prefix``, ``c4_prefix``). Each added flop
-is a scan flop stitched in after the nearest flop of its clock: chains 0 to 3
-hold 1,146 flops each, chains 4 and 5 hold 1,154, chain 6 holds 1,145 and
-chain 7 holds 91, so chains 6 and 7 invert, as in the frozen database. A
+is a scan flop stitched in after the nearest flop of its clock in a chain that
+holds less than an equal share of the core flops, and the removed flops leave
+their chains: chains 0, 1 and 3 to 6 hold 1,149 flops each, chain 2 holds
+1,143 and chain 7 holds 91. Every length is odd, so every chain of the ECO
+database inverts (in the frozen database only chains 6 and 7 do). A
 tester's scan patterns for the frozen database do not fit the ECO database.
 
-In the sign-off run of release 1.0 (runs/release-1.0.rst), the ECO database
-signs off at +6.4 ps of setup at SS and +0.7 ps of hold at FF (against +16.4
-and +3.8 ps for the frozen database). The +0.7 ps is the path
-from the input ``trace_open_data[47]`` to the new flop
-``u_receive.u_open.prefix[7]``, timed against the port budget of the reference
-register. The next worst hold path inside the block has +3.2 ps. These are
-the figures that ``signoff run`` measured on the block alone. The project ran no
+In its sign-off run (runs/scan-along-tree.rst, section The ECO on the
+release 1.1 database), the ECO database signs off at +2.6 ps of setup at SS
+and +4.1 ps of hold at FF (against +13.3 and +5.6 ps for the frozen
+database). Both hold figures are the input ``trace_done_ready``, timed
+against the port budget of the reference register. These are the figures
+that ``signoff run`` measured on the block alone. The project ran no
 flat chip-level timing, so the chip team should time the block flat in its own
 run, on the ECO database's views and with the real arrival of
 ``trace_open_data``, before the top is closed. ``make eco-views`` writes its
@@ -376,9 +377,9 @@ The clock-tree path of ``clk`` to its reference register arrives 302.9 ps
 ``ring_clk`` 182.3 to 216.4 ps at SS and 99.7 to 116.1 ps at FF. These are the
 arrivals from which the port budgets count.
 
-In the sign-off run of release 1.0 (runs/release-1.0.rst), ``signoff run``
-measured a hold slack at FF of +3.8 ps on the frozen database and +0.7 ps on the
-ECO database. These figures are of the block alone. The project ran no flat
+In the sign-off runs of the release 1.1 build (runs/scan-along-tree.rst),
+``signoff run`` measured a hold slack at FF of +5.6 ps on the frozen database
+and +4.1 ps on the ECO database. These figures are of the block alone. The project ran no flat
 chip-level timing, so the chip team should time the block flat in its own run
 and check hold inside the block there. Paths through the SRAM
 macros rest on the macros' typical view, derated by 10% at both corners, and

@@ -166,5 +166,83 @@ scratch folder on this database (4 threads), gave::
     stage eco_2_place setup_wns_slow_ps 5.8 setup_tns_slow_ps 0.0 hold_wns_fast_ps 10.0 cells 50589 cell_area_um2 7458.8
 
 so the core chains lie 0.5% apart. The second route attempt, on the first stitching, was stopped once the stitching
-changed. The ECO database of release 1.1 is therefore not built or signed off here: its route, repair, sign-off,
-``make eco-checks`` and the re-derived ``except`` list of signoff/tgen_eco.toml remain to be run.
+changed.
+
+The third run, ``make eco-gds THREADS=8`` at commit 8451a71 on the same frozen database, ran the patch step
+again with the balanced stitching (182 s; chains 0, 1 and 3 to 6 of 1,149 flops, chain 2 of 1,143, the ring
+chain of 91; every length is odd, so every chain inverts, and ``make eco-checks`` shifts each chain with that
+length and polarity) and routed in one attempt (3,560 s, 26.4 GB; the listed pin's net stripped first, no DRT-1231 stop,
+0 violations). On the extracted wires setup read -42.9 ps at SS (TNS -406.2 ps) and hold +0.5 ps at FF; the
+routed repair's threshold-flavour swaps (six rounds, 69 cells) took setup to +2.6 ps, and nothing was left for
+cell-adding repair. The finish step's summary (build/tgen_eco/reports/eco_summary.txt)::
+
+    cells added 604
+    cells removed 261
+    cells resized (master changed) 68
+    cells moved 2
+    nets rerouted (routing differs from the frozen DEF) 1095
+    cell area before 7423.9 um2, after 7458.8 um2
+    cells before 50246, after 50589
+    setup WNS at SS before 13.3 ps, after 2.6 ps
+    hold WNS at FF before 0.9 ps, after 0.5 ps
+    detailed route violations in the last report 0
+
+Of the 604 added cells, 482 are the patch's (458 logic cells, 24 scan flops) and 122 the buffers of its repair on
+placement parasitics, 54 of them for hold. scripts/eco_frozen_except.py wrote the new ``except`` list of
+signoff/tgen_eco.toml (261 removed, 2 moved: two cells that repair resized and legalization moved). The hold swap
+that eco/hold_swaps.txt held in release 1.0 was not needed: sign-off found no hold miss, so the list stays empty.
+
+``signoff run signoff/tgen_eco.toml --record -j 8``, beside the locked limits, read SIGNOFF PASS (29 passed; lock,
+frozen with 263 allowed changes, equiv, rtl, gatesim, slack at three corners in both modes, drc, lvs, the goals
+with ``cell_area_um2`` 7,458.8 um2 at most 7,550) and rewrote the ECO rows of runs/signoff.csv. signoff/pending is
+empty. ``make eco-checks`` passed on the same database, and scripts/hold_breakdown.tcl read its hold buffers.
+
+.. list-table:: ECO database, release 1.0 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Hold buffers
+     - 6,655 (the frozen 6,633 and 22 of the ECO's repair)
+     - 1,389 (the frozen 1,335 and 54 of the ECO's repair), 101.3 um2
+   * - Hold buffers by class (scripts/hold_breakdown.tcl): scan links (and from ``scan_in``), active-set moves,
+       port registers, other functional paths, macro inputs (on a worst path, off it)
+     - not read on the release 1.0 ECO database, which is not kept here
+     - 230 (and 9), 161 + 1, 307 + 1, 150 + 2, 365 and 155; 8 more serve several classes
+   * - Placed cells (without taps and fill)
+     - 55,836
+     - 50,589
+   * - ``cell_area_um2`` (goal at most 7,550)
+     - 7,842.0
+     - 7,458.8
+   * - ``power_mw`` at TT (standard cells, macros)
+     - 83.80 (9.09, 74.70: the macros' fixed estimate, the standard cells by difference)
+     - 83.81 (9.10 = clock 3.01 + sequential 2.35 + combinational 3.74, macros 74.70)
+   * - Setup at SS, func and shift
+     - +6.4 ps, not in its record
+     - +2.6 ps, +741.5 ps
+   * - Hold at FF, func and shift
+     - +0.7 ps, +0.7 ps
+     - +4.1 ps, +4.1 ps (``trace_done_ready``)
+   * - ``clk`` register skew at SS and FF (``make eco-checks``, at most 117.6 ps)
+     - 91.9 ps, 54.5 ps
+     - 112.6 ps, 72.4 ps
+   * - SLVT share
+     - 10.74% of 55,836 cells
+     - 11.93% of 50,589 cells
+   * - Wire length after detailed route
+     - 434,754 um
+     - 428,303 um
+   * - Global-route overflow
+     - not reported: the ECO routes the changed nets incrementally from the frozen guides, which prints no
+       overflow figure
+     - the same
+   * - Detailed route: time at eight threads, violations left
+     - 3,851 s (release run), 0
+     - 3,560 s (one attempt), 0
+
+The port-register class grew by 33 buffers over the frozen database: the new flops of the open's prefix take
+``trace_open_data[47:40]`` against the port budget, as in release 1.0. The ECO's sign-off hold of +4.1 ps is on the
+same input as the frozen database's (+5.6 ps), so the new prefix flop ``u_receive.u_open.prefix[7]``, the release
+1.0 ECO's worst endpoint at +0.7 ps, now has at least +4.1 ps.

@@ -18,29 +18,30 @@ view is in doc/layout_placed.png.
 
 The frozen database is the release 1.1 build of commit 006f207, with the scan chains stitched along the clock
 tree and the hold margins derived by class (runs/scan-along-tree.rst, runs/hold-margins.rst); its figures are
-those that `signoff run signoff/tgen.toml --record` wrote to runs/signoff.csv. The ECO column is still release
-1.0's ECO database (commit fef3222, runs/release-1.0.rst), since the ECO has not yet been taken again on the new
-frozen database. The RTL and the outline were frozen at commit e0234c8, and the two RTL changes after freeze are
+those that `signoff run signoff/tgen.toml --record` wrote to runs/signoff.csv. The ECO database is the late change
+taken again on that frozen database by the ECO stages of commit 8451a71; its figures are those that
+`signoff run signoff/tgen_eco.toml --record` wrote at commit 7c5b173 (runs/scan-along-tree.rst, section The ECO on
+the release 1.1 database). The RTL and the outline were frozen at commit e0234c8, and the two RTL changes after freeze are
 described in runs/rtl-pairing.rst.
 
-| Target | Specification | Frozen database (release 1.1 build) | ECO database (release 1.0) |
+| Target | Specification | Frozen database (release 1.1 build) | ECO database (release 1.1 build) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS beside the locked limits (28 passed, record rewritten by `--record`) | PASS in release 1.0, also with `--release` (30 passed) |
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +13.3 ps at SS | +6.4 ps at SS |
-| Hold | no violation at any corner | +5.6 ps at FF in both modes | +0.7 ps at FF in both modes (one port path, next +3.2 ps) |
+| Sign-off | SIGNOFF PASS | PASS beside the locked limits (28 passed, record rewritten by `--record`) | PASS beside the locked limits (29 passed, record rewritten by `--record`) |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +13.3 ps at SS | +2.6 ps at SS |
+| Hold | no violation at any corner | +5.6 ps at FF in both modes | +4.1 ps at FF in both modes (the same input, `trace_done_ready`) |
 | Received and transmitted descriptors | one every 2 cycles each | 2.000 and 2.000 cycles per descriptor | 2.000 and 2.000 |
 | Grant latency | at most 10 cycles | 8 cycles | 8 cycles |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | 99.39% and 98.88% |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | 99.39% and 98.88% (patched bench) |
 | Mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | 27 of 30, 17 of 20 |
 | Cells | about 50,000 | 49,704 synthesized at `ACTIVE_ENTRIES` = 44 (runs/sizing-active-entries.rst) | 49,971 synthesized |
-| Cell area | at most 7,550 um2 (goal of the locked limits) | 7,423.9 um2, 1,335 hold buffers (release 1.0: 7,810.4 um2, 6,633) | 7,842.0 um2 |
+| Cell area | at most 7,550 um2 (goal of the locked limits) | 7,423.9 um2, 1,335 hold buffers (release 1.0: 7,810.4 um2, 6,633) | 7,458.8 um2, 1,389 hold buffers (release 1.0: 7,842.0 um2) |
 | Macro area | 12,640 um2 (16 macros) | 12,640.3 um2 | 12,640.3 um2 |
 | Starting utilization | 52%, outline about 1.5:1 | 51.9%, core aspect ratio 1.503 | the same outline and floorplan |
-| SLVT share | at most 28% of cells | 11.72% of 50,246 standard cells | 10.74% of 55,836 standard cells |
-| Clock-pin slew, skew | at most 60 ps at TT | 46.1 ps, `clk` register skew 112.5 ps at SS, 72.2 ps at FF (`make check-clocks`, at most 117.6) | 44.6 ps, `clk` skew 91.9 ps at SS |
-| Port registers | within 5% of the period of the mean clock arrival | 36.4 ps at SS (`make check-clocks`, limit 58.8) | 34.9 ps |
+| SLVT share | at most 28% of cells | 11.72% of 50,246 standard cells | 11.93% of 50,589 standard cells |
+| Clock-pin slew, skew | at most 60 ps at TT | 46.1 ps, `clk` register skew 112.5 ps at SS, 72.2 ps at FF (`make check-clocks`, at most 117.6) | 46.2 ps, `clk` register skew 112.6 ps at SS, 72.4 ps at FF |
+| Port registers | within 5% of the period of the mean clock arrival | 36.4 ps at SS (`make check-clocks`, limit 58.8) | 43.8 ps at SS (the new flop `u_receive.u_open.prefix[7]`) |
 | Slew and capacitance | Liberty limits | no pin over a limit at SS or FF | no pin over a limit at SS or FF |
-| Power, static IR drop | at most 3% per rail | 83.5 mW (standard cells 8.8, macros 74.7), 1.19% (8.3 mV) | 83.8 mW, 1.19% (8.3 mV) |
+| Power, static IR drop | at most 3% per rail | 83.5 mW (standard cells 8.8, macros 74.7), 1.19% (8.3 mV) | 83.8 mW (standard cells 9.1, macros 74.7), 1.19% (8.4 mV) |
 | Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, 0 router markers, DRC 0, LVS clean | M2 to M7, 0 router markers, DRC 0, LVS clean |
 | Scan and reset | every chain shifts, no control output unknown after reset | 8 chains of 300 or more bits, all control outputs known | the same, on the patched RTL |
 
@@ -49,20 +50,20 @@ described in runs/rtl-pairing.rst.
 The unscheduled prefix moves from the `PREFIX` register to bits 47:40 of each flow's open command, stored in
 the spare byte of the flow-size word (doc/spec.rst and doc/interface.rst, section Late change: per-flow prefix,
 reviewed in doc/design_review.rst rows 25 to 29). It is taken as an ECO on the frozen routed database by the
-patches in eco/ and the stages flow/eco_*.tcl, and runs/eco-prefix.rst records its route, repair and hold swap.
-The cell report below is that of release 1.0 and comes from the finish step (build/tgen_eco/reports/eco_summary.txt) and sign-off.
+patches in eco/ and the stages flow/eco_*.tcl (runs/eco-prefix.rst describes the stages). The cell report below is
+that of the release 1.1 build and comes from the finish step (build/tgen_eco/reports/eco_summary.txt) and sign-off.
 
 | ECO figure | Value |
 |---|---|
 | Changed endpoints | 57 of 18,057 (8,493 of 8,550 endpoints of another structure proven equal by ABC) |
 | Registers | 24 added (open prefix, c3 and c4 prefix), 8 removed (`PREFIX`) |
-| Cells added | 565, of which 482 by the patch (458 logic cells, 24 scan flops) and 83 buffers of its repair on placement parasitics |
+| Cells added | 604, of which 482 by the patch (458 logic cells, 24 scan flops) and 122 buffers of its repair on placement parasitics (54 for hold) |
 | Cells removed | 261, the 8 `PREFIX` flops and 253 gates left without loads |
-| Cells resized | 54 frozen cells whose master changed, by the patch step's repair and by 47 threshold-flavour swaps after routing (one more swap, of the new flop `u_receive.u_open.prefix[7]` to RVT for hold, is of an added cell) |
-| Cells moved | 1 repair buffer of the frozen database, resized and legalized |
-| Nets rerouted | 1,098 whose routing differs from the frozen DEF (sign-off's own count is 1,919), 565 added, 261 removed |
-| Cell area | 7,810.4 um2 before, 7,842.0 um2 after |
-| Setup at SS, hold at FF | +16.4 ps and +3.8 ps before, +6.4 ps and +0.7 ps after (sign-off) |
+| Cells resized | 68 frozen cells whose master changed: 16 by the patch step's repair, 52 by the 69 threshold-flavour swaps after routing (65 cells, 13 of them added ones) |
+| Cells moved | 2 frozen cells that the patch step's repair resized and legalization moved |
+| Nets rerouted | 1,095 whose routing differs from the frozen DEF (sign-off's own count is 1,957), 604 added, 261 removed |
+| Cell area | 7,423.9 um2 before, 7,458.8 um2 after |
+| Setup at SS, hold at FF | +13.3 ps and +5.6 ps before, +2.6 ps and +4.1 ps after (sign-off) |
 | Patched bench | 12 runs pass, coverage 99.39% / 98.88%, mutants 27 of 30 and 17 of 20 |
 
 ## Release 1.0
@@ -79,15 +80,11 @@ The specification, the model checks, the frozen RTL with its testbench (12 runs 
 in CI), the constraints of both modes, the flow from synthesis to GDS with scan, clock tree, power grid and routed
 repair, and the sign-off of the frozen database of release 1.1 are closed, and its own checks pass (floorplan,
 SLVT share, clocks, scan shift, reset). The late change is specified, reviewed and patched with its bench
-(`make eco-test`) and models (`make eco-model`), and its ECO database of release 1.0 is signed off and passes
-`make eco-checks`. The hand-off views were built for both databases of release 1.0 (doc/integration.rst), and not
-yet for release 1.1.
+(`make eco-test`) and models (`make eco-model`), and its ECO database of the release 1.1 build is signed off with
+the cell-area goal met and passes `make eco-checks`. signoff/pending is empty. The hand-off views were built for
+both databases of release 1.0 (doc/integration.rst).
 
 Open:
-- The ECO has not yet been taken again on the release 1.1 frozen database. Its first route attempt stopped on
-  DRT-1231 (pin now in eco/route_pins.txt), and its stitching, which left the core chains 2.1% apart, now keeps
-  them within 0.5% at the patch step (runs/scan-along-tree.rst). signoff/pending lists the ECO database's
-  cell-area goal until it is built and signed off.
 - The release 1.1 run (a fresh clone, `make signoff`, then `signoff run --release` on both configurations) has not
   been run.
 - Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
@@ -100,8 +97,10 @@ Known weaknesses of the implementation:
   to 112.5 ps, 5 ps inside the limit (runs/scan-along-tree.rst).
 - The ECO's change finder copies whole changed cones, 458 logic cells for a small change (runs/eco-prefix.rst).
 - The ECO's detailed route runs over the whole block, and a DRT-1231 stop costs a new attempt (runs/eco-prefix.rst).
-- Hold at FF closed at +3.8 ps (frozen) and +0.7 ps (ECO) in the release 1.0 sign-off run, and no flat chip-level
-  timing was run (doc/integration.rst).
+- The ECO's route left setup at -42.9 ps at SS, and 69 threshold-flavour swaps after it reached +2.6 ps, a thin
+  margin (runs/scan-along-tree.rst).
+- Hold at FF closed at +5.6 ps (frozen) and +4.1 ps (ECO) in sign-off, and no flat chip-level timing was run
+  (doc/integration.rst).
 - In the ECO's `rtl` check, 8 of 25,816 compare points rest on random cycles (runs/eco-prefix.rst).
 
 Known weaknesses of the verification (doc/verification_gaps.rst):
