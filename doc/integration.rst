@@ -298,7 +298,8 @@ Hand-off views
 (``build/tgen_eco``) into ``build/tgen_eco/views``. Both read only
 ``final.odb``, ``final.spef`` and ``final.gds`` of their database, and
 ``make views-sdc-test`` reads every SDC back. The figures below are from a run
-of ``make views`` on the database of the clean rebuild (runs/signoff.csv).
+of ``make views`` on the frozen database of the release 1.1 build
+(runs/scan-along-tree.rst), at commit 57ff22e.
 
 .. list-table:: Views
    :header-rows: 1
@@ -348,33 +349,33 @@ of ``make views`` on the database of the clean rebuild (runs/signoff.csv).
      - SS
      - FF
    * - ``clk`` insertion delay to the registers, min / max
-     - 211.7 / 321.5
-     - 134.7 / 206.2
+     - 220.0 / 351.6
+     - 137.5 / 228.2
    * - ``ring_clk`` insertion delay, min / max
-     - 118.6 / 146.5
-     - 76.7 / 93.1
+     - 119.0 / 145.7
+     - 77.0 / 92.5
    * - ``clk`` to ``pe_tx_valid``, rise / fall at 11.52 fF
-     - 516.2 / 499.8
-     - 299.9 / 301.6
+     - 509.7 / 494.1
+     - 294.5 / 295.9
    * - ``clk`` to ``trace_open_ready``, rise / fall
-     - 606.2 / 594.0
-     - 337.7 / 340.0
+     - 590.4 / 577.4
+     - 329.5 / 331.9
    * - ``ring_clk`` to ``ring_out_valid``, rise / fall
-     - 411.4 / 410.6
-     - 241.6 / 235.7
+     - 436.7 / 430.7
+     - 267.9 / 257.4
    * - ``pe_rx_valid`` setup / hold
-     - -80.8 / 127.4
-     - -72.9 / 94.9
+     - -97.5 / 134.5
+     - -80.3 / 99.0
    * - ``trace_open_valid`` setup / hold
-     - 5.8 / 134.8
-     - -22.0 / 95.8
+     - 10.6 / 129.9
+     - -18.8 / 92.8
    * - ``ring_in_valid`` setup / hold
-     - 418.8 / -18.1
-     - 194.7 / 6.2
+     - 397.1 / 6.9
+     - 179.9 / 21.1
 
-The clock-tree path of ``clk`` to its reference register arrives 302.9 ps
-(early) to 356.9 ps (late) at SS and 175.9 to 204.4 ps at FF; that of
-``ring_clk`` 182.3 to 216.4 ps at SS and 99.7 to 116.1 ps at FF. These are the
+The clock-tree path of ``clk`` to its reference register arrives 305.3 ps
+(early) to 355.3 ps (late) at SS and 176.3 to 203.1 ps at FF; that of
+``ring_clk`` 181.6 to 215.5 ps at SS and 99.4 to 115.8 ps at FF. These are the
 arrivals from which the port budgets count.
 
 In the sign-off runs of the release 1.1 build (runs/scan-along-tree.rst),

@@ -81,8 +81,8 @@ in CI), the constraints of both modes, the flow from synthesis to GDS with scan,
 repair, and the sign-off of the frozen database of release 1.1 are closed, and its own checks pass (floorplan,
 SLVT share, clocks, scan shift, reset). The late change is specified, reviewed and patched with its bench
 (`make eco-test`) and models (`make eco-model`), and its ECO database of the release 1.1 build is signed off with
-the cell-area goal met and passes `make eco-checks`. signoff/pending is empty. The hand-off views were built for
-both databases of release 1.0 (doc/integration.rst).
+the cell-area goal met and passes `make eco-checks`. signoff/pending is empty. The hand-off views of both
+databases of the release 1.1 build were written by `make views` and `make eco-views` (doc/integration.rst).
 
 Open:
 - The release 1.1 run (a fresh clone, `make signoff`, then `signoff run --release` on both configurations) has not
