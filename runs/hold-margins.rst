@@ -176,3 +176,48 @@ own message said 1,020 inserted for the first row).
 The stage figures are those of flow/common.tcl's stage report (functional mode, slow corner for setup, fast for
 hold, and every placed cell in the area, well taps included). Whether the routed database then needs no hold buffer is
 judged on the database built with these margins (runs/scan-along-tree.rst).
+
+Check on the release 1.1 database
+---------------------------------
+
+The same three tables were taken on the checkpoints of the release 1.1 frozen database (built with the chosen
+margins; ``10_cts.odb``, ``11_global_route.odb``, ``12_route.odb`` with ``12_route.spef``, scripts/hold_correlation.tcl
+at four threads) and joined by scripts/hold_correlation.py with the base margins of 10 and 9 ps. The falls of most
+classes stayed inside the margins that they were given; the port registers' did not:
+
+.. list-table:: Largest fall that repair leaves near its margin (``margin_0``, ps), release 1.0 against release 1.1
+   :header-rows: 1
+
+   * - Class
+     - Chosen, clock tree / global route
+     - Release 1.0 database
+     - Release 1.1 database
+   * - Scan links (within a leaf, within a branch, into another branch)
+     - 10 / 9 (21 / 21 after a branch crossing)
+     - 7.5, 8.5, 20.5 / 6.0, 9.0, 21.0
+     - 5.5, 8.5, 5.5 / 5.0, 7.0, 9.0
+   * - Active set, other functional paths
+     - 10 / 9
+     - 3.0, 10.0 / 4.5, 8.0
+     - 4.0, 6.0 / 4.0, 5.5
+   * - Port registers
+     - 13 / 10
+     - 13.0 / 9.5
+     - 18.0 / 13.5
+   * - ``scan_in`` into the first flop of a chain
+     - 21 / 21
+     - 13.0 / 7.0
+     - 12.5 / 15.5
+   * - Macro inputs
+     - 17 / 17
+     - 26.5 / 16.5
+     - 13.0 / 10.0
+
+No endpoint of the routed checkpoint missed hold (``miss_0`` 0 in every class); one port register stood under the
+routed repair's 3 ps floor. The largest port-register falls were ``u_ring_node.in_data[7]`` from ``ring_in_data[7]``
+(32.7 ps estimated at the clock tree, 8.2 ps routed), ``u_ring_node.in_valid`` (49.3 to 30.6 ps),
+``u_receive.u_port.flow[6]`` from ``pe_rx_data[6]`` (20.8 to 3.1 ps) and
+``u_receive.u_completion.trace_done_valid`` from ``trace_done_ready`` (11.5 to 0.9 ps), the endpoint of the flow's
+routed hold of +0.9 ps and of sign-off's +5.6 ps. So the port-register margins, taken from 73 endpoints of one
+database, are 5 ps (clock tree) and 3.5 ps (global route) short on the second; the margins were not changed for
+release 1.1, whose hold is met at sign-off, and this is listed as a weakness.

@@ -92,7 +92,8 @@ Open:
 Known weaknesses of the implementation:
 - Hold repair adds 1,335 buffers (release 1.0: 6,633), 520 of them at macro inputs, and the flow's own routed hold
   reads +0.9 ps, so the margins have nothing to give back (runs/scan-along-tree.rst, runs/hold-margins.rst).
-- The margins rest on one database's routed slack, and their largest values on three endpoints (runs/hold-margins.rst).
+- The margins were derived on one database. On the release 1.1 database the port registers fell by up to 18 ps
+  (clock tree) and 13.5 ps (global route) near their margins of 13 and 10 ps, with no hold miss (runs/hold-margins.rst).
 - The clock tree as built spreads the `clk` arrivals over 123 ps at SS; flavour swaps in the routed repair bring it
   to 112.5 ps, 5 ps inside the limit (runs/scan-along-tree.rst).
 - The ECO's change finder copies whole changed cones, 458 logic cells for a small change (runs/eco-prefix.rst).
