@@ -22,3 +22,5 @@ release-1.0-frozen,2026-12-25,final,16.4,0.0,3.8,0,0,7810.4,51.9,"release run of
 release-1.0-eco,2026-12-25,final,6.4,0.0,0.7,,0,7842.0,,"release run of fef3222: the ECO stages rebuilt the ECO database bit for bit (patched netlist 18fafd8c at the first attempt, plan, final DEF and netlist equal), route one attempt in 64 min; signoff run: SIGNOFF PASS, 30 passed, frozen 5 of 5, record 24 of 24; signoff run --release: SIGNOFF PASS, 30 passed"
 scan-along-tree-frozen,2026-12-25,final,13.3,0.0,5.6,0,0,7423.9,51.9,"frozen database of 79b4cee with 006f207 from the routed repair on: chains stitched by gate branch and reordered by leaf, hold margins by class; 1,335 hold buffers (release 1.0: 6,633), clk spread 123.1 ps mended to 112.5 by 11 clock-buffer flavour swaps; signoff run --record beside the locked limits: SIGNOFF PASS, 28 passed, goal cell_area_um2 met"
 scan-along-tree-eco,2026-12-25,final,2.6,0.0,4.1,,0,7458.8,,"ECO stages of 8451a71 on the release 1.1 frozen database: chains kept within 0.5% (1,143 to 1,149), route one attempt in 59 min with the listed DRT-1231 pin stripped, setup -42.9 to +2.6 ps by 69 flavour swaps, 54 hold buffers of the patch repair; signoff run --record at 7c5b173 beside the locked limits: SIGNOFF PASS, 29 passed, frozen 5 of 5, goal cell_area_um2 met"
+release-1.1-frozen,2026-12-26,final,13.3,0.0,5.6,0,0,7423.9,51.9,"release run of 7c5b173 from a fresh clone beside the lock: make signoff rebuilt the frozen database bit for bit (netlist aa2e4f04 at the first attempt, final DEF 0ce2a213 equal); signoff run and signoff run --release: SIGNOFF PASS, 29 passed, record 23 of 23, goal cell_area_um2 met"
+release-1.1-eco,2026-12-26,final,2.6,0.0,4.1,,0,7458.8,,"release run of 7c5b173: the ECO stages rebuilt the ECO database bit for bit (patched netlist 18fafd8c at the first attempt, final DEF c8baeea5 equal), route one attempt in 61 min; signoff run and signoff run --release: SIGNOFF PASS, 30 passed, frozen 5 of 5, record 24 of 24, goal cell_area_um2 met"

@@ -8,11 +8,9 @@ about 50,000 cells and 16 SRAM macros, and the chip places four instances.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed, signed-off frozen database of the release 1.1 build (commit 006f207, drawn by
-`make layout-picture-routed PICTURE_DB=build/tgen`),
-with the signal wires on M7 in orange and the supply straps on M6 in cyan over the 16 macros, whose outlines
-show thinly. The standard cells fill the south band and the channels between the macro columns. The placed
-view is in doc/layout_placed.png.
+The picture shows the routed frozen database of the release 1.1 build (commit 006f207, `make
+layout-picture-routed PICTURE_DB=build/tgen`): signal wires on M7 in orange, supply straps on M6 in cyan, the 16
+macros outlined thinly, the standard cells in the south band and the channels. doc/layout_placed.png is the placed view.
 
 ## Targets and results
 
@@ -21,12 +19,13 @@ tree and the hold margins derived by class (runs/scan-along-tree.rst, runs/hold-
 those that `signoff run signoff/tgen.toml --record` wrote to runs/signoff.csv. The ECO database is the late change
 taken again on that frozen database by the ECO stages of commit 8451a71; its figures are those that
 `signoff run signoff/tgen_eco.toml --record` wrote at commit 7c5b173 (runs/scan-along-tree.rst, section The ECO on
-the release 1.1 database). The RTL and the outline were frozen at commit e0234c8, and the two RTL changes after freeze are
+the release 1.1 database). The release 1.1 run of commit 7c5b173 rebuilt both databases bit for bit and its
+sign-off found every recorded figure equal (runs/release-1.1.rst). The RTL and the outline were frozen at commit e0234c8, and the two RTL changes after freeze are
 described in runs/rtl-pairing.rst.
 
 | Target | Specification | Frozen database (release 1.1 build) | ECO database (release 1.1 build) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS beside the locked limits (28 passed, record rewritten by `--record`) | PASS beside the locked limits (29 passed, record rewritten by `--record`) |
+| Sign-off | SIGNOFF PASS | PASS in release 1.1, also with `--release` (29 passed) | PASS in release 1.1, also with `--release` (30 passed) |
 | Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +13.3 ps at SS | +2.6 ps at SS |
 | Hold | no violation at any corner | +5.6 ps at FF in both modes | +4.1 ps at FF in both modes (the same input, `trace_done_ready`) |
 | Received and transmitted descriptors | one every 2 cycles each | 2.000 and 2.000 cycles per descriptor | 2.000 and 2.000 |
@@ -66,13 +65,18 @@ that of the release 1.1 build and comes from the finish step (build/tgen_eco/rep
 | Setup at SS, hold at FF | +13.3 ps and +5.6 ps before, +2.6 ps and +4.1 ps after (sign-off) |
 | Patched bench | 12 runs pass, coverage 99.39% / 98.88%, mutants 27 of 30 and 17 of 20 |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit fef3222. Its release run, `make signoff THREADS=8` in a fresh clone, rebuilt both
-databases bit for bit and signed both off, and `signoff run --release` then read SIGNOFF PASS on both
-configurations (runs/release-1.0.rst). The commits after it first changed how synthesis runs, not what it writes
-(runs/release-1.0.rst, section After the release), and then, for release 1.1, how the scan chains are stitched,
-how hold is repaired and how the routed repair holds the clock spread (runs/scan-along-tree.rst).
+Release 1.1 is commit 7c5b173. Its release run, `make signoff THREADS=8` in a fresh clone beside the locked
+limits with an empty build folder and an empty home folder, rebuilt both databases bit for bit and signed both off
+(record figures all equal, cell-area goal met), the own checks and views passed, and `signoff run --release` then
+read SIGNOFF PASS on both configurations (runs/release-1.1.rst). The commits after it change documents and run
+records only.
+
+Release 1.0 is commit fef3222, signed off the same way (runs/release-1.0.rst). Release 1.1 changed how the scan
+chains are stitched, how hold is repaired and how the routed repair holds the clock spread
+(runs/scan-along-tree.rst, runs/hold-margins.rst); the function, RTL, testbench, outline, pins and macro placement
+are those of release 1.0.
 
 ## Status
 
@@ -85,8 +89,6 @@ the cell-area goal met and passes `make eco-checks`. signoff/pending is empty. T
 databases of the release 1.1 build were written by `make views` and `make eco-views` (doc/integration.rst).
 
 Open:
-- The release 1.1 run (a fresh clone, `make signoff`, then `signoff run --release` on both configurations) has not
-  been run.
 - Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
 
 Known weaknesses of the implementation:
@@ -104,13 +106,9 @@ Known weaknesses of the implementation:
   (doc/integration.rst).
 - In the ECO's `rtl` check, 8 of 25,816 compare points rest on random cycles (runs/eco-prefix.rst).
 
-Known weaknesses of the verification (doc/verification_gaps.rst):
-- Three mutants of the general draw and four control-logic mutants survive.
-- The guard-slot bound of 17 slots is never reached exactly.
-- The pipeline model leaves out the write-back skip, the idle removal and zero-allowance opens.
-- A `PREFIX` write inside an open is checked only by its outcome.
-- The two backpressure runs are merged into one run of two rounds.
-- The case `open_wait` takes its uncontended latency from the bench.
+Known weaknesses of the verification (doc/verification_gaps.rst): three general and four control-logic mutants
+survive, the guard-slot bound is never reached exactly, the pipeline model leaves out three behaviours, and three
+bench cases are simplified.
 
 ## Required tools
 
