@@ -14,14 +14,11 @@ macros outlined thinly, the standard cells in the south band and the channels. d
 
 ## Targets and results
 
-The frozen database is the release 1.1 build of commit 006f207, with the scan chains stitched along the clock
-tree and the hold margins derived by class (runs/scan-along-tree.rst, runs/hold-margins.rst); its figures are
-those that `signoff run signoff/tgen.toml --record` wrote to runs/signoff.csv. The ECO database is the late change
-taken again on that frozen database by the ECO stages of commit 8451a71; its figures are those that
-`signoff run signoff/tgen_eco.toml --record` wrote at commit 7c5b173 (runs/scan-along-tree.rst, section The ECO on
-the release 1.1 database). The release 1.1 run of commit 7c5b173 rebuilt both databases bit for bit and its
-sign-off found every recorded figure equal (runs/release-1.1.rst). The RTL and the outline were frozen at commit e0234c8, and the two RTL changes after freeze are
-described in runs/rtl-pairing.rst.
+Both columns are the release 1.1 build, whose figures `signoff run --record` wrote to runs/signoff.csv: the frozen
+database of commit 006f207 (chains along the clock tree, hold margins by class; runs/scan-along-tree.rst,
+runs/hold-margins.rst) and the ECO taken again on it by the stages of commit 8451a71, recorded at 7c5b173. The
+release run of 7c5b173 rebuilt both bit for bit and found every figure equal (runs/release-1.1.rst). RTL freeze:
+commit e0234c8 (later changes in runs/rtl-pairing.rst).
 
 | Target | Specification | Frozen database (release 1.1 build) | ECO database (release 1.1 build) |
 |---|---|---|---|
@@ -80,13 +77,10 @@ are those of release 1.0.
 
 ## Status
 
-The specification, the model checks, the frozen RTL with its testbench (12 runs pass, with coverage and mutants
-in CI), the constraints of both modes, the flow from synthesis to GDS with scan, clock tree, power grid and routed
-repair, and the sign-off of the frozen database of release 1.1 are closed, and its own checks pass (floorplan,
-SLVT share, clocks, scan shift, reset). The late change is specified, reviewed and patched with its bench
-(`make eco-test`) and models (`make eco-model`), and its ECO database of the release 1.1 build is signed off with
-the cell-area goal met and passes `make eco-checks`. signoff/pending is empty. The hand-off views of both
-databases of the release 1.1 build were written by `make views` and `make eco-views` (doc/integration.rst).
+Closed: the specification and models, the frozen RTL and its bench (12 runs, coverage and mutants in CI), the
+constraints of both modes, the flow to GDS, the late change with its bench and models, and both databases of release
+1.1, signed off with the cell-area goal met, their own checks passed and their hand-off views written
+(doc/integration.rst). signoff/pending is empty.
 
 Open:
 - Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
