@@ -86,7 +86,8 @@ figure = "die_area_um2"
 min = 40139.0
 max = 40140.0
 
-# standard-cell area once the hold buffers on scan links are recovered (release 1.0: 7,810.4 um2, ECO 7,842.0 um2)
+# standard-cell area with the hold buffers on scan links recovered (release 1.1: 7,423.9 um2, ECO 7,458.8 um2) and
+# at most 100 um2 of spare cells in the base, with room for the fixes that the spares and the ECO bring
 [[goal]]
 figure = "cell_area_um2"
-max = 7550.0
+max = 7650.0
