@@ -377,3 +377,51 @@ PICTURE_DB ?= $(ECO)
 layout-picture-routed: $(PICTURE_DB)/final.odb
 	$(call run,layout_picture_routed,klayout -zz -r scripts/layout_picture.py -rd def_file=$(PICTURE_DB)/final.def \
 	  -rd png_file=doc/layout_routed.png -rd routed=1)
+
+# Metal-only change (grant hold): eco/meco/*.patch applied in name order on top of the late change's patches, to a copy
+# of the sources in build/tgen_meco/src, and synthesized with the frozen synthesis script. The copy is made from rtl/,
+# tb/, model/ and design.json with eco/*.patch and then eco/meco/*.patch, each applied exactly without fuzz.
+MECO := build/tgen_meco
+MECO_PATCHES := $(sort $(wildcard eco/meco/*.patch))
+
+.PHONY: meco-src meco-synth meco-test
+meco-src: $(MECO)/src/sources.sha256
+meco-synth: $(MECO)/1_synth.v
+
+$(MECO)/%: private LOGS := $(MECO)/logs
+
+$(MECO)/%.inputs: FORCE
+	@mkdir -p "$$(readlink -m build)" $(@D) $(MECO)/logs $(MECO)/reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MECO)/src.inputs: $(ECO_PATCHES) $(MECO_PATCHES) $(ECO_SOURCES)
+$(MECO)/src/sources.sha256 $(MECO)/src/rtl.sha256 &: $(MECO)/src.inputs
+	@test -n "$(MECO_PATCHES)" || { echo "meco-src: no eco/meco/*.patch to apply"; exit 1; }
+	rm -rf $(MECO)/src
+	mkdir -p $(MECO)/src
+	cp -r rtl tb model design.json $(MECO)/src/
+	@for patch in $(ECO_PATCHES) $(MECO_PATCHES); do \
+	  echo "meco-src: patch -p1 < $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(MECO)/src -i "$(CURDIR)/$$patch" || \
+	    { echo "meco-src: $$patch does not apply"; exit 1; }; \
+	done
+	@if find $(MECO)/src -name "*.rej" | grep -q .; then echo "meco-src: rejected hunks"; exit 1; fi
+	sed -i -e 's#"rtl/#"$(MECO)/src/rtl/#' -e 's#"tb/#"$(MECO)/src/tb/#' $(MECO)/src/design.json
+	@grep -q '"$(MECO)/src/rtl/' $(MECO)/src/design.json || { echo "meco-src: design.json names no patched source"; exit 1; }
+	cd $(MECO)/src && find rtl -type f | sort | xargs sha256sum > rtl.sha256
+	cd $(MECO)/src && find . -type f ! -name "*.sha256" | sort | xargs sha256sum > sources.sha256
+
+# the twice-patched netlist is pinned as the others are (eco/meco/synth.sha256; see SYNTH_PIN above)
+MECO_SYNTH_PIN ?= eco/meco/synth.sha256
+MECO_SYNTH_WORK ?= /tmp/tgen-synthesis-meco
+$(MECO)/1_synth.inputs: $(MECO)/src/rtl.sha256 flow/synth.tcl scripts/synth_fixed.sh
+$(MECO)/1_synth.v: $(MECO)/1_synth.inputs
+	$(call run,meco_synth,sh scripts/synth_pinned.sh $(SYNTH_ATTEMPTS) "$(MECO_SYNTH_PIN)" $(MECO)/src/build/tgen/1_synth.v \
+	  sh scripts/synth_fixed.sh $(MECO_SYNTH_WORK) $(MECO)/src $(MECO)/src/build/tgen flow/synth.tcl)
+	cp $(MECO)/src/build/tgen/reports/synth_stat.txt $(MECO)/reports/synth_stat.txt
+	cp $(MECO)/src/build/tgen/1_synth.v $@
+
+# The metal-only change's test in CI: the locked limits, design.json and every bench run on the twice-patched copy.
+meco-test: meco-src
+	signoff run signoff/tgen_meco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/meco-test
