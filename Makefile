@@ -73,7 +73,8 @@ $(BUILD)/6_global_place.inputs: $(BUILD)/5_pdn.odb flow/global_place.tcl $(STAGE
 $(BUILD)/6_global_place.odb: $(BUILD)/6_global_place.inputs
 	$(call run,6_global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(BUILD)/7_scan_stitch.inputs: $(BUILD)/6_global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl $(STAGE_COMMON)
+$(BUILD)/7_scan_stitch.inputs: $(BUILD)/6_global_place.odb flow/scan_stitch.tcl flow/spares.tcl flow/scan_common.tcl \
+  $(STAGE_COMMON)
 $(BUILD)/7_scan_stitch.odb: $(BUILD)/7_scan_stitch.inputs
 	$(call run,7_scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
 
@@ -156,7 +157,7 @@ ci: test ci-flow early check-floorplan-test hold-correlation-test
 CHECKS ?= build/checks
 PYTHON ?= python3
 # what the own checks read; the ECO's checks set them for its database
-PLACED_DB ?= $(BUILD)/7_scan_stitch.odb
+PLACED_DB ?= $(BUILD)/final.odb
 FLOORPLAN_DB ?= $(BUILD)/4_taps.odb
 RTL_DIR ?= rtl
 SCAN_LENGTHS ?=

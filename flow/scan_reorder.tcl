@@ -174,7 +174,8 @@ proc reorder_scan_chains {} {
     set removed 0
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|HB)} $master] || [string match *clk* [$inst getName]] || [string match scan_* [$inst getName]]} {
+      if {![regexp {^(BUF|HB)} $master] || [string match *clk* [$inst getName]] || [string match scan_* [$inst getName]] ||
+          [string match spare_* [$inst getName]]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]

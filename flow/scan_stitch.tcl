@@ -3,6 +3,10 @@ source flow/scan_common.tcl
 read_design $out/6_global_place.odb
 set block [ord::get_db_block]
 
+# spares before the chains, so that their flops are stitched with the rest
+source flow/spares.tcl
+create_spare_cells
+
 # scan flops by clock
 set flops(clk) {}
 set flops(ring_clk) {}

@@ -225,6 +225,7 @@ proc is_first_stage {flop} {
 }
 
 set chained 0
+set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set clocks {}
@@ -246,6 +247,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
   incr chained $length
+  lappend lengths $length
   set expected [expr {$chain < 7 ? "clk" : "ring_clk"}]
   check {$ending eq "scan_out\[$chain\]"} "chain $chain ends at scan_out\[$chain\] ($ending)"
   check {[dict keys $clocks] eq $expected} "chain $chain: $length flops, all on $expected ($clocks)"
@@ -258,6 +260,93 @@ foreach inst [$block getInsts] {
   }
 }
 check {$chained == $scan_flops} "every scan flop is in a chain ($chained of $scan_flops)"
+set core_lengths [lrange $lengths 0 6]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+check {$longest - $shortest <= 0.01 * $longest} "core chains within 1% of each other ($shortest to $longest flops)"
+
+# spare clusters: every role of the plan, gates kept as built, the flop on the free clock tree, and every standard
+# cell within the stated distance of a cluster's centre
+source flow/spares.tcl
+set spare_distance 28.0
+set clusters {}
+set spare_area 0.0
+set spare_masters {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster role]} {
+    continue
+  }
+  dict set clusters $cluster $role $inst
+  set master [$inst getMaster]
+  dict incr spare_masters [$master getName]
+  set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+check {[dict size $clusters] > 0} "spare clusters present ([dict size $clusters])"
+set incomplete {}
+set touchable {}
+set gated {}
+set centres {}
+dict for {cluster cells} $clusters {
+  foreach {role master_name} $spare_roles {
+    if {![dict exists $cells $role] || [[[dict get $cells $role] getMaster] getName] ne $master_name} {
+      lappend incomplete spare_${cluster}_$role
+    }
+  }
+  set xs 0.0
+  set ys 0.0
+  dict for {role inst} $cells {
+    if {$role ne "flop" && ![$inst isDoNotTouch]} {
+      lappend touchable [$inst getName]
+    }
+    set box [$inst getBBox]
+    set xs [expr {$xs + (([$box xMin] + [$box xMax]) / 2)}]
+    set ys [expr {$ys + (([$box yMin] + [$box yMax]) / 2)}]
+  }
+  lappend centres [list [expr {$xs / [dict size $cells]}] [expr {$ys / [dict size $cells]}]]
+  if {[dict exists $cells flop]} {
+    set net [[[dict get $cells flop] findITerm CLK] getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set inst [[$net getFirstOutput] getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend gated spare_${cluster}_flop
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+      lappend gated spare_${cluster}_flop
+    }
+  }
+}
+check {![llength $incomplete]} "every spare cluster holds the planned cells [lrange $incomplete 0 4]"
+check {![llength $touchable]} "spare gates and ties are dont_touch [lrange $touchable 0 4]"
+check {![llength $gated]} "spare flops clocked from the free clk tree [lrange $gated 0 4]"
+check {$spare_area <= 100.0} [format "spare area %.2f um2, at most 100" $spare_area]
+set worst 0.0
+set worst_cell ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]] ||
+      [string match spare_* [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set best 1e18
+  foreach centre $centres {
+    lassign $centre cx cy
+    set best [expr {min($best, hypot((([$box xMin] + [$box xMax]) / 2) - $cx, (([$box yMin] + [$box yMax]) / 2) - $cy))}]
+  }
+  if {$best > $worst} {
+    set worst $best
+    set worst_cell [$inst getName]
+  }
+}
+set worst [expr {$worst / [ord::microns_to_dbu 1.0]}]
+check {$worst <= $spare_distance} [format "every standard cell within %.0f um of a spare cluster (farthest %.1f um, %s)" \
+  $spare_distance $worst $worst_cell]
+dict for {master count} $spare_masters {
+  puts "spares: $count $master"
+}
 
 # layers: signal pins and wires on M1 to M7, supply straps on M8 and M9 with the supply pins on M9
 set tech [[ord::get_db] getTech]
