@@ -156,13 +156,13 @@ estimate_parasitics -placement
 report_stage 10_cts_scan
 
 # setup at the slow corner, then hold at the fast corner with margins for the routed wires by class, each the
-# largest fall from this stage's estimate to the routed slack in the rebuild of release 1.0 (runs/hold-margins.rst):
-# 10 ps, 13 ps for port registers, 21 ps for the first flop after a gate branch crossing
+# largest fall from this stage's estimate to the routed slack over the release 1.0 rebuild and release 1.1
+# (runs/hold-margins.rst): 10 ps, 25 ps for port registers, 21 ps for the first flop after a gate branch crossing
 # macro inputs get the global-route stage's 17 ps and not their 26.5 ps here, because hold buffers on estimated wires
 # land on the setup paths into the macros, and the next stage sees those wires better
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 source flow/hold_margins.tcl
-set_hold_class_margins 10 13 21 17
+set_hold_class_margins 10 25 21 17
 repair_timing -hold -hold_margin 10 -max_utilization 70
 unset_hold_class_margins
 detailed_placement

@@ -21,10 +21,10 @@ report_stage 11_global_route_first
 # repair aims 20% under the 320 ps limit
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-# hold margins by class from this stage's estimate against the routed slack (runs/hold-margins.rst): 9 ps, 10 ps for
-# port registers, 21 ps after a gate branch crossing, 17 ps for macro inputs
+# hold margins by class from this stage's estimate against the routed slack of two databases (runs/hold-margins.rst):
+# 9 ps, 14 ps for port registers, 21 ps after a gate branch crossing, 17 ps for macro inputs
 source flow/hold_margins.tcl
-set_hold_class_margins 9 10 21 17
+set_hold_class_margins 9 14 21 17
 repair_timing -hold -hold_margin 9 -max_utilization 70
 unset_hold_class_margins
 global_route -start_incremental

@@ -221,3 +221,118 @@ routed repair's 3 ps floor. The largest port-register falls were ``u_ring_node.i
 routed hold of +0.9 ps and of sign-off's +5.6 ps. So the port-register margins, taken from 73 endpoints of one
 database, are 5 ps (clock tree) and 3.5 ps (global route) short on the second; the margins were not changed for
 release 1.1, whose hold is met at sign-off, and this is listed as a weakness.
+
+Margins from both databases
+---------------------------
+
+The margins are now taken over both databases together. scripts/hold_correlation.tcl timed the three checkpoints of
+the release 1.0 rebuild and of release 1.1 again at two threads (53 s to 1 min 24 s, at most 2.2 GB each). Five of the
+six tables are equal byte for byte to those above, and in the sixth (release 1.1, ``10_cts.odb``) one endpoint names
+another startpoint of equal slack. scripts/hold_correlation.py takes several pairs of tables, each with the margins
+that its database was repaired with, and joins the endpoints of all pairs by class. It was run on the tables in
+the build folder's ``corr`` directory:
+
+.. code-block:: sh
+
+   python3 scripts/hold_correlation.py b10/cts.tsv b10/route.tsv r11/cts.tsv r11/route.tsv --margin 15 \
+     --margin 10,port_register=13,scan_link.other_gate_branch=21,scan_input_port=21,macro_input=17
+   python3 scripts/hold_correlation.py b10/grt.tsv b10/route.tsv r11/grt.tsv r11/route.tsv --margin 10 \
+     --margin 9,port_register=10,scan_link.other_gate_branch=21,scan_input_port=21,macro_input=17
+
+An endpoint sets its class's margin when its estimate lies within 20 ps above the margin that its own repair used.
+For the release 1.0 rebuild that is 15 ps and 10 ps for every endpoint, and for release 1.1 the class margins of
+Chosen margins. The check on release 1.1 above used its base margins of 10 and 9 ps for every class, which leaves
+out endpoints that the class margins bring near. With the class margins, the clock-tree stage's port registers on
+release 1.1 give 25.0 ps instead of 18.0 ps, from ``u_ring_node.in_data[7]`` (32.7 ps estimated, 8.2 ps routed), and
+its macro inputs give 17.5 ps instead of 13.0 ps, from ``u_receive.g_bank[3].u_size.u_macro/addr_in[4]`` (36.1 ps
+estimated, 18.8 ps routed).
+
+.. list-table:: Largest fall that repair leaves near its margin (``margin_0``, ps) and the margin taken over both
+   :header-rows: 1
+
+   * - Class
+     - Stage
+     - Release 1.0 rebuild
+     - Release 1.1
+     - New margin (was)
+   * - Every other endpoint
+     - clock tree
+     - 10.0 (functional)
+     - 8.5 (links within a branch)
+     - 10 (10)
+   * - Every other endpoint
+     - global route
+     - 9.0 (links within a branch)
+     - 7.0 (links within a branch)
+     - 9 (9)
+   * - Port registers
+     - clock tree
+     - 13.0
+     - 25.0
+     - 25 (13)
+   * - Port registers
+     - global route
+     - 9.5
+     - 13.5
+     - 14 (10)
+   * - First flop after a gate branch crossing, first flop of a chain
+     - clock tree
+     - 20.5, 13.0
+     - 6.0, 12.5
+     - 21 (21)
+   * - First flop after a gate branch crossing, first flop of a chain
+     - global route
+     - 21.0, 7.0
+     - 9.0, 15.5
+     - 21 (21)
+   * - Macro inputs
+     - clock tree
+     - 26.5
+     - 17.5
+     - 17 (17)
+   * - Macro inputs
+     - global route
+     - 16.5
+     - 12.5
+     - 17 (17)
+
+Only the port registers change, to 25 ps in the clock-tree stage and 14 ps in the global-route stage. Macro inputs
+keep the global-route stage's 17 ps in the clock-tree stage for the reason given in Chosen margins, although release
+1.1 fell 17.5 ps there. The clock-tree figure of the port registers rests on one endpoint. Its register is clocked by
+``ring_clk``, and most of its fall comes after the global-route stage, whose estimate of it was 31.9 ps. The cause was
+not traced. Without it the largest fall is 17.7 ps (``u_receive.u_port.flow[6]`` from ``pe_rx_data[6]``).
+
+The cost was counted on the release 1.1 tables of each stage, which were built with the old margins. A margin applies
+to every endpoint of a capturing flop, so the 144 port-register flops were listed on ``10_cts.odb`` of release 1.1
+by the procedure of flow/hold_margins.tcl, and their endpoints whose estimate lies between the old and the new margin
+were counted. Nothing was built with the new margins, so their hold buffers, setup and area were not measured.
+
+.. list-table:: Endpoints of port-register flops that the new margin reaches and the old one did not (release 1.1)
+   :header-rows: 1
+
+   * - Endpoints
+     - Clock-tree stage, 13 to 25 ps: endpoints, slack missing
+     - Global-route stage, 10 to 14 ps: endpoints, slack missing
+   * - ``D`` from an input port
+     - 55, 381.5 ps
+     - 10, 17.5 ps
+   * - ``SI`` (scan links)
+     - 111, 675.2 ps
+     - 0
+   * - Other ``D``
+     - 1, 5.6 ps
+     - 0
+
+The hold buffer of both stages is ``BUFx2_ASAP7_75t_R``, which adds 13 to 17 ps at FF under a light load and a fast
+slew (its Liberty table). No endpoint in the table misses more than 12 ps, so each needs about one buffer, some 170
+at the clock-tree stage (about 12 um2, beside its 1,290 on release 1.1). The global-route stage's ten endpoints are
+expected to stand above 14 ps after the clock-tree stage's repair to 25 ps. The clock-tree stage of release 1.1 also
+left 13 port registers at 10.6 to 12.7 ps, under their old margin, on paths from ``pe_rx_data``, ``trace_open_data``
+and ``trace_done_ready``. Its log does not say why, so part of the new margin may not be given at that stage either.
+Whether the routed database then needs no hold buffer, and what setup the port paths keep, is to be judged on a
+database built with these margins.
+
+scripts/hold_correlation.py was seen to stop on two pairs of tables with one margin, on an odd number of tables and
+on a margin of an unknown class, and to take a port register's window from its own class
+(tests/cases/hold_correlation_bad_rows.sh). With the class margin ignored and the count of margins unchecked, the
+test failed.
