@@ -109,3 +109,82 @@ proc legalize_only {names} {
   }
   return [llength $locked]
 }
+
+# the detailed router rips up any net that has guides and lies near one of its violations, frozen nets too; a net
+# without guides keeps its wires. Routed nets whose guides stay clear of the area that the new routes take (the
+# guides of the nets without wires and the boxes of the cells that the patch step placed, grown by halo_um) lose
+# their guides, so that only the frozen nets inside that area can move
+proc keep_frozen_wires {halo_um} {
+  set block [ord::get_db_block]
+  set bin [ord::microns_to_dbu 1.0]
+  set halo [ord::microns_to_dbu $halo_um]
+  set dirty [dict create]
+  set boxes {}
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    incr unrouted
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach path [list $::eco/eco_added.txt $::eco/reports/eco_2_repaired.txt] {
+    foreach name [read_names $path] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set x [expr {($x0 - $halo) / $bin}]} {$x <= ($x1 + $halo) / $bin} {incr x} {
+      for {set y [expr {($y0 - $halo) / $bin}]} {$y <= ($y1 + $halo) / $bin} {incr y} {
+        dict set dirty $x,$y 1
+      }
+    }
+  }
+
+  set kept 0
+  set movable 0
+  set guides_left 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {[$net getWire] eq "NULL"} {
+      incr guides_left [llength $guides]
+      continue
+    }
+    set inside 0
+    foreach guide $guides {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $bin}]} {!$inside && $x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+          if {[dict exists $dirty $x,$y]} {
+            set inside 1
+            break
+          }
+        }
+      }
+      if {$inside} {
+        break
+      }
+    }
+    if {$inside} {
+      incr movable
+      incr guides_left [llength $guides]
+    } elseif {[llength $guides]} {
+      $net clearGuides
+      incr kept
+    }
+  }
+  puts [format "eco_3_route: %d nets without wires, %d um2 of routing area around them and the new cells (halo %.1f um), %d routed nets inside it may move, %d keep their wires, %d guides left" \
+    $unrouted [dict size $dirty] $halo_um $movable $kept $guides_left]
+  return [dict create unrouted $unrouted area [dict size $dirty] movable $movable kept $kept guides $guides_left]
+}

@@ -728,8 +728,78 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -slew_margin 20 -cap_margin 20
+
+# the patch's paths lose more setup slack to routing than the frozen ones: on the release 1.1 ECO the patch's
+# endpoints that lay within 50 ps at this step fell by up to 68.6 ps once routed (frozen endpoints by up to 42 ps,
+# none of them below zero). The capture clock pins of the endpoints that the new cells and changed nets reach
+# therefore carry 65 ps of setup uncertainty above the constraints' while the repair runs, so that those paths are
+# repaired to 70 ps with the block's own margin of 5 ps, and the rest of the block keeps that margin. A pin's
+# uncertainty replaces the clock's. The pins are released before the figures and the checkpoint.
+set patch_setup_extra 65.0
+set file [open constraints/tgen_func.sdc]
+set setup_uncertainty [lsort -unique [lmap {- value} [regexp -all -inline -line {^set_clock_uncertainty -setup (\S+) } [read $file]] {set value}]]
+close $file
+if {[llength $setup_uncertainty] != 1} {
+  error "eco_2_place: expected one setup uncertainty in constraints/tgen_func.sdc, found '$setup_uncertainty'"
+}
+set sources {}
+set unmatched 0
+foreach name $added {
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} {
+    incr unmatched
+    continue
+  }
+  lappend sources {*}[get_pins -of_objects $cell -filter "direction == output"]
+}
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set sta_net [get_nets -quiet $name]
+  if {$sta_net eq ""} {
+    incr unmatched
+    continue
+  }
+  lappend sources {*}[get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+}
+if {$unmatched} {
+  error "eco_2_place: $unmatched added cells or changed nets not found in the timing graph"
+}
+# endpoints within 200 ps of the paths through them; others lie beyond the margin's reach
+set capture_pins [dict create]
+set endpoints 0
+foreach path [find_timing_paths -path_delay max -corner slow -through $sources -slack_max 200 -group_path_count 100000 \
+                -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port] || [get_property $pin lib_pin_name] in {SI SE}} {
+    continue
+  }
+  set clock [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK || lib_pin_name == clk"]
+  if {[llength $clock] != 1} {
+    continue
+  }
+  incr endpoints
+  dict set capture_pins [get_full_name $clock] $clock
+}
+set worst_before [format %.1f [sta::worst_slack -max -corner slow]]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $patch_setup_extra}] [dict values $capture_pins]
+puts [format "eco_2_place: setup margin %.1f ps above the block's at %d capture clock pins of %d endpoints of the patch, worst slack %s ps before, %.1f ps with it" \
+  $patch_setup_extra [dict size $capture_pins] $endpoints $worst_before [sta::worst_slack -max -corner slow]]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70
+unset_clock_uncertainty -setup [dict values $capture_pins]
+
+# the pins' uncertainty must not outlive the repair: the constraints as the session now holds them are written out
+# and searched for it
+write_sdc $eco/reports/eco_2_place.sdc
+set file [open $eco/reports/eco_2_place.sdc]
+set left [regexp -all -inline -line {^set_clock_uncertainty.*get_pins.*$} [read $file]]
+close $file
+if {[llength $left]} {
+  error "eco_2_place: setup margin left on [llength $left] pins after the repair: [lindex $left 0]"
+}
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

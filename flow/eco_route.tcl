@@ -3,9 +3,6 @@ read_corners $eco/eco_2_place.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# the patch step routed the changed nets globally, incrementally from the frozen guides; the detailed router keeps
-# the wires of the other nets in its first passes.
-#
 # DRT-1231 (a pin without access point) can stop the router on a net that the edit did not touch. A second
 # detailed_route in the same session then started from the first one's state and ended with 1,059 violations that
 # no pass removed, so each attempt runs in a session of its own (the Makefile runs up to three): an attempt that
@@ -42,6 +39,13 @@ foreach pin [lsort -unique $pins] {
   }
 }
 puts "eco_3_route: [llength [lsort -unique $pins]] listed pins, $stripped nets stripped"
+
+# the patch step routed the changed nets globally, incrementally from the frozen guides. The detailed router keeps
+# the wires of the other nets only in its first three passes, and later passes rip up any net with guides near a
+# violation: on the release 1.1 ECO, 604 frozen nets that the patch had not stripped came out with other wires. Nets
+# whose guides stay more than 1 um away from the new routes and cells therefore lose their guides here, after the
+# listed pins' nets lost their wires, and keep their wires
+keep_frozen_wires 1.0
 
 set drc_report $eco/reports/eco_3_route_drc.rpt
 if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
