@@ -795,7 +795,13 @@ unset_clock_uncertainty -setup [dict values $capture_pins]
 # and searched for it
 write_sdc $eco/reports/eco_2_place.sdc
 set file [open $eco/reports/eco_2_place.sdc]
-set left [regexp -all -inline -line {^set_clock_uncertainty.*get_pins.*$} [read $file]]
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+set left {}
+foreach {line object} [regexp -all -inline -line {^set_clock_uncertainty -(?:setup|hold) \S+ (.+)$} [read $file]] {
+  if {$object ni $clocks} {
+    lappend left $line
+  }
+}
 close $file
 if {[llength $left]} {
   error "eco_2_place: setup margin left on [llength $left] pins after the repair: [lindex $left 0]"

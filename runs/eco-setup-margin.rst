@@ -130,7 +130,52 @@ the area of the nets without wires (their guides) and of the cells that the patc
 Patch step with the margin
 --------------------------
 
-PATCH_RESULTS
+``make build/tgen_eco/eco_2_place.odb THREADS=4`` ran the patch step with the margin on the release 1.1 frozen
+database (268.5 s, 2.9 GB; the plan and patched netlist were those of release 1.1, so only this step ran). The step
+printed::
+
+    eco_2_place: setup margin 65.0 ps above the block's at 591 capture clock pins of 898 endpoints of the patch, worst slack -114.7 ps before, -179.7 ps with it
+    [INFO RSZ-0094] Found 250 endpoints with setup violations.
+    eco_2_place: 233 cells added or resized by repair on placement parasitics
+    stage eco_2_place setup_wns_slow_ps 53.4 setup_tns_slow_ps 0.0 hold_wns_fast_ps 10.0 cells 50601 cell_area_um2 7461.2
+
+The worst slack fell by exactly 65 ps when the margin was set, so a pin's uncertainty does replace the clock's.
+After the repair the constraints written by the step held only the four uncertainties of the two clocks.
+
+.. list-table:: Patch step on placement parasitics, release 1.1 against the margin at the patch's capture pins
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - With the margin
+   * - Setup endpoints repaired
+     - 38
+     - 250
+   * - Buffers, resized cells (threshold flavour), pin swaps, clones for setup
+     - 4, 29 (22), 2, 0
+     - 15, 143 (93), 7, 1
+   * - Hold buffers
+     - 54
+     - 54
+   * - Cells added or resized by the repair
+     - 138
+     - 233
+   * - Placed cells, cell area
+     - 50,589, 7,458.8 um2
+     - 50,601 (+12), 7,461.2 um2 (+2.4 um2)
+   * - Estimated setup at SS (margin released), hold at FF
+     - +5.8 ps, +10.0 ps
+     - +53.4 ps, +10.0 ps
+   * - Nets that lose their wires for the route
+     - 1,098
+     - 1,292
+
+The margin costs 2.4 um2 and 12 cells against release 1.1's patch step, well inside the area goal of 7,650 um2 with
+about 100 um2 kept for spare cells. Every endpoint of the block now reads at least +53.4 ps on placement parasitics,
+which is above the largest routed fall of a frozen endpoint (42.0 ps) but below the 68.6 ps of the worst path of the
+patch, so a few of the patch's endpoints may still fall below zero once routed. The threshold-flavour swaps add to
+the SLVT share, which was not measured on this checkpoint. The per-endpoint slack of the patch's endpoints on this
+checkpoint was not listed (only the step's worst figure).
 
 What was not run
 ----------------
@@ -141,4 +186,5 @@ router's set-up without a message, how many of the 199 frozen nets outside the a
 reasons, or whether violations between a new wire and a kept frozen wire converge when the frozen wire can no longer
 move. The routed slack of the patch's endpoints with the margin is not measured, so the routed repair's swaps may
 still be needed. The margin's check was seen to fail on a constraints text with a pin's uncertainty left, outside the
-flow. Sign-off did not run.
+flow. The check was rewritten after the run above (it now flags any uncertainty on an object that is not a clock,
+since write_sdc names clocks bare), so the next run of the patch step is the first to run it in this form. Sign-off did not run.
