@@ -231,6 +231,11 @@ signoff:
 	wait $$eco || status=1; cat build/signoff/eco.log; \
 	exit $$status
 
+# the committed list of spare cells, from the frozen database
+.PHONY: spare-list
+spare-list: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb LIST=doc/spare_cells.csv $(OPENROAD) scripts/spare_list.tcl
+
 # Rewrites runs/signoff.csv from a whole run on the checkpoints as they stand. Run it only after a change that moves
 # the figures, and give the reason in a run record under runs/.
 record:

@@ -18,5 +18,7 @@ to 1,024 flows on one 800 Gb/s test port. Its documents are these:
   models of the protocol and the update pipeline, and what they found.
 * `Verification gaps <verification_gaps.html>`_ gives the cases that
   the testbench and the models leave unchecked.
+* `Spare cells <spare_cells.html>`_ gives the spare clusters in the base
+  layers, their cells, places and checks.
 * `Building tgen <build.html>`_ gives the make targets, the synthesis
   settings and the repository's folders.

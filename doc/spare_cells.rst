@@ -1,0 +1,124 @@
+===========
+Spare cells
+===========
+
+The base layers of tgen hold spare cells so that a later functional change
+can be made by metal alone. The spares are grouped in clusters spread over the
+standard-cell area, every cluster holds the same cells, and every standard
+cell lies within 28 um of a cluster's centre. A change takes the spares nearest
+to the logic that it joins, rewires their inputs from the cluster's ties to
+that logic, and routes only the changed nets.
+
+Cluster contents
+================
+
+The mix follows what a small change in this block needs. The late change
+(per-flow prefix) is a record of one such change: its patch used scan flops,
+buffers, AND-OR and OR-AND gates, NAND, NOR and inverters, almost all in RVT
+with the flops in LVT, and its repair added buffers for hold. The kit has no
+two-input multiplexer, so an AO22 with the cluster's inverter takes its place.
+A cell's threshold flavour cannot change in a metal-only change, so the
+inverter, NAND and NOR come in RVT and in LVT, the faster one for a path with
+little setup slack.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 16 30 10 44
+
+   * - Role
+     - Cell
+     - Area (um2)
+     - Use
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_L
+     - 0.3645
+     - a new register bit, already on a core scan chain
+   * - ``buffer``
+     - BUFx2_ASAP7_75t_R
+     - 0.0729
+     - a buffer on a long new net, or hold delay
+   * - ``delay``
+     - HB1xp67_ASAP7_75t_R
+     - 0.0583
+     - hold delay
+   * - ``inverter``, ``inverter_l``
+     - INVx1_ASAP7_75t_R, INVx1_ASAP7_75t_L
+     - 0.0437 each
+     - inversion, the select of a multiplexer
+   * - ``nand``, ``nand_l``
+     - NAND2x1_ASAP7_75t_R, NAND2x1_ASAP7_75t_L
+     - 0.0875 each
+     - gating, decoding
+   * - ``nor``, ``nor_l``
+     - NOR2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_L
+     - 0.0875 each
+     - gating, decoding, a synchronous clear
+   * - ``aoi``
+     - AOI21x1_ASAP7_75t_R
+     - 0.1166
+     - an enable with a clear
+   * - ``oai``
+     - OAI21x1_ASAP7_75t_R
+     - 0.1166
+     - an enable with a set
+   * - ``xor``
+     - XOR2x2_ASAP7_75t_R
+     - 0.1604
+     - a compare or a polarity change
+   * - ``mux``
+     - AO22x1_ASAP7_75t_R
+     - 0.1312
+     - a two-input multiplexer with ``inverter`` on its select
+   * - ``tie_high``, ``tie_low``
+     - TIEHIx1_ASAP7_75t_L, TIELOx1_ASAP7_75t_L
+     - 0.0437 each
+     - the constants of the cluster's unused inputs, and of a change
+
+A cluster holds 15 cells and 1.545 um2, and no SLVT cell.
+
+Placement
+=========
+
+The core is divided into tiles of 26 um. After global placement, every tile
+that holds at least 1 um2 of standard cells gets a cluster at the centroid of
+its cell area, and detailed placement legalizes the cluster's cells beside it.
+At this pitch the farthest standard cell of the global placement lies 25.5 um
+from a cluster's centre (a port buffer at the west edge), and the floorplan check holds every database to 28 um. The build has 49
+clusters, 735 cells and 75.7 um2, 1.0% of the standard-cell area.
+
+Connections
+===========
+
+Every input of a spare gate is tied: NOR and OAI inputs to the cluster's
+tie-high, the other inputs to its tie-low, so that each tie keeps loads and a
+change finds both constants in reach. The outputs of the spare gates are left
+open.
+
+The spare flop takes D from the tie-low, SE from ``scan_en`` and its clock from
+the ``clk`` net ahead of every clock gate, so that the tree reaches it on a free
+branch and a flop taken into use runs every cycle. The scan stitching stage
+then links the spare flops into the seven core chains with the other flops of
+the free branch, so that a spare flop taken into use keeps full scan without
+restitching, and the core chains stay within one flop of each other.
+
+Protection
+==========
+
+The spare gates, the ties and the tie nets are ``dont_touch``, which keeps
+resizing, buffering and buffer removal off them. A ``dont_touch`` cell is also
+left out of later global connections, so the cluster's cells join the supplies
+before the flag is set. The spare flop is left without the flag because the
+scan chains are stitched and reordered through it. The scan reorder step,
+which removes buffers left without loads, passes over every ``spare_*`` cell.
+The cells are named ``spare_N_ROLE``, for cluster N.
+
+Checks
+======
+
+``make check-floorplan`` (scripts/check_floorplan.tcl) counts the spares by
+cell on every database it reads and fails if a cluster lacks a planned cell,
+if a spare gate or tie lost ``dont_touch``, if a spare flop is clocked through
+a clock gate, if the spare area exceeds 100 um2, or if a standard cell lies
+farther than 28 um from a cluster's centre. doc/spare_cells.csv lists every
+spare by name, cell and place on the frozen database; it is written by
+``make spare-list`` (scripts/spare_list.tcl).
