@@ -296,11 +296,12 @@ foreach name $removed_registers {
 }
 
 # gates left without loads go, back to the registers, ports and macros; the clock tree, taps, fill, flops, clock
-# gates and macros stay
+# gates, macros and spare cells stay
 proc sweepable {inst} {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock] || [$master isFiller] || [regexp {^(TAPCELL|DFF|SDF|ICG|DLL|DHL)} $name]} {
+  if {[$master isBlock] || [$master isFiller] || [regexp {^(TAPCELL|DFF|SDF|ICG|DLL|DHL)} $name] ||
+      [string match spare_* [$inst getName]]} {
     return 0
   }
   foreach iterm [$inst getITerms] {
