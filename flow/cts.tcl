@@ -145,6 +145,123 @@ for {set pass 0} {$pass < 4} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# the builder puts the clock gates on a tree of their own and balances it against the free registers' tree with whole
+# delay buffers, from its own estimate of each gate's branch; in the tree of release 1.1 the registers under the gates
+# of u_send.u_ready.g_group[0], [1] and [3] came 61 ps after the free registers' mean at SS (seven delay buffers above
+# them) and those of u_receive.u_open_vector.g_group[5] 57 ps before it (one), so the registers spread over 123 ps
+# a gate whose registers' mean arrival at SS lies more than 40 ps from that of the free registers moves one stage per
+# pass towards it: an early gate gets a delay buffer of the tree's kind (about 15 ps at SS) in front of its clock pin,
+# and a late gate joins the input net of the buffer that drives it, but only where that net's driver sits within 20 um,
+# because a gate hung on a distant upstream net loads it with wire and arrives no earlier
+set balance_tolerance 40.0
+set balance_reach [ord::microns_to_dbu 20.0]
+proc register_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      lappend loads {*}[register_loads [$output getNet]]
+    } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $loads
+}
+proc balance_gate_branches {pass} {
+  sta::worst_slack_cmd max
+  set arrivals [dict get [clock_sinks] clk slow]
+  set gates {}
+  set gated {}
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    foreach name [register_loads [[$inst findITerm GCLK] getNet]] {
+      set pin [get_full_name [get_pins $name]]
+      if {[dict exists $arrivals $pin]} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins]} {
+      dict set gates $inst $pins
+      foreach pin $pins {
+        dict set gated $pin 1
+      }
+    }
+  }
+  set free {}
+  dict for {pin latency} $arrivals {
+    if {![dict exists $gated $pin] && [string match */CLK $pin]} {
+      lappend free $latency
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set moves 0
+  dict for {gate pins} $gates {
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {dict get $arrivals $pin}]] / [llength $pins]}]
+    set error [expr {$mean - $target}]
+    if {abs($error) <= $::balance_tolerance} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    if {[$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {$error > 0} {
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      lassign [$gate getLocation] x y
+      lassign [[[[$input getNet] getFirstOutput] getInst] getLocation] upstream_x upstream_y
+      if {abs($x - $upstream_x) + abs($y - $upstream_y) > $::balance_reach} {
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect [$input getNet]
+      set action "moved above [$driver getName]"
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        append action ", which drove nothing more and went"
+      }
+    } else {
+      set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] clkbuf_gate_delay_$::delay_index]
+      set delay_net [odb::dbNet_create $::block clknet_gate_delay_$::delay_index]
+      incr ::delay_index
+      $delay_net setSigType CLOCK
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delay_net
+      $clock_pin disconnect
+      $clock_pin connect $delay_net
+      set action "delayed by [$buffer getName]"
+    }
+    puts [format "balance %d: %s registers %d mean %.1f ps, free registers %.1f ps: %s" $pass [$gate getName] \
+      [llength $pins] $mean $target $action]
+    incr moves
+  }
+  return $moves
+}
+set delay_index 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  if {[balance_gate_branches $pass] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 report_clock_tree 10_cts_built
 report_stage 10_cts_built
 
