@@ -425,3 +425,20 @@ $(MECO)/1_synth.v: $(MECO)/1_synth.inputs
 # The metal-only change's test in CI: the locked limits, design.json and every bench run on the twice-patched copy.
 meco-test: meco-src
 	signoff run signoff/tgen_meco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/meco-test
+
+# Model check of the metal-only change: the frozen models are copied to build/tgen_meco/model, eco/model.patch and
+# then eco/meco/model.patch are applied to the copy, and the copy's own makefile runs them as make model does, and
+# also a variant of the pipeline model whose hold stops only the pick, which must fail. The logs are in
+# build/tgen_meco/build/model.
+.PHONY: meco-model
+meco-model:
+	@mkdir -p "$$(readlink -m build)"
+	rm -rf $(MECO)/model $(MECO)/build/model
+	mkdir -p $(MECO)
+	cp -r model $(MECO)/model
+	@for patch in eco/model.patch eco/meco/model.patch; do \
+	  echo "meco-model: patch -p1 < $$patch"; \
+	  (cd $(MECO) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i "$(CURDIR)/$$patch") || \
+	    { echo "meco-model: $$patch does not apply"; exit 1; }; \
+	done
+	$(MAKE) -C $(MECO)/model

@@ -842,3 +842,79 @@ field of the open and the prefix in the receiver's c3 and c4 registers) is a
 scan flop stitched into the chain nearest to it, and each register that the
 change removes (``PREFIX``) leaves its chain. The chains' lengths in the ECO
 database are given in the integration notes.
+
+Metal-only change: grant hold
+=============================
+
+Bit 1 of ``CONTROL`` holds grants. It is added to the ECO database by a metal-only
+change, and the result is the metal-only database, which also carries the late
+change above. Everything else in this specification, with the section Late
+change: per-flow prefix, applies to it unchanged.
+
+.. list-table:: ``CONTROL`` in the metal-only database
+   :header-rows: 1
+   :widths: 8 18 8 16 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Fields
+   * - 0x00
+     - ``CONTROL``
+     - rw
+     - 0x00000001
+     - [0] enable, as above. [1] ``grant_hold``, reset 0. While 1, grant issue
+       picks no new grant. Bits 31:2 read 0 and ignore writes.
+
+A write of ``CONTROL`` sets both bits. In the frozen and the ECO databases bit 1
+ignores writes and reads 0, so a driver written for them may have set it. A
+driver that means no hold must write bit 1 as 0, and one that changes only
+``enable`` must write bit 1 with the value that it read. The core reset clears
+the bit, and a ring reset alone keeps it.
+
+While ``grant_hold`` is 1:
+
+- No grant is picked from the first K entries, and no entry loses its pending
+  grant. A flow's grant offset keeps rising with the packets it receives.
+- At most two grant descriptors are transferred on ``pe_tx`` after the cycle in
+  which the bit becomes 1, and so at most two after the write's response. These
+  are grants that are already in the ``pe_tx`` register or in grant issue, and
+  one picked in the next cycle, since the first-K window follows the bit one
+  cycle late.
+- Received data descriptors and grants, flow opens with their unscheduled
+  prefixes, completions with their records, refill of the active set, the
+  counters and the register ring work as with the bit at 0. The sender goes on
+  sending the packets that its allowance covers, so a flow whose total is at
+  most its prefix completes during the hold, and a flow with a prefix of 0 sends
+  nothing.
+- No entry leaves the active set as idle. The idle age still rises, so after
+  the release an entry among the first K with no pending grant and neither a
+  placement nor a grant for two ticks leaves as it would have without the hold.
+
+When the bit returns to 0, grant issue resumes one cycle later on the first K
+entries of that time, in the usual order, and each grant carries the offset
+that its flow reached during the hold. The grant latency of the throughput and
+latency table is stated with the bit at 0, and the throughput figures hold with
+the bit at 0.
+
+.. list-table:: Changes to where requests meet in the metal-only database
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A ``CONTROL`` write of bit 1 and grant picks
+     - The new value is used by grant issue from the cycle after the register
+       changes, as for an ``OVERCOMMIT`` write.
+   * - A hold and the completion of a flow with a grant in grant issue
+     - The grant is cancelled as with the bit at 0. A grant already in the
+       ``pe_tx`` register leaves and returns as a grant for a closed flow.
+   * - A hold and an ``OVERCOMMIT`` write
+     - The new K is used from the release.
+   * - A hold and an entry with a pending grant
+     - The entry is never idle, so it stays in the set and is granted after the
+       release unless it is evicted or completes.
+
+The bit's flop is a spare scan flop of the base and already sits in a scan
+chain, so the chains of the metal-only database are those of the ECO database.

@@ -235,3 +235,54 @@ takes another flow's prefix for that test is not detected; that test rests on th
 window of 4 packets are no longer checked. Prefix fields above 128 and the dropped open are not modelled, nor is a
 core reset during an open. An open with prefix 0 still sets waiting and is placed by refill, as in the frozen
 models, where the design places it at the open.
+
+Metal-only change: grant hold
+-----------------------------
+
+``make meco-model`` copies ``model/`` to ``build/tgen_meco/model``, applies ``eco/model.patch`` and then
+``eco/meco/model.patch`` to the copy and runs it as ``make eco-model`` does. The patched pipeline model has
+``CONTROL`` bit 1 as a rule that sets or clears it between two cycles in any state, and a first-K window register
+that follows the bit at the end of each cycle, so grant issue can still load a pick in the cycle after the write.
+While the window is empty, grant issue looks at no entry and clears no pending bit. Two checks are added: an entry
+whose offset is above its flow's allowance is pending or waits in the grant register, so no grant that is due is
+lost, and the sender takes at most two grants after the write that sets the bit. The model has no ``pe_tx``
+register, and the specification counts that register in the same bound of two.
+
+The model's makefile also runs a copy with ``PICK_ONLY_HOLD`` set to 1, a hold that stops only the load of the pick
+while grant issue still clears the pending bit, and requires that copy to break the first check. It does so within a
+few cycles of a hold, when the entry's pending bit is cleared and no grant is loaded. The same flow would be removed
+as idle in the design, which the model leaves out.
+
+With the hold at the sizes of the late change the pipeline model took 433 s with 2 threads (9,789,754 states), past
+the limit, so its totals are 1 to 2 packets and its grant window 1 packet. An offset can then still rise during a hold,
+from 1 to 2, while its grant stays pending. The protocol model is the late change's.
+
+.. list-table:: ``make meco-model`` with 2 threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``tgen_protocol``, patched
+     - 3,195,000
+     - 14,449,064
+     - 115 s
+     - no error
+   * - ``tgen_pipeline``, with the hold
+     - 529,710
+     - 1,728,928
+     - 17 s
+     - no error
+   * - ``tgen_pipeline``, ``PICK_ONLY_HOLD`` = 1
+     - 577
+     - 858
+     - under 1 s
+     - "a grant due is pending or in the grant register" fails, as required
+
+Two planted faults were run by hand on copies of the patched model, and each stopped ``make``: a copy whose hold
+leaves the window open and loads every pick breaks "at most two grants are taken after the hold takes effect"
+(62,075 states), and with that check also removed the pick-only copy finds no error, which the makefile reports as a
+failure. The planted copies are not kept in the project. What the patched model leaves out: idle removal and its
+ages, the ``pe_tx`` register, and K above 1.

@@ -460,7 +460,8 @@ pick can be loaded at the edge at which the register is taken.
 
 The first-K window is registered from ``OVERCOMMIT``, so a change of K takes
 effect one cycle after the register changes. This keeps the compare off the
-pick path.
+pick path. In the metal-only database ``CONTROL`` bit 1 empties the window (see
+`Metal-only change: grant hold`_).
 
 When ``done_valid`` names a flow, grant issue cancels a grant of that flow that
 waits in the grant register or is picked in that cycle. Without the cancel, a
@@ -689,6 +690,93 @@ Verification of the ECO database
   with 32 flows and prefixes drawn evenly from 0 to 128, the transmit side read
   2.014 to 2.045 cycles per descriptor on 5 of 24 seeds, with no flow holding
   granted packets unsent, because too few flows had packets to send.
+
+Metal-only change: grant hold
+=============================
+
+Bit 1 of ``CONTROL``, ``grant_hold``, stops grant issue while it is 1. The
+appliance uses it to emulate a receiver that stops granting. The change is made
+on the ECO database by metal alone, with spare cells of the base, and the
+result is the metal-only database. This section applies to that database only,
+which also carries the per-flow prefix. The interface specification gives the
+same change at the ports, in its section Metal-only change: grant hold, and the
+design review lists the findings of its review.
+
+Register bit
+  ``grant_hold`` is a flop in the configuration block, reset to 0 by the core
+  reset and kept through a ring reset. A write of ``CONTROL`` loads bit 0 into
+  ``enable`` and bit 1 into ``grant_hold`` in the same cycle, and a read returns
+  both. The flop is clocked by the ungated ``clk`` and loaded only by a
+  ``CONTROL`` write, because the spare flop that implements it sits on an
+  ungated branch of the tree.
+
+Empty window
+  While ``grant_hold`` is 1, the first-K window register of grant issue loads
+  zeros instead of the window given by ``OVERCOMMIT``. The window follows the
+  bit one cycle late, as it follows ``OVERCOMMIT``, which keeps the bit off the
+  pick path. With the window empty, no entry is a candidate, so grant issue
+  picks nothing, loads nothing into the grant register, and clears no pending
+  bit and no age. Idle removal looks at the same window and also stops. A grant
+  due during the hold therefore stays pending in its entry, and its offset keeps
+  rising with each accepted packet.
+
+Rejected forms
+  Grant issue clears the pending bit and the age of the first candidate whenever
+  the grant register can load. A hold that only stopped the pick would still
+  clear them, so every grant due during the hold would be lost. A flow whose
+  granted packets had all arrived would then have no pending grant, would be
+  removed as idle without being marked waiting, and would stay open until a
+  core reset. A hold that stopped the grant register from loading would leave
+  the register valid after the TX arbiter takes its grant, so the same grant
+  would be sent in every slot. The pipeline model shows the first fault (see
+  the model check, section Metal-only change: grant hold).
+
+Grants that still leave
+  Let E be the clock edge at which ``grant_hold`` becomes 1. A grant can still
+  be in the ``pe_tx`` register or in the grant register at E, and grant issue
+  can load one more pick at the next edge, because the window still shows K in
+  the cycle after E. That pick loads only when the grant register is empty or is
+  taken by the TX arbiter in that cycle, and the arbiter takes it only while the
+  ``pe_tx`` register is empty. One of the three places is therefore empty, and
+  at most two grant descriptors are transferred on ``pe_tx`` after E. Nothing
+  is picked after the next edge. A grant that waits in these registers for a
+  flow that completes is cancelled or returns as before.
+
+What runs on
+  Received data descriptors, flow opens with their unscheduled prefixes,
+  completions, the counters and the register ring work as with the bit at 0.
+  The sender keeps sending the packets that its allowance already covers, so a
+  flow stops sending once its allowance is used, and a flow with a prefix of 0
+  sends nothing. The active set is updated by every accepted descriptor and
+  filled by refill as before. Ages keep rising, because an age is cleared only
+  by a placement or a grant.
+
+Release
+  When the bit returns to 0, the window shows K again one cycle later, and grant
+  issue resumes on the first K entries at that time, each with the offset
+  accumulated during the hold, so one grant covers every rise of its entry's
+  offset. An entry with a pending grant is never idle, so it stays in the set
+  until it is granted, evicted or completed. An entry among the first K that has no pending grant and has
+  had no placement or grant for two ticks is removed as idle as soon as the
+  window returns, as it would have been without the hold. The grant latency of
+  8 cycles, at most 10, holds with the bit at 0.
+
+Logic that changes
+  The ``grant_hold`` flop with its load and reset, its read-back into bit 1 of
+  the read data, and the inputs of the eight window flops, which load zeros
+  while the bit is 1. Ports, pins, macros, cells of the base and the outline do
+  not change.
+
+Verification of the metal-only database
+  ``make meco-src`` applies eco/meco/*.patch after eco/*.patch to a copy of the
+  sources, and the twice-patched RTL is the reference of the metal-only
+  database. The pipeline model checks that the hold loses no grant. The patched
+  bench must check the reset value and read-back of the bit, a write of bit 1
+  alone that leaves ``enable`` as it was, the bound above, a hold longer than
+  2 x ``IDLE_TIMEOUT`` after every granted packet has arrived with every flow
+  completing after the release, the grant order after the release, the bit set
+  across a completion, an open and a core reset, and the grant latency and both
+  throughput figures with the bit at 0.
 
 Clocks and resets
 =================
