@@ -870,8 +870,9 @@ change: per-flow prefix, applies to it unchanged.
 A write of ``CONTROL`` sets both bits. In the frozen and the ECO databases bit 1
 ignores writes and reads 0, so a driver written for them may have set it. A
 driver that means no hold must write bit 1 as 0, and one that changes only
-``enable`` must write bit 1 with the value that it read. The core reset clears
-the bit, and a ring reset alone keeps it.
+``enable`` must write bit 1 with the value that it read. The response to a
+write carries both bits as written, since it returns the register value after
+the write. The core reset clears the bit, and a ring reset alone keeps it.
 
 While ``grant_hold`` is 1:
 
