@@ -142,6 +142,7 @@ early: $(BUILD)/7_scan_stitch.odb
 check-floorplan-test: $(BUILD)/7_scan_stitch.odb
 	sh tests/cases/check_floorplan_rotated_macro.sh $(BUILD)/7_scan_stitch.odb $(BUILD)/4_taps.odb
 	sh tests/cases/check_floorplan_short_core.sh $(BUILD)/7_scan_stitch.odb $(BUILD)/4_taps.odb
+	sh tests/cases/check_floorplan_spares.sh $(BUILD)/7_scan_stitch.odb $(BUILD)/4_taps.odb
 
 # the hold correlation table behind the repair margins, on a small pair of tables and three bad ones
 .PHONY: hold-correlation-test
