@@ -20,6 +20,16 @@ stated. Each fix is in the late-change sections of the specification and the
 interface specification, and each cover is a run of the patched bench on the
 ECO's RTL.
 
+Rows 30 to 34 come from the review of the plan for release 1.2 (spare cells
+in the base, both databases rebuilt, and CONTROL bit 1 taken onto the ECO
+database by metal only), read against the requirements, the release 1.1
+records and flow, and the sign-off tool's notes. Its lesser points are taken
+as well: the scan reorder step removes unloaded buffers, so it passes over
+every spare cell by name, and ``make check-floorplan`` counts every planned
+spare on each database; the spares are created after global placement and
+before scan stitching; and the interface notes that bit 1 of ``CONTROL``,
+which used to ignore writes, now holds grants.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 4 34 8 34 20
@@ -284,3 +294,61 @@ ECO's RTL.
        registers are stitched into the nearest chain.
      - ECO bench, ``+test=cases`` and ``+test=prefix``; ``make scan-shift`` on
        the ECO database
+   * - 30
+     - Grant issue clears the head entry's pending bit and age whenever the
+       grant register can load. A hold that only stops the pick drops every
+       grant due during the hold, and a flow whose granted packets have all
+       arrived is later removed as idle without being marked waiting, so it
+       stays open until a core reset. Gating the load instead sends the same
+       grant every slot.
+     - serious
+     - The hold empties the first-K window, registered one cycle late as the
+       overcommit window is, so no entry is picked, no pending bit or age is
+       cleared and no entry is removed as idle. At most two grants leave after
+       the bit takes effect.
+     - ``make meco-model`` (the pick-only hold fails, the window hold passes);
+       ``+test=grant_hold`` (a hold longer than twice ``IDLE_TIMEOUT`` after
+       every granted packet arrived, then every flow completes)
+   * - 31
+     - A spare used below its full function needs a constant. The ECO stage
+       makes a tie cell for each constant, scan stitching deletes unused ties
+       and the ECO stages remove and replace fill, and each change shows in the
+       added or removed cells or the fill, which the locked ``base_layers``
+       check rejects.
+     - serious
+     - Every spare cluster holds a tie-high and a tie-low cell that its
+       spares' inputs share. The metal-only stage runs no filler removal or
+       placement, legalization, resizing, repair, or tie creation or deletion,
+       leaves unloaded ties and disconnected gates in place, and compares its
+       cell table, fill included, with the start database.
+     - the metal-only stage's cell-table compare; sign-off ``frozen`` with
+       ``base_layers`` on the metal-only database
+   * - 32
+     - The ECO's patch endpoints fell 48.7 ps from the estimate to the routed
+       slack. As one margin over the block it makes repair work on every frozen
+       endpoint estimated below it, while the frozen database routes with
+       margin and its block margin already added 122 cells.
+     - minor
+     - The derived margin is applied only at the capture pins of the patch's
+       endpoints, and the block keeps its own margin. The area of the fix is
+       tabled at the patch step before routing.
+     - runs/eco-setup-margin.rst; sign-off of the ECO database
+   * - 33
+     - The release 1.1 ECO route rerouted 1,095 nets over the whole block,
+       moving neighbours and clock trunks, and a metal-only stage can repair
+       nothing that such a move breaks. The start database states no reserve
+       for a spare gate and its wire.
+     - serious
+     - The metal-only stage routes only the changed nets and holds every other
+       wire, and the slack of the paths that the change joins is read before
+       the edit against a stated reserve.
+     - the metal-only stage's report (nets rerouted, reserve);
+       runs/metal-only-grant-hold.rst
+   * - 34
+     - A development rebuild of both databases, a second ECO route, the
+       metal-only stage with three sign-offs and a release run of three
+       databases do not fit one working session.
+     - minor
+     - The three databases are signed off and recorded first, and the release
+       run of release 1.2 starts early in a session of its own.
+     - runs/release-1.2.rst
