@@ -27,6 +27,35 @@ ports. The closest pair that it produces is 18 slots apart (case
 ``guard_pair``), so the exact bound of 17 is never reached. No run produces a
 starved refill beside starved opens.
 
+Grant hold
+==========
+
+The run ``+test=drops,grant_hold`` checks CONTROL bit 1 of the metal-only
+change in the twice-patched copy of the bench. It leaves the following
+unchecked.
+
+* The bench cannot see the cycle in which a CONTROL write takes effect. It
+  counts the grants that leave after the write's response, so a grant that
+  leaves between the write taking effect and its response is not counted, and
+  the bound is checked from the response on.
+* The first-K window and the pending bits are not visible at the ports. That no
+  pending grant is lost and no entry is removed as idle is checked by the
+  outcome: every flow completes after a hold longer than twice
+  ``IDLE_TIMEOUT``, and ``STATUS`` still counts every entry during it.
+* The order of grants after a release is checked in full at K = 1 only. At
+  K = 3 only the first three grants are checked, because later picks depend on
+  when granted packets return.
+* A CONTROL write that meets a grant pick and the completion of the same flow
+  in one cycle is reached only by the random phases of the mid-traffic holds,
+  and is not aimed at.
+* The hold is not combined with ``OVERCOMMIT`` or ``GRANT_WINDOW`` writes, with
+  lost packets, or with the back-pressure and foreign traffic of
+  ``+test=backpressure``.
+* The grant latency and the throughput with the bit at 0 are compared with
+  those of the late change's database by their figures in the two bench
+  reports, and within the run only the grant latency is compared, before and
+  after the holds.
+
 Other gaps
 ==========
 
