@@ -51,6 +51,10 @@ unchecked.
 * The hold is not combined with ``OVERCOMMIT`` or ``GRANT_WINDOW`` writes, with
   lost packets, or with the back-pressure and foreign traffic of
   ``+test=backpressure``.
+* The mutants check of the twice-patched copy drew one mutant in the grant
+  hold logic (the reset value of ``grant_hold``), which this run catches. Its
+  five survivors are also survivors on the late change's copy, in logic that
+  the change does not touch, and no other mutant of the hold was drawn.
 * The grant latency and the throughput with the bit at 0 are compared with
   those of the late change's database by their figures in the two bench
   reports, and within the run only the grant latency is compared, before and
