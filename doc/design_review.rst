@@ -307,7 +307,7 @@ which used to ignore writes, now holds grants.
        cleared and no entry is removed as idle. At most two grants leave after
        the bit takes effect.
      - ``make meco-model`` (the pick-only hold fails, the window hold passes);
-       ``+test=grant_hold`` (a hold longer than twice ``IDLE_TIMEOUT`` after
+       ``+test=drops,grant_hold`` (a hold longer than twice ``IDLE_TIMEOUT`` after
        every granted packet arrived, then every flow completes)
    * - 31
      - A spare used below its full function needs a constant. The ECO stage
