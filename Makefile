@@ -129,7 +129,7 @@ layout-picture: $(BUILD)/9_detail_place.odb
 	  -rd png_file=doc/layout_placed.png)
 
 clean-flow:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD) $(ECO) $(MECO)
 
 # The README's test command: the locked limits, design.json, every bench run on the RTL, coverage and the mutants.
 .PHONY: test early check-floorplan-test ci
@@ -210,26 +210,31 @@ eco-checks:
 	done; \
 	exit $$status
 
-# The full run removes the flow's checkpoints, builds the frozen database to GDS and the ECO on it, then runs the
-# command on both configurations, every own check on both databases and the hand-off views of both. All of them run,
-# and the target fails if any of them failed. The command compares the run's figures with runs/signoff.csv (the
-# record check); it does not rewrite them. Once both databases are built, the two sign-off runs go side by side in
-# the background with SIGNOFF_JOBS jobs each (their output in build/signoff/*.log, shown when they end) while the own
-# checks and the views run one after another: these only read the finished databases, the sign-off runs write only
-# under their --out folders, and only one make works on the build folder at a time.
-SIGNOFF_JOBS ?= 5
+# The full run removes the flow's checkpoints, builds the frozen database to GDS, the ECO on it and the metal-only
+# change on the ECO, then runs the command on the three configurations, every own check on the three databases and
+# the hand-off views of all three. All of them run, and the target fails if any of them failed. The command compares
+# the run's figures with runs/signoff.csv (the record check); it does not rewrite them. Once the databases are built,
+# the three sign-off runs go side by side in the background with SIGNOFF_JOBS jobs each (their output in
+# build/signoff/*.log, shown when they end) while the own checks and the views run one after another: these only read
+# the finished databases, the sign-off runs write only under their --out folders, and only one make works on the
+# build folder at a time.
+SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds
 	$(MAKE) eco-gds
+	$(MAKE) meco-gds
 	@mkdir -p build/signoff; status=0; \
 	signoff run signoff/tgen.toml -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & full=$$!; \
 	signoff run signoff/tgen_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco > build/signoff/eco.log 2>&1 & eco=$$!; \
-	for target in check-floorplan check-slvt check-clocks scan-shift reset-x eco-checks views eco-views; do \
+	signoff run signoff/tgen_meco.toml -j $(SIGNOFF_JOBS) --out build/signoff/meco > build/signoff/meco.log 2>&1 & meco=$$!; \
+	for target in check-floorplan check-slvt check-clocks scan-shift reset-x eco-checks meco-checks views eco-views \
+	    meco-views; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	wait $$full || status=1; cat build/signoff/full.log; \
 	wait $$eco || status=1; cat build/signoff/eco.log; \
+	wait $$meco || status=1; cat build/signoff/meco.log; \
 	exit $$status
 
 # the committed list of spare cells, from the frozen database
@@ -242,6 +247,7 @@ spare-list: $(BUILD)/final.odb
 record:
 	signoff run signoff/tgen.toml --record -j $(THREADS) --out build/signoff/record
 	signoff run signoff/tgen_eco.toml --record -j $(THREADS) --out build/signoff/record_eco
+	signoff run signoff/tgen_meco.toml --record -j $(THREADS) --out build/signoff/record_meco
 
 # ECO: the functional change in eco/*.patch, applied in name order to a copy of the sources, synthesized with the
 # frozen synthesis script and taken into the frozen routed database by edits. The frozen checkpoints stay as they
