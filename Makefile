@@ -431,3 +431,71 @@ $(MECO)/1_synth.v: $(MECO)/1_synth.inputs
 # The metal-only change's test in CI: the locked limits, design.json and every bench run on the twice-patched copy.
 meco-test: meco-src
 	signoff run signoff/tgen_meco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/meco-test
+
+# The metal-only stage: the change mapped onto spare cells of the routed ECO database by rewiring alone, the changed
+# nets routed in a scratch session of their window with every other wire held and spliced back, the cell table
+# compared with the start's, then extraction and timing before and after in both modes. Each step keeps its output,
+# log, time and peak memory in build/tgen_meco.
+MECO_COMMON := flow/meco_common.tcl $(ROUTE_COMMON)
+
+.PHONY: meco meco-gds meco-checks meco-views
+meco: $(MECO)/final.odb
+meco-gds: $(MECO)/final.gds
+
+$(MECO)/meco_1_edit.inputs: $(ECO)/final.odb $(MECO)/1_synth.v flow/meco.tcl $(MECO_COMMON)
+$(MECO)/meco_1_edit.odb: $(MECO)/meco_1_edit.inputs
+	$(call run,meco_1_edit,$(OPENROAD) flow/meco.tcl)
+
+$(MECO)/meco_2_route.inputs: $(MECO)/meco_1_edit.odb flow/meco_route.tcl $(MECO_COMMON)
+# each attempt of the window's detailed route runs in a session of its own; one that stops on DRT-1231 adds its pins
+# to meco_2_route_pins.txt for the next one (flow/meco_route.tcl), and a third stop fails
+$(MECO)/meco_2_route.def: $(MECO)/meco_2_route.inputs
+	@rm -f $(MECO)/meco_2_route_pins.txt $(MECO)/logs/meco_2_route.attempt*.log
+	@for attempt in 1 2 3; do \
+	  echo "meco_2_route: attempt $$attempt"; \
+	  if $(MAKE) --no-print-directory meco-route-attempt; then exit 0; fi; \
+	  cp $(MECO)/logs/meco_2_route.log $(MECO)/logs/meco_2_route.attempt$$attempt.log; \
+	  grep -q "^meco_2_route: retry with" $(MECO)/logs/meco_2_route.log || exit 1; \
+	done; \
+	echo "meco_2_route: stopped three times"; exit 1
+
+.PHONY: meco-route-attempt
+meco-route-attempt: private LOGS := $(MECO)/logs
+meco-route-attempt:
+	$(call run,meco_2_route,$(OPENROAD) flow/meco_route.tcl)
+
+$(MECO)/final.inputs: $(MECO)/meco_1_edit.odb $(MECO)/meco_2_route.def flow/meco_finish.tcl flow/meco_timing.tcl \
+  scripts/eco_rerouted.py scripts/meco_layers.py scripts/meco_wires.py scripts/meco_summary.py $(MECO_COMMON)
+$(MECO)/final.odb: $(MECO)/final.inputs
+	$(call run,meco_3_finish,$(OPENROAD) flow/meco_finish.tcl)
+	$(call run,meco_4_before_func,env DATABASE=$(ECO)/final.odb MODE=func \
+	  FIGURES=$(MECO)/reports/meco_before_func.figures $(OPENROAD) flow/meco_timing.tcl)
+	$(call run,meco_4_before_shift,env DATABASE=$(ECO)/final.odb MODE=shift \
+	  FIGURES=$(MECO)/reports/meco_before_shift.figures $(OPENROAD) flow/meco_timing.tcl)
+	$(call run,meco_4_after_func,env DATABASE=$(MECO)/final.odb MODE=func \
+	  FIGURES=$(MECO)/reports/meco_after_func.figures $(OPENROAD) flow/meco_timing.tcl)
+	$(call run,meco_4_after_shift,env DATABASE=$(MECO)/final.odb MODE=shift \
+	  FIGURES=$(MECO)/reports/meco_after_shift.figures $(OPENROAD) flow/meco_timing.tcl)
+	$(PYTHON) scripts/meco_summary.py $(MECO) > $(MECO)/reports/meco_summary.txt
+	cat $(MECO)/reports/meco_summary.txt
+
+$(MECO)/final_gds.inputs: $(MECO)/final.odb scripts/stream_gds.py
+$(MECO)/final.gds: $(MECO)/final_gds.inputs
+	$(call run,meco_gds,klayout -zz -r scripts/stream_gds.py -rd def_file=$(MECO)/final.def -rd gds_file=$@)
+
+# The own checks on the metal-only database, as on the ECO's: the spare flop that the change takes stays on its
+# chain, so the chain lengths are the ECO's, and the reset simulation runs on the twice-patched RTL.
+MECO_CHECKS ?= build/checks_meco
+meco-checks:
+	@status=0; \
+	lengths=$$(sed -n 's/^chain [0-7]: \([0-9]*\) flops$$/\1/p' $(ECO)/reports/eco_scan_chains.txt | paste -sd, -); \
+	test -n "$$lengths" || { echo "meco-checks: no chain lengths in $(ECO)/reports/eco_scan_chains.txt"; exit 1; }; \
+	for target in check-floorplan check-slvt check-clocks scan-shift reset-x; do \
+	  $(MAKE) $$target BUILD=$(MECO) CHECKS=$(MECO_CHECKS) PLACED_DB=$(MECO)/final.odb FLOORPLAN_DB=$(BUILD)/4_taps.odb \
+	    RTL_DIR=$(MECO)/src/rtl SCAN_LENGTHS=$$lengths || status=1; \
+	done; \
+	exit $$status
+
+meco-views: private LOGS := $(MECO)/logs
+meco-views: $(MECO)/final.odb $(MECO)/final.gds
+	$(call views_of,$(MECO),15_views)
