@@ -499,3 +499,9 @@ meco-checks:
 meco-views: private LOGS := $(MECO)/logs
 meco-views: $(MECO)/final.odb $(MECO)/final.gds
 	$(call views_of,$(MECO),15_views)
+
+# the stage's own comparisons on a bad input: the cell table after a moved filler, and the route splice's DEF reader
+.PHONY: meco-stage-test
+meco-stage-test:
+	sh tests/cases/meco_cell_table_moved.sh $(ECO)/final.odb
+	sh tests/cases/meco_wires_small_def.sh

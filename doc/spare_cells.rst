@@ -122,3 +122,18 @@ a clock gate, if the spare area exceeds 100 um2, or if a standard cell lies
 farther than 28 um from a cluster's centre. doc/spare_cells.csv lists every
 spare by name, cell and place on the frozen database; it is written by
 ``make spare-list`` (scripts/spare_list.tcl).
+
+Taking a change
+===============
+
+A metal-only change is a stage on the routed database that rewires spares and
+routes only the nets whose pins change. The grant hold of CONTROL bit 1 is the
+first (``make meco``, flow/meco.tcl). It finds the logic that it joins by
+tracing from named registers, takes for each new gate the nearest free spare
+of its role, moves that spare's inputs from the ties to the logic, and gives
+each used output a new net. Inputs that the change does not need stay on their
+ties, and a tie whose loads all moved stays in place. The changed nets are
+routed in a scratch session that holds only their window, with every other
+wire held, and their routes are spliced back into the edited database. The
+stage then compares every instance, fill and taps included, with the start
+and stops on any difference, since a metal-only change keeps every base layer.

@@ -35,6 +35,25 @@ proc cell_table {block} {
   return $table
 }
 
+proc cell_table_differences {start_block block} {
+  set start_cells [cell_table $start_block]
+  set cells [cell_table $block]
+  set differences {}
+  dict for {name entry} $cells {
+    if {![dict exists $start_cells $name]} {
+      lappend differences "added $name $entry"
+    } elseif {[dict get $start_cells $name] ne $entry} {
+      lappend differences "changed $name [dict get $start_cells $name] -> $entry"
+    }
+  }
+  dict for {name entry} $start_cells {
+    if {![dict exists $cells $name]} {
+      lappend differences "removed $name $entry"
+    }
+  }
+  return $differences
+}
+
 # slack of the worst path through a pin, setup at SS and hold at FF, in ps ("none" where no path is timed)
 proc pin_slacks {pin} {
   set_case_analysis 0 [get_ports scan_en]

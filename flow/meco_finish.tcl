@@ -21,29 +21,15 @@ puts "meco_3_finish: routes of [llength $spliced] nets spliced from $meco/meco_2
 # the base layers hold: every instance, fill and taps included, with its master, place and orientation
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $meco_start
-set start_cells [cell_table [[$start_db getChip] getBlock]]
-set cells [cell_table $block]
-set differences {}
-dict for {name entry} $cells {
-  if {![dict exists $start_cells $name]} {
-    lappend differences "added $name $entry"
-  } elseif {[dict get $start_cells $name] ne $entry} {
-    lappend differences "changed $name [dict get $start_cells $name] -> $entry"
-  }
-}
-dict for {name entry} $start_cells {
-  if {![dict exists $cells $name]} {
-    lappend differences "removed $name $entry"
-  }
-}
+set differences [cell_table_differences [[$start_db getChip] getBlock] $block]
 write_lines $meco/reports/meco_cell_table.txt [concat \
-  [list "cell table of the routed database against $meco_start: [dict size $cells] instances,\
+  [list "cell table of the routed database against $meco_start: [llength [$block getInsts]] instances,\
     [llength $differences] differences"] $differences]
 if {[llength $differences]} {
   error "meco_3_finish: the cell table differs from the start database in [llength $differences] instances\
     ($meco/reports/meco_cell_table.txt)"
 }
-puts "meco_3_finish: [dict size $cells] instances as in the start database"
+puts "meco_3_finish: [llength [$block getInsts]] instances as in the start database"
 
 set fillers {}
 foreach flavour {L R SL} {
