@@ -125,8 +125,10 @@ puts [format "meco_2_route: %d changed nets keep their guides in the window %.1f
   %d cells outside it left out, %d nets without pins or wires removed, %d nets held" [dict size $changed] \
   {*}[lmap value $window {ord::dbu_to_microns $value}] $destroyed $removed $held]
 
+# three passes: a pass over the window takes about ten minutes, the changed nets' shorts were gone after the second
+# on the release 1.1 database, and what is left then lies between held wires, which no pass repairs
 set start [clock milliseconds]
-if {[catch {detailed_route -output_drc $meco/reports/meco_2_route_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1} message]} {
+if {[catch {detailed_route -output_drc $meco/reports/meco_2_route_drc.rpt -droute_end_iter 3 -verbose 1} message]} {
   puts "meco_2_route: detailed_route stopped: $message"
   set log $meco/logs/meco_2_route.log
   if {![file exists $log]} {
