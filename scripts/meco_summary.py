@@ -38,7 +38,7 @@ def main():
     out += lines(os.path.join(reports, "meco_routing.txt"))[:5]
     out += lines(os.path.join(reports, "meco_2_route.txt"))
     out.append("")
-    out.append("mode corner figure before after")
+    out.append("mode figure before after")
     for mode in ("func", "shift"):
         before = figures(os.path.join(reports, "meco_before_%s.figures" % mode))
         after = figures(os.path.join(reports, "meco_after_%s.figures" % mode))
