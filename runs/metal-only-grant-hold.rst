@@ -245,6 +245,10 @@ What ran
    * - flow/meco_finish.tcl, flow/meco_timing.tcl
      - the same trial
      - cell table equal, 10 nets rerouted, timing unchanged; 79 s and 3.3 GB for the finish
+   * - make meco-synth
+     - twice-patched RTL
+     - the pinned netlist (eco/meco/synth.sha256) at the first attempt, 199 s; it holds
+       ``u_config.cfg_grant_hold$_SDFFE_PN0P_``, which the spare flop implements
    * - tests/cases/meco_wires_small_def.sh, meco_cell_table_moved.sh
      - small DEF; release 1.1 ECO database
      - pass (each fails on its bad input)
@@ -254,5 +258,5 @@ detailed route. To run the stage where the ECO database was copied in rather tha
 rebuilding it: ``make THREADS=4 -o build/tgen_eco/final.odb meco``.
 
 Not run: the stage on the ECO database with spares (``build/tgen_eco/final.odb``, not yet built), so no routed
-timing after the change, no nets_rerouted figure of the real change and no layers touched; make meco-synth, the
-sign-off run of signoff/tgen_meco.toml, make meco-checks, meco-gds and meco-views.
+timing after the change, no nets_rerouted figure of the real change and no layers touched; the of signoff/tgen_meco.toml (equivalence of the spare mapping is therefore unproven), make meco-checks,
+meco-gds and meco-views, and the Makefile's retry loop of the route (its attempts ran one by one by hand).
