@@ -258,5 +258,6 @@ detailed route. To run the stage where the ECO database was copied in rather tha
 rebuilding it: ``make THREADS=4 -o build/tgen_eco/final.odb meco``.
 
 Not run: the stage on the ECO database with spares (``build/tgen_eco/final.odb``, not yet built), so no routed
-timing after the change, no nets_rerouted figure of the real change and no layers touched; the of signoff/tgen_meco.toml (equivalence of the spare mapping is therefore unproven), make meco-checks,
-meco-gds and meco-views, and the Makefile's retry loop of the route (its attempts ran one by one by hand).
+timing after the change, no nets_rerouted figure of the real change and no layers touched; the sign-off run of
+signoff/tgen_meco.toml, so the equivalence of the spare mapping is unproven; make meco-checks, meco-gds and
+meco-views; and the Makefile's retry loop of the route, whose attempts ran one by one by hand.
