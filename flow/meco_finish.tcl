@@ -60,7 +60,7 @@ foreach name [read_names $meco/reports/meco_rerouted_nets.txt] {
     lappend others $name
   }
 }
-if {[catch {exec python3 scripts/meco_layers.py $meco/final.def $meco/meco_nets.txt} layers]} {
+if {[catch {exec python3 scripts/meco_layers.py $meco/final.def $meco/meco_2_routed.txt} layers]} {
   error "meco_3_finish: scripts/meco_layers.py failed: $layers"
 }
 write_lines $meco/reports/meco_routing.txt [concat [list \

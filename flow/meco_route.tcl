@@ -39,13 +39,22 @@ if {[file exists $pins_file]} {
 }
 set stop_nets [lsort -unique $stop_nets]
 
-# the routed nets have guides and no wires; the area that their routes take is their guides' box, grown by 10 um
+# the routed nets have guides and no wires; the area that their routes take is their guides' box, grown by 10 um.
+# A changed net left with one pin (a tie whose loads all moved) has nothing to route.
 set changed [dict create]
 set window {}
+set single {}
 foreach name [lsort -unique [concat [read_names $meco/meco_nets.txt] $stop_nets]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "meco_2_route: no net $name"
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {[$net getWire] ne "NULL"} {
+      error "meco_2_route: net $name of one pin has wires"
+    }
+    lappend single $name
+    continue
   }
   if {[$net getWire] ne "NULL" || ![llength [$net getGuides]]} {
     error "meco_2_route: changed net $name has wires or no guides"
@@ -76,9 +85,18 @@ set window [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] 
 set reach [ord::microns_to_dbu 5.0]
 lassign $window x0 y0 x1 y1
 set kept_area [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+# the scratch session may remove spares and ties, which are dont_touch
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
 set destroyed 0
 foreach inst [$block getInsts] {
   if {![overlaps [box_of [$inst getBBox]] $kept_area]} {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+    }
     odb::dbInst_destroy $inst
     incr destroyed
   }
@@ -184,6 +202,7 @@ foreach {- sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
 write_lines $meco/reports/meco_2_route.txt [list \
   "detailed route of [dict size $changed] nets in a window of the block, $held nets held in it" \
   "nets routed again after a stop on a pin without access point: [llength $stop_nets] [join $stop_nets { }]" \
+  "changed nets left with one pin, without wires: [llength $single] [join $single { }]" \
   [format "route time %.1f s" $seconds] \
   "violations in the last report on routed nets $violations, between held wires $held_violations"]
 puts [format "meco_2_route: %.1f s, %d violations on routed nets, %d between held wires" $seconds $violations \
