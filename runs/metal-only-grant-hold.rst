@@ -75,10 +75,11 @@ gate or a term is not found as described.
 Eleven spares are used: one flop, three inverters, two NAND, two NOR, two AO22 and one OAI21. The window clear
 replaces the core reset at the four reset inputs of the window gates (``window <= 0`` on reset or hold). Inputs that
 the change does not need stay on their ties, the old D net of the read data register keeps its driver and now feeds
-the inverter, and every tie keeps its cell. The changed nets are the 11 new output nets, the nets that gain or lose
+the inverter, and every tie keeps its cell. The changed nets are the 10 new output nets, the nets that gain or lose
 pins (the two write terms, the two address terms, the inverted outputs of ``access_pending`` and
 ``access_data[1]``, the old read data net, three core reset buffer nets, the hold flop's scan net) and the five tie
-nets whose pins moved: 26 nets.
+nets whose pins moved: 26 nets. One of the tie nets, ``spare_8_high``, is left with its tie alone and gets no
+wires.
 
 Reserve
 -------
@@ -239,6 +240,9 @@ What ran
    * - flow/meco.tcl (edit)
      - new frozen database at global route (``11_global_route.odb`` with spares, placement estimates, no SPEF)
      - every net traced, 11 spares mapped, 26 changed nets, reserve as above; 269 s, 1.9 GB
+   * - flow/meco_route.tcl, flow/meco_finish.tcl (no timing)
+     - the same frozen database, after the edit
+     - 25 nets routed, 0 violations, cell table equal, 25 nets with new or changed routing
    * - flow/meco_route.tcl
      - release 1.1 ECO database, ten nets stripped by a trial script (no spares)
      - as in the table of route attempts
@@ -253,8 +257,11 @@ What ran
      - small DEF; release 1.1 ECO database
      - pass (each fails on its bad input)
 
-The route was not tried on the new frozen database, whose nets other than the changed ones have no wires before the
-detailed route. To run the stage where the ECO database was copied in rather than built, make must be kept from
+On the new frozen database at global route, where no net has detailed wires yet, the route step and the finish step
+also ran on the change itself: 25 nets routed in the window (``spare_8_high`` left with one pin) in 159 s at 2.8 GB,
+with no violation; the finish step spliced the 25 routes, found all 57,688 instances as in the start, and counted 15
+existing nets with new routing and the 10 new nets, on M1 to M4. That run shows the spares' pins reached and the
+mapping routed, not the held wires, since there were none. To run the stage where the ECO database was copied in rather than built, make must be kept from
 rebuilding it: ``make THREADS=4 -o build/tgen_eco/final.odb meco``.
 
 Not run: the stage on the ECO database with spares (``build/tgen_eco/final.odb``, not yet built), so no routed
