@@ -100,13 +100,13 @@ database (placement estimates, since it was not routed) the costs were INVx1 82.
      - Spare stages
      - Reserve
      - Setup left
-   * - write terms to the hold register (worse of two)
+   * - write terms to the hold register (worse of two in each column)
      - 748.7 ps
      - 77.8 ps
      - NAND, INV, AO22, NOR
      - 366.1 ps
      - 382.6 ps
-   * - CONTROL decode to the read data (worse of two)
+   * - CONTROL decode to the read data (worse of two in each column)
      - 469.6 ps
      - 82.2 ps
      - NOR, NAND, OAI21
