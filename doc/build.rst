@@ -25,13 +25,13 @@ Commands
        repair of the routed database, fill and GDS (105 minutes on 8 threads in
        the last clean rebuild)
    * - ``make signoff``
-     - a clean rebuild of the frozen database to GDS and of the ECO on it, the
-       whole ``signoff run`` on both configurations (comparing with
-       runs/signoff.csv), the own checks below on both databases, and the views
-       of both; the two sign-off runs go side by side in the background
-       (``SIGNOFF_JOBS`` jobs each, 5 by default, output in
-       ``build/signoff/full.log`` and ``eco.log``) while the checks and views
-       run one after another
+     - a clean rebuild of the frozen database to GDS, of the ECO on it and of
+       the metal-only change on the ECO, the whole ``signoff run`` on the three
+       configurations (comparing with runs/signoff.csv), the own checks below
+       on the three databases, and the views of all three; the three sign-off
+       runs go side by side in the background (``SIGNOFF_JOBS`` jobs each, 4 by
+       default, output in ``build/signoff/full.log``, ``eco.log`` and
+       ``meco.log``) while the checks and views run one after another
    * - ``make eco-src``, ``make eco``, ``make eco-gds``
      - the late change: ``eco/*.patch`` applied to a copy of the sources in
        build/tgen_eco/src, synthesized with the frozen script, and taken into
@@ -42,16 +42,33 @@ Commands
        and the failing-input cases of the ECO and synthesis scripts (in CI)
    * - ``make eco-model``
      - the two Murphi models with eco/model.patch applied
-   * - ``make views``, ``make eco-views``, ``make views-sdc-test``
+   * - ``make meco-src``, ``make meco-synth``, ``make meco``, ``make meco-gds``
+     - the metal-only change (grant hold): ``eco/*.patch`` and then
+       ``eco/meco/*.patch`` applied to a copy of the sources in
+       build/tgen_meco/src, synthesized with the frozen script, and taken onto
+       the routed ECO database by spare cells and wiring alone
+       (``flow/meco*.tcl``)
+   * - ``make meco-test``, ``make meco-stage-test``
+     - the locked limits, design.json and every bench run on the twice-patched
+       copy (in CI), and the failing-input cases of the metal-only stage's cell
+       table compare and route splice
+   * - ``make meco-model``
+     - the two Murphi models with both model patches applied, and the
+       pick-only hold variant that must fail
+   * - ``make spare-list``
+     - doc/spare_cells.csv, every spare cell of the frozen database by cluster,
+       role, cell and place
+   * - ``make views``, ``make eco-views``, ``make meco-views``,
+       ``make views-sdc-test``
      - the hand-off views of each database into its views/ folder: GDS, LEF
        abstract, netlist, SPEF and Liberty at SS and FF, standalone SDC per mode
        and corner, pin order. The last target reads the SDC back without the
        sign-off tool's files.
    * - ``make record``
-     - rewrites runs/signoff.csv from whole runs on both databases. It is run
+     - rewrites runs/signoff.csv from whole runs on the three databases. It is run
        only after a change that moves the figures, with a run record.
-   * - ``make eco-checks``
-     - the own checks on the ECO database
+   * - ``make eco-checks``, ``make meco-checks``
+     - the own checks on the ECO and the metal-only database
    * - ``make check-floorplan``, ``check-slvt``, ``check-clocks``,
        ``scan-shift``, ``reset-x``
      - the own checks: the outline's starting utilization and aspect ratio with
