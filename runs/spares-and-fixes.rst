@@ -1,0 +1,146 @@
+Spare cells and two fixes at their cause
+========================================
+
+Release 1.1 had no spare cell, so any later change, however small, needed every mask again. This build puts spare
+cells into the base of the frozen database, rebuilds both databases with them, and takes a first functional change
+(``CONTROL`` bit 1, grant hold) onto the ECO database by metal alone as a third database (runs/metal-only-grant-hold.rst).
+It also fixes at their cause the two results that release 1.1 reached only by threshold-flavour swaps after
+routing, because a metal-only change can neither swap a flavour nor resize a cell.
+
+Every figure below is from one build folder at 8 threads, built with the flow of commit df7cf9e (unchanged for
+the frozen database at 883d6cd) and read from ``signoff run`` (report.json), the stage logs, ``make check-clocks``
+and scripts/hold_breakdown.tcl, against the release 1.1 build (runs/release-1.1.rst). The route ran beside other
+analyses and a sign-off run, so its time is longer than on an idle machine.
+
+Spares
+------
+
+49 clusters of 15 cells sit on a 26 um grid over the standard cells (doc/spare_cells.rst, list in
+doc/spare_cells.csv). They are created in the scan stitching stage after global placement, so the floorplan check
+counts them and their flops join the core chains.
+
+.. list-table:: Spares of the frozen database
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - SDFHx1_ASAP7_75t_L
+     - 49
+     - 17.86
+   * - BUFx2_ASAP7_75t_R, HB1xp67_ASAP7_75t_R
+     - 49 each
+     - 6.43
+   * - INVx1 (R and L)
+     - 49 each
+     - 4.29
+   * - NAND2x1 (R and L), NOR2x1 (R and L)
+     - 49 each
+     - 17.15
+   * - AOI21x1_R, OAI21x1_R
+     - 49 each
+     - 11.43
+   * - XOR2x2_R, AO22x1_R
+     - 49 each
+     - 14.29
+   * - TIEHIx1_L, TIELOx1_L
+     - 49 each
+     - 4.29
+   * - All
+     - 735
+     - 75.73
+
+The farthest standard cell of the final frozen database lies 26.3 um from a cluster's centre (``make
+check-floorplan``, limit 28 um), the core chains hold 1,152 and 1,153 flops, and the SLVT share is 11.42%.
+
+Clock spread
+------------
+
+The cause and the fix are in runs/clock-spread.rst: the builder balanced the gate branches by whole delay
+buffers, and a balancing step in the clock-tree stage now moves a gate that ends more than 40 ps from the free
+registers by one stage. On the rebuilt frozen database the stage read 93.8 ps at SS (macros' leaves included,
+limit 117.6 ps, aim at most 107.6 ps), global route 104.4 ps, and the routed repair found the ``clk`` registers
+83.5 ps apart and took no clock-buffer swap (release 1.1: 123 ps at the stage, 11 swaps to reach 112.5 ps).
+
+ECO setup
+---------
+
+runs/eco-setup-margin.rst finds that all 69 swaps of release 1.1 served endpoints of the patch: its
+near-critical endpoints fell up to 68.6 ps from the placement estimate to the routed slack, frozen endpoints at
+most 42 ps with none missing. The patch step now repairs the patch's capture pins with a 65 ps margin above the
+block's 5 ps, and the route clears the guides of routed nets away from the new routes.
+
+On the rebuilt frozen database the patch step put the margin on 551 capture clock pins of the patch's 869
+endpoints, and its repair on placement parasitics added or resized 247 cells; the step's estimate read setup +50.7
+ps at SS and hold +4.0 ps at FF, at 7,556.2 um2 (the frozen database: 7,517.7 um2). The route step left 1,400 nets
+without wires, and of the routed nets 33,193 lay within 1 um of the new routes and kept their guides, 17,615 kept
+their wires without guides. Its first two attempts stopped with DRT-1231 on the SE pins of two scan flops, each
+early in the second optimization iteration after about 58 minutes (eco/route_pins.txt now lists both), and the
+third attempt was running when this record landed, so the routed slack of the patch's endpoints is not known yet.
+
+Hold margins
+------------
+
+runs/hold-margins.rst (section Margins from both databases) takes the margins from the release 1.0 rebuild and
+release 1.1 together. Only the port registers changed: 25 ps at the clock tree and 14 ps at global route (were 13
+and 10).
+
+Before and after
+----------------
+
+.. list-table:: Frozen database, release 1.1 build against this build
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - With spares and fixes
+   * - Sign-off
+     - PASS, 29 passed
+     - PASS, 29 passed, record 23 of 23
+   * - Placed standard cells
+     - 50,246
+     - 51,134 (735 spares)
+   * - ``cell_area_um2``
+     - 7,423.9
+     - 7,517.7
+   * - Power (standard cells)
+     - 83.50 mW (8.80)
+     - 83.76 mW (9.06)
+   * - Setup at SS, hold at FF, both modes
+     - +13.3 ps, +5.6 ps
+     - +16.8 ps, +7.0 ps
+   * - ``clk`` spread at SS, clock-tree stage (macros' leaves included)
+     - 123.2 ps
+     - 93.8 ps
+   * - ``clk`` register spread after routing and repair, SS and FF
+     - 112.5 ps, 72.2 ps
+     - 83.5 ps, 61.8 ps
+   * - Swaps after routing
+     - 11 clock buffers
+     - none in the tree; one tie cell to SLVT for slew
+   * - Hold buffers (scan link, active set, port register, functional, macro input, scan input port, mixed)
+     - 1,335 (211, 161, 275, 152, 520, 9, 7)
+     - 1,436 (300, 157, 342, 161, 459, 8, 9)
+   * - Wire length
+     - 418,434 um
+     - 422,318 um
+   * - Detailed route
+     - 4,342 s
+     - 5,377 s
+   * - SLVT share
+     - 11.72%
+     - 11.42%
+   * - Static IR drop, worst rail
+     - 1.19%
+     - 1.64% (11.5 mV)
+
+The port registers took 67 more hold buffers with their larger margins, the scan links 89 more and the macro inputs
+61 fewer. The scan-link rise and the IR drop's rise by 3.2 mV with 0.26 mW more power were not traced to a cause.
+
+What was not run
+----------------
+
+The ECO database and the metal-only database of this build: the ECO route was in its third attempt when this
+record landed. ``make views`` ran on the frozen database (every view written, the SDC files read back), but its
+figures are not compared with release 1.1's here. The hold margins of two databases were not yet checked against
+this database's routed slack.

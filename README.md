@@ -8,36 +8,36 @@ about 50,000 cells and 16 SRAM macros, and the chip places four instances.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed frozen database of the release 1.1 build (commit 006f207, `make
+The picture shows the routed frozen database of the release 1.2 development build (commit 883d6cd, `make
 layout-picture-routed PICTURE_DB=build/tgen`): signal wires on M7 in orange, supply straps on M6 in cyan, the 16
 macros outlined thinly, the standard cells in the south band and the channels. doc/layout_placed.png is the placed view.
 
 ## Targets and results
 
-Both columns are the release 1.1 build, whose figures `signoff run --record` wrote to runs/signoff.csv: the frozen
-database of commit 006f207 (chains along the clock tree, hold margins by class; runs/scan-along-tree.rst,
-runs/hold-margins.rst) and the ECO taken again on it by the stages of commit 8451a71, recorded at 7c5b173. The
-release run of 7c5b173 rebuilt both bit for bit and found every figure equal (runs/release-1.1.rst). RTL freeze:
-commit e0234c8 (later changes in runs/rtl-pairing.rst).
+The frozen column is the release 1.2 development build: the frozen database with 49 spare-cell clusters, the
+clock-tree balance and the hold margins of two databases, built and signed off at commit 883d6cd and recorded
+in runs/signoff.csv (runs/spares-and-fixes.rst). The ECO column is still the release 1.1 build (commits 8451a71
+and 7c5b173, runs/release-1.1.rst); the ECO taken again on the new frozen database was routing when these figures
+landed. RTL freeze: commit e0234c8 (later changes in runs/rtl-pairing.rst).
 
-| Target | Specification | Frozen database (release 1.1 build) | ECO database (release 1.1 build) |
+| Target | Specification | Frozen database (release 1.2 build) | ECO database (release 1.1 build) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS in release 1.1, also with `--release` (29 passed) | PASS in release 1.1, also with `--release` (30 passed) |
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +13.3 ps at SS | +2.6 ps at SS |
-| Hold | no violation at any corner | +5.6 ps at FF in both modes | +4.1 ps at FF in both modes (the same input, `trace_done_ready`) |
+| Sign-off | SIGNOFF PASS | PASS (29 passed, record 23 of 23 against release 1.1) | PASS in release 1.1, also with `--release` (30 passed) |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup slack +16.8 ps at SS | +2.6 ps at SS |
+| Hold | no violation at any corner | +7.0 ps at FF in both modes | +4.1 ps at FF in both modes |
 | Received and transmitted descriptors | one every 2 cycles each | 2.000 and 2.000 cycles per descriptor | 2.000 and 2.000 |
 | Grant latency | at most 10 cycles | 8 cycles | 8 cycles |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | 99.39% and 98.88% (patched bench) |
 | Mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | 27 of 30, 17 of 20 |
 | Cells | about 50,000 | 49,704 synthesized at `ACTIVE_ENTRIES` = 44 (runs/sizing-active-entries.rst) | 49,971 synthesized |
-| Cell area | at most 7,550 um2 (goal of the locked limits) | 7,423.9 um2, 1,335 hold buffers (release 1.0: 7,810.4 um2, 6,633) | 7,458.8 um2, 1,389 hold buffers (release 1.0: 7,842.0 um2) |
+| Cell area | at most 7,650 um2 (goal of the locked limits) | 7,517.7 um2 with 75.7 um2 of spares, 1,436 hold buffers | 7,458.8 um2, 1,389 hold buffers |
 | Macro area | 12,640 um2 (16 macros) | 12,640.3 um2 | 12,640.3 um2 |
 | Starting utilization | 52%, outline about 1.5:1 | 51.9%, core aspect ratio 1.503 | the same outline and floorplan |
-| SLVT share | at most 28% of cells | 11.72% of 50,246 standard cells | 11.93% of 50,589 standard cells |
-| Clock-pin slew, skew | at most 60 ps at TT | 46.1 ps, `clk` register skew 112.5 ps at SS, 72.2 ps at FF (`make check-clocks`, at most 117.6) | 46.2 ps, `clk` register skew 112.6 ps at SS, 72.4 ps at FF |
-| Port registers | within 5% of the period of the mean clock arrival | 36.4 ps at SS (`make check-clocks`, limit 58.8) | 43.8 ps at SS (the new flop `u_receive.u_open.prefix[7]`) |
+| SLVT share | at most 28% of cells | 11.42% of 51,134 standard cells | 11.93% of 50,589 standard cells |
+| Clock-pin slew, skew | at most 60 ps at TT | 45.5 ps, `clk` register skew 83.5 ps at SS, 61.8 ps at FF with no clock swap after routing (`make check-clocks`, at most 117.6) | 46.2 ps, `clk` register skew 112.6 ps at SS, 72.4 ps at FF |
+| Port registers | within 5% of the period of the mean clock arrival | 39.5 ps at SS (`make check-clocks`, limit 58.8) | 43.8 ps at SS |
 | Slew and capacitance | Liberty limits | no pin over a limit at SS or FF | no pin over a limit at SS or FF |
-| Power, static IR drop | at most 3% per rail | 83.5 mW (standard cells 8.8, macros 74.7), 1.19% (8.3 mV) | 83.8 mW (standard cells 9.1, macros 74.7), 1.19% (8.4 mV) |
+| Power, static IR drop | at most 3% per rail | 83.8 mW (standard cells 9.1, macros 74.7), 1.64% (11.5 mV) | 83.8 mW (standard cells 9.1, macros 74.7), 1.19% (8.4 mV) |
 | Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, 0 router markers, DRC 0, LVS clean | M2 to M7, 0 router markers, DRC 0, LVS clean |
 | Scan and reset | every chain shifts, no control output unknown after reset | 8 chains of 300 or more bits, all control outputs known | the same, on the patched RTL |
 
@@ -58,61 +58,56 @@ that of the release 1.1 build and comes from the finish step (build/tgen_eco/rep
 | Cells resized | 68 frozen cells whose master changed: 16 by the patch step's repair, 52 by the 69 threshold-flavour swaps after routing (65 cells, 13 of them added ones) |
 | Cells moved | 2 frozen cells that the patch step's repair resized and legalization moved |
 | Nets rerouted | 1,095 whose routing differs from the frozen DEF (sign-off's own count is 1,957), 604 added, 261 removed |
-| Cell area | 7,423.9 um2 before, 7,458.8 um2 after |
+| Cell area | at most 7,650 um2 (goal of the locked limits) | 7,517.7 um2 with 75.7 um2 of spares, 1,436 hold buffers | 7,458.8 um2, 1,389 hold buffers |
 | Setup at SS, hold at FF | +13.3 ps and +5.6 ps before, +2.6 ps and +4.1 ps after (sign-off) |
 | Patched bench | 12 runs pass, coverage 99.39% / 98.88%, mutants 27 of 30 and 17 of 20 |
 
 ## Releases
 
-Release 1.1 is commit 7c5b173. Its release run, `make signoff THREADS=8` in a fresh clone beside the locked
-limits with an empty build folder and an empty home folder, rebuilt both databases bit for bit and signed both off
-(record figures all equal, cell-area goal met), the own checks and views passed, and `signoff run --release` then
-read SIGNOFF PASS on both configurations (runs/release-1.1.rst). The commits after it change documents and run
-records only.
-
-Release 1.0 is commit fef3222, signed off the same way (runs/release-1.0.rst). Release 1.1 changed how the scan
-chains are stitched, how hold is repaired and how the routed repair holds the clock spread
-(runs/scan-along-tree.rst, runs/hold-margins.rst); the function, RTL, testbench, outline, pins and macro placement
-are those of release 1.0.
+Release 1.1 is commit 7c5b173: `make signoff THREADS=8` in a fresh clone beside the locked limits, with empty
+build and home folders, rebuilt both databases bit for bit and signed both off, the own checks and views passed,
+and `signoff run --release` read SIGNOFF PASS on both (runs/release-1.1.rst). Release 1.0 is commit fef3222, signed
+off the same way (runs/release-1.0.rst); release 1.1 changed the scan stitching, the hold repair and the routed
+repair of the clock spread, with the function, RTL, bench, outline, pins and macro placement of release 1.0.
 
 ## Status
 
 Closed: the specification and models, the frozen RTL and its bench (12 runs, coverage and mutants in CI), the
-constraints of both modes, the flow to GDS, the late change with its bench and models, and both databases of release
-1.1, signed off with the cell-area goal met, their own checks passed and their hand-off views written
-(doc/integration.rst). signoff/pending is empty.
+constraints of both modes, the flow to GDS, the late change with its bench and models, both databases of release
+1.1 (doc/integration.rst), and for release 1.2 the spare-cell plan (doc/spare_cells.rst), the grant-hold change's
+RTL patch, models, documents and bench (`make meco-test` in CI), and the frozen database with spares, signed off
+and recorded. signoff/pending is empty.
 
 Open:
+- The ECO database of release 1.2 and the metal-only database `tgen_meco`: the ECO route on the new frozen
+  database stopped twice with DRT-1231 and was in its third attempt when this landed, so neither database is built
+  or signed off. The metal-only stage's edit is proved equal to the twice-patched RTL on the ECO's patched database
+  (`equiv` and `rtl` only; runs/metal-only-grant-hold.rst). Release 1.2 has no release run yet.
 - Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
 
 Known weaknesses of the implementation:
-- Hold repair adds 1,335 buffers (release 1.0: 6,633), 520 of them at macro inputs, and the flow's own routed hold
-  reads +0.9 ps, so the margins have nothing to give back (runs/scan-along-tree.rst, runs/hold-margins.rst).
-- The margins were derived on one database. On the release 1.1 database the port registers fell by up to 18 ps
-  (clock tree) and 13.5 ps (global route) near their margins of 13 and 10 ps, with no hold miss (runs/hold-margins.rst).
-- The clock tree as built spreads the `clk` arrivals over 123 ps at SS; flavour swaps in the routed repair bring it
-  to 112.5 ps, 5 ps inside the limit (runs/scan-along-tree.rst).
+- Hold repair adds 1,436 buffers, 459 of them at macro inputs, and the port-register margins of 25 and 14 ps rest
+  on one endpoint of the ring clock (runs/hold-margins.rst).
 - The ECO's change finder copies whole changed cones, 458 logic cells for a small change (runs/eco-prefix.rst).
-- The ECO's detailed route runs over the whole block, and a DRT-1231 stop costs a new attempt (runs/eco-prefix.rst).
-- The ECO's route left setup at -42.9 ps at SS, and 69 threshold-flavour swaps after it reached +2.6 ps, a thin
-  margin (runs/scan-along-tree.rst).
-- Hold at FF closed at +5.6 ps (frozen) and +4.1 ps (ECO) in sign-off, and no flat chip-level timing was run
-  (doc/integration.rst).
-- In the ECO's `rtl` check, 8 of 25,816 compare points rest on random cycles (runs/eco-prefix.rst).
+- The ECO's detailed route still reroutes most nets near the patch, and each DRT-1231 stop costs a new attempt of
+  about 50 minutes (runs/spares-and-fixes.rst).
+- The release 1.1 ECO's setup margin rests on 69 flavour swaps after routing; the patch step now repairs its
+  capture pins with a 65 ps margin, not yet seen routed (runs/eco-setup-margin.rst).
+- No flat chip-level timing was run (doc/integration.rst).
 
 Known weaknesses of the verification (doc/verification_gaps.rst): three general and four control-logic mutants
-survive, the guard-slot bound is never reached exactly, the pipeline model leaves out three behaviours, and three
-bench cases are simplified.
+survive, the guard-slot bound is never reached exactly, the pipeline model leaves out three behaviours, three
+bench cases are simplified, and the grant-hold order after release is checked in full only for a window of one.
 
 ## Required tools
 
 The project uses the installed tools of its machine and the ASAP7 platform in place: `signoff` (the
 sign-off command, whose SIGNOFF PASS alone signs the block off), Yosys with read_slang, OpenROAD, Verilator,
 KLayout, GNU patch for the late change's copy, `flock` and `setarch` (util-linux) for synthesis and, for
-`make model`, rumur with a C compiler.
+`make model` and `make meco-model`, rumur with a C compiler.
 
 ## Use
 
 `make test` is the test command. It runs `signoff run` of the locked limits, design.json, every bench run,
-coverage and the mutants. `make signoff` rebuilds both databases and signs them off, and `bash .ci/run` runs
+coverage and the mutants. `make signoff` rebuilds the three databases and signs them off, and `bash .ci/run` runs
 what CI runs. doc/build.rst describes every make target, the synthesis settings and the folders.
