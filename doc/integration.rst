@@ -233,18 +233,29 @@ Scan
 The block has eight scan chains. Chains 0 to 6 hold the ``clk`` flops and chain
 7 the ``ring_clk`` flops, so each chain shifts on one clock. ``scan_en`` also
 enables all clock gates, so the chains shift through gated flops. In the
-signed-off database chains 0 to 5 hold 1,146 flops each, chain 6 holds 1,145
-and chain 7 holds 91. ``SDFHx1`` has only an inverting output, so a chain with
-an odd number of flops inverts the data it shifts: chains 6 and 7 do, the others
-do not. ``make scan-shift`` traces and simulates every chain.
+frozen database of release 1.2 chains 0 to 5 hold 1,153 flops each, chain 6
+holds 1,152 and chain 7 holds 91, the 49 spare flops included (doc/spare_cells.rst;
+release 1.1: 1,146, 1,145 and 91). ``SDFHx1`` has only an inverting output, so a
+chain with an odd number of flops inverts the data it shifts: chains 0 to 5 and
+7 do, chain 6 does not. ``make scan-shift`` traces and simulates every chain.
 
 Within a chain the flops of one clock gate follow each other, and after the
 clock tree is built they are ordered leaf buffer by leaf buffer, so that most
 links join two flops on the same leaf and need no hold buffer. A chain crosses
 into another clock gate's branch about once for each branch it visits. The
-chain lengths are those of release 1.0, but the order of the flops along each
-chain changed in release 1.1, so a tester's scan patterns written for release
-1.0 do not fit release 1.1.
+order of the flops along each chain changed in release 1.1 and the spare flops
+joined the chains in release 1.2, so a tester's scan patterns fit only the
+release they were written for.
+
+Spare cells
+===========
+
+From release 1.2 the base layers hold 49 clusters of spare cells, each with a
+scan flop, gates and a tie-high and tie-low cell, so that a later functional
+change can be made by metal alone (doc/spare_cells.rst). Such a change keeps
+the outline, the pins and their order, and every cell in place, so the LEF
+abstract and the chip's floorplan and routing to the block stay as they are; a
+spare flop taken into use stays on its scan chain.
 
 The ECO database
 ================
