@@ -8,15 +8,15 @@ about 50,000 cells and 16 SRAM macros, and the chip places four instances.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed frozen database of the release 1.2 development build (commit 883d6cd, `make
+The picture shows the routed frozen database of the release 1.2 development build (commit ceea04d, `make
 layout-picture-routed PICTURE_DB=build/tgen`): signal wires on M7 in orange, supply straps on M6 in cyan, the 16
 macros outlined thinly, the standard cells in the south band and the channels. doc/layout_placed.png is the placed view.
 
 ## Targets and results
 
 The frozen column is the release 1.2 development build: the frozen database with 49 spare-cell clusters, the
-clock-tree balance and the hold margins of two databases, built and signed off at commit 883d6cd and recorded
-in runs/signoff.csv (runs/spares-and-fixes.rst). The ECO column is still the release 1.1 build (commits 8451a71
+clock-tree balance and the hold margins of two databases, built from the flow of commit df7cf9e, signed off and
+recorded in runs/signoff.csv at commit 3ed90c7 (runs/spares-and-fixes.rst). The ECO column is still the release 1.1 build (commits 8451a71
 and 7c5b173, runs/release-1.1.rst); the ECO taken again on the new frozen database was routing when these figures
 landed. RTL freeze: commit e0234c8 (later changes in runs/rtl-pairing.rst).
 
