@@ -75,8 +75,12 @@ endpoints, and its repair on placement parasitics added or resized 247 cells; th
 ps at SS and hold +4.0 ps at FF, at 7,556.2 um2 (the frozen database: 7,517.7 um2). The route step left 1,400 nets
 without wires, and of the routed nets 33,193 lay within 1 um of the new routes and kept their guides, 17,615 kept
 their wires without guides. Its first two attempts stopped with DRT-1231 on the SE pins of two scan flops, each
-early in the second optimization iteration after about 58 minutes (eco/route_pins.txt now lists both), and the
-third attempt was running when this record landed, so the routed slack of the patch's endpoints is not known yet.
+early in the second optimization iteration after about 58 minutes (eco/route_pins.txt now lists both). The
+third attempt passed that point, and its violation count went 4,491, 876, 804, 173, 124, 123 and 123 over the
+first seven passes, where the release 1.1 route reached 0. The router rips up only nets that keep their guides, so
+violations against the 17,615 nets whose wires are held may be beyond its reach: the route change is the likely
+cause and is to be judged before the next attempt. The attempt was still running when this record landed, so the
+routed slack of the patch's endpoints is not known.
 
 Hold margins
 ------------

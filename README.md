@@ -80,8 +80,8 @@ and recorded. signoff/pending is empty.
 
 Open:
 - The ECO database of release 1.2 and the metal-only database `tgen_meco`: the ECO route on the new frozen
-  database stopped twice with DRT-1231 and was in its third attempt when this landed, so neither database is built
-  or signed off. The metal-only stage's edit is proved equal to the twice-patched RTL on the ECO's patched database
+  database stopped twice with DRT-1231, and its third attempt stalled at 123 violations, likely against the frozen
+  wires that the route now holds (runs/spares-and-fixes.rst), so neither database is built or signed off. The metal-only stage's edit is proved equal to the twice-patched RTL on the ECO's patched database
   (`equiv` and `rtl` only; runs/metal-only-grant-hold.rst). Release 1.2 has no release run yet.
 - Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
 
