@@ -10,7 +10,7 @@ about 50,000 cells and 16 SRAM macros, and the chip places four instances.
 
 The picture shows the routed frozen database of the release 1.2 development build (commit ceea04d, `make
 layout-picture-routed PICTURE_DB=build/tgen`): signal wires on M7 in orange, supply straps on M6 in cyan, the 16
-macros outlined thinly, the standard cells in the south band and the channels. doc/layout_placed.png is the placed view.
+macros outlined, the standard cells in the south band and the channels. doc/layout_placed.png is the placed view.
 
 ## Targets and results
 
@@ -93,7 +93,7 @@ Known weaknesses of the implementation:
   about 50 minutes (runs/spares-and-fixes.rst).
 - The release 1.1 ECO's setup margin rests on 69 flavour swaps after routing; the patch step now repairs its
   capture pins with a 65 ps margin, not yet seen routed (runs/eco-setup-margin.rst).
-- No flat chip-level timing was run (doc/integration.rst).
+- No flat chip-level timing was run.
 
 Known weaknesses of the verification (doc/verification_gaps.rst): three general and four control-logic mutants
 survive, the guard-slot bound is never reached exactly, the pipeline model leaves out three behaviours, three
