@@ -313,22 +313,44 @@ $(ECO)/eco_1_patch.odb $(ECO)/eco_2_place.odb &: $(ECO)/eco_1_patch.inputs
 	$(call run,eco_1_patch,$(OPENROAD) flow/eco_patch.tcl)
 
 # each attempt of the detailed route runs in a session of its own from the patched database; an attempt that stops on
-# DRT-1231 adds its pins to eco_3_route_pins.txt for the next one (flow/eco_route.tcl), and a third stop fails
-$(ECO)/eco_3_route.inputs: $(ECO)/eco_2_place.odb flow/eco_route.tcl eco/route_pins.txt $(ECO_COMMON)
+# DRT-1231 adds its pins to eco_3_route_pins.txt for the next one (flow/eco_route.tcl), and a third stop fails. An
+# attempt that ends with violations hands them to up to two fix passes (flow/eco_route_fix.tcl), which route again
+# only the nets within 2 um, then 5 um, of what is left; a fix pass that stops on DRT-1231 runs again, up to three
+# times
+$(ECO)/eco_3_route.inputs: $(ECO)/eco_2_place.odb flow/eco_route.tcl flow/eco_route_fix.tcl eco/route_pins.txt \
+  eco/route_fix_pins.txt $(ECO_COMMON)
 $(ECO)/eco_3_route.odb: $(ECO)/eco_3_route.inputs
-	@rm -f $(ECO)/eco_3_route_pins.txt $(ECO)/logs/eco_3_route.attempt*.log
+	@rm -f $(ECO)/eco_3_route_pins.txt $(ECO)/eco_3_route_fix_pins.txt $(ECO)/logs/eco_3_route.attempt*.log \
+	  $(ECO)/logs/eco_3_route_fix*.log
 	@for attempt in 1 2 3; do \
 	  echo "eco_3_route: attempt $$attempt"; \
 	  if $(MAKE) --no-print-directory eco-route-attempt; then exit 0; fi; \
 	  cp $(ECO)/logs/eco_3_route.log $(ECO)/logs/eco_3_route.attempt$$attempt.log; \
+	  grep -q "^eco_3_route: .* violations left for the fix pass" $(ECO)/logs/eco_3_route.log && break; \
 	  grep -q "^eco_3_route: retry with" $(ECO)/logs/eco_3_route.log || exit 1; \
+	  [ $$attempt -lt 3 ] || { echo "eco_3_route: stopped three times"; exit 1; }; \
 	done; \
-	echo "eco_3_route: stopped three times"; exit 1
+	for round in 1 2; do \
+	  halo=$$([ $$round = 1 ] && echo 2.0 || echo 5.0); \
+	  for try in 1 2 3; do \
+	    if $(MAKE) --no-print-directory eco-route-fix ECO_FIX_ROUND=$$round ECO_FIX_HALO_UM=$$halo; then exit 0; fi; \
+	    cp $(ECO)/logs/eco_3_route_fix$$round.log $(ECO)/logs/eco_3_route_fix$$round.try$$try.log; \
+	    grep -q "^eco_3_route_fix$$round: .* violations left" $(ECO)/logs/eco_3_route_fix$$round.log && break; \
+	    grep -q "^eco_3_route_fix$$round: retry with" $(ECO)/logs/eco_3_route_fix$$round.log || exit 1; \
+	    [ $$try -lt 3 ] || { echo "eco_3_route_fix$$round: stopped three times"; exit 1; }; \
+	  done; \
+	done; \
+	echo "eco_3_route: violations left after two fix passes"; exit 1
 
-.PHONY: eco-route-attempt
+.PHONY: eco-route-attempt eco-route-fix
 eco-route-attempt: private LOGS := $(ECO)/logs
 eco-route-attempt:
 	$(call run,eco_3_route,$(OPENROAD) flow/eco_route.tcl)
+
+eco-route-fix: private LOGS := $(ECO)/logs
+eco-route-fix:
+	$(call run,eco_3_route_fix$(ECO_FIX_ROUND),env ECO_FIX_ROUND=$(ECO_FIX_ROUND) ECO_FIX_HALO_UM=$(ECO_FIX_HALO_UM) \
+	  $(OPENROAD) flow/eco_route_fix.tcl)
 
 $(ECO)/eco_4_repair.inputs: $(ECO)/eco_3_route.odb flow/eco_extract.tcl flow/eco_repair.tcl eco/hold_swaps.txt $(ECO_COMMON)
 $(ECO)/eco_4_repair.odb: $(ECO)/eco_4_repair.inputs

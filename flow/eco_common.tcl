@@ -1,6 +1,7 @@
 source flow/corners.tcl
 
-set eco build/tgen_eco
+# ECO_DIR points the scripts at a trial folder
+set eco [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/tgen_eco"}]
 file mkdir $eco/reports
 
 # ECO checkpoints keep the supplies of added cells
@@ -152,6 +153,8 @@ proc keep_frozen_wires {halo_um} {
   set kept 0
   set movable 0
   set guides_left 0
+  # the guides taken from the held nets, for the fix pass (flow/eco_route_fix.tcl), which may give some back
+  set held [open $::eco/eco_3_held_guides.txt w]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -180,11 +183,105 @@ proc keep_frozen_wires {halo_um} {
       incr movable
       incr guides_left [llength $guides]
     } elseif {[llength $guides]} {
+      foreach guide $guides {
+        set box [$guide getBox]
+        puts $held "[$net getName] [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
       $net clearGuides
       incr kept
     }
   }
+  close $held
   puts [format "eco_3_route: %d nets without wires, %d um2 of routing area around them and the new cells (halo %.1f um), %d routed nets inside it may move, %d keep their wires, %d guides left" \
     $unrouted [dict size $dirty] $halo_um $movable $kept $guides_left]
   return [dict create unrouted $unrouted area [dict size $dirty] movable $movable kept $kept guides $guides_left]
+}
+
+# violations in a detailed router's report: a list of {layer x0 y0 x1 y1 sources} in microns; a report that is missing
+# or holds a record that does not parse stops the stage
+proc read_drc_report {path} {
+  if {![file exists $path]} {
+    error "no router report $path"
+  }
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set violations {}
+  set sources {}
+  set open 0
+  foreach line $lines {
+    if {[regexp {^violation type:} $line]} {
+      if {$open} {
+        error "$path: a violation without bbox before '$line'"
+      }
+      set open 1
+      set sources {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> text]} {
+      set sources [regexp -all -inline {\S+} $text]
+    } elseif {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+        $line -> x0 y0 x1 y1 layer]} {
+      if {!$open} {
+        error "$path: a bbox without violation type: '$line'"
+      }
+      lappend violations [list $layer $x0 $y0 $x1 $y1 $sources]
+      set open 0
+    } elseif {[string trim $line] ne ""} {
+      error "$path: line not read: '$line'"
+    }
+  }
+  if {$open} {
+    error "$path: the last violation has no bbox"
+  }
+  return $violations
+}
+
+# the nets of the pins listed in the files that exist (INSTANCE/PIN a line, # starts a comment), in the order of the
+# sorted pins; a pin that names no instance or no net stops the stage
+proc listed_pin_nets {stage paths} {
+  set pins {}
+  foreach path $paths {
+    if {[file exists $path]} {
+      foreach line [read_names $path] {
+        if {![string match "#*" $line]} {
+          lappend pins $line
+        }
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set result {}
+  foreach pin [lsort -unique $pins] {
+    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} {
+      error "$stage: '$pin' is not INSTANCE/PIN"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "$stage: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$stage: no net on $pin"
+    }
+    lappend result $pin [$iterm getNet]
+  }
+  return $result
+}
+
+# detailed route of the nets with guides in this session, up to end_iter passes; a route that stops on DRT-1231
+# appends the pins it names to pins_file for the next attempt, which runs in a session of its own, and exits 3
+proc eco_route_or_stop {stage drc_report end_iter pins_file} {
+  file delete $drc_report
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]} {
+    puts "$stage: detailed_route stopped: $message"
+    set found [eco_route_stop_pins $stage]
+    if {[llength $found]} {
+      set file [open $pins_file a]
+      foreach pin $found {
+        puts $file $pin
+      }
+      close $file
+      puts "$stage: retry with [join $found { }]"
+    }
+    exit 3
+  }
 }

@@ -8,37 +8,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # no pass removed, so each attempt runs in a session of its own (the Makefile runs up to three): an attempt that
 # stops adds the pins it names to eco_3_route_pins.txt, and every attempt first removes the wires of the nets of the
 # pins listed there and in eco/route_pins.txt, which holds the pins that earlier runs of this step stopped on.
-set pins {}
-foreach path [list eco/route_pins.txt $eco/eco_3_route_pins.txt] {
-  if {[file exists $path]} {
-    foreach line [read_names $path] {
-      if {![string match "#*" $line]} {
-        lappend pins $line
-      }
-    }
-  }
-}
 set stripped 0
-foreach pin [lsort -unique $pins] {
-  if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} {
-    error "eco_3_route: '$pin' is not INSTANCE/PIN"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "eco_3_route: no instance $inst_name"
-  }
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco_3_route: no net on $pin"
-  }
-  set net [$iterm getNet]
+set listed [listed_pin_nets eco_3_route [list eco/route_pins.txt $eco/eco_3_route_pins.txt]]
+foreach {pin net} $listed {
   puts "eco_3_route: $pin on [$net getName] loses its wires"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr stripped
   }
 }
-puts "eco_3_route: [llength [lsort -unique $pins]] listed pins, $stripped nets stripped"
+puts "eco_3_route: [expr {[llength $listed] / 2}] listed pins, $stripped nets stripped"
 
 # the patch step routed the changed nets globally, incrementally from the frozen guides. The detailed router keeps
 # the wires of the other nets only in its first three passes, and later passes rip up any net with guides near a
@@ -47,18 +26,18 @@ puts "eco_3_route: [llength [lsort -unique $pins]] listed pins, $stripped nets s
 # listed pins' nets lost their wires, and keep their wires
 keep_frozen_wires 1.0
 
+# on the release 1.2 frozen database the route held 123 M1 and M2 spacing violations from its sixth pass (iteration
+# 5) on: each lay on one of 76 held nets, all clock nets (clock-gate outputs and tree roots), against a supply rail,
+# a clock gate or another net, and the router does not rip up a net without guides. The route stops after its
+# seventh pass (iterations 0 to 6); what is left goes to the fix pass (flow/eco_route_fix.tcl), which routes again
+# only the nets around the violations, held ones included
 set drc_report $eco/reports/eco_3_route_drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
-  puts "eco_3_route: detailed_route stopped: $message"
-  set found [eco_route_stop_pins eco_3_route]
-  if {[llength $found]} {
-    set file [open $eco/eco_3_route_pins.txt a]
-    foreach pin $found {
-      puts $file $pin
-    }
-    close $file
-    puts "eco_3_route: retry with [join $found { }]"
-  }
-  exit 3
+file delete $eco/eco_3_route_open.odb
+eco_route_or_stop eco_3_route $drc_report 6 $eco/eco_3_route_pins.txt
+set violations [llength [read_drc_report $drc_report]]
+if {$violations} {
+  puts "eco_3_route: $violations violations left for the fix pass"
+  write_eco_checkpoint eco_3_route_open
+  exit 4
 }
 write_eco_checkpoint eco_3_route
