@@ -114,7 +114,7 @@ proc legalize_only {names} {
 # the detailed router rips up any net that has guides and lies near one of its violations, frozen nets too; a net
 # without guides keeps its wires. Routed nets whose guides stay clear of the area that the new routes take (the
 # guides of the nets without wires and the boxes of the cells that the patch step placed, grown by halo_um) lose
-# their guides, so that only the frozen nets inside that area can move
+# their guides, so that only the frozen nets inside that area, and the clock nets with a non-default rule, can move
 proc keep_frozen_wires {halo_um} {
   set block [ord::get_db_block]
   set bin [ord::microns_to_dbu 1.0]
@@ -152,6 +152,7 @@ proc keep_frozen_wires {halo_um} {
 
   set kept 0
   set movable 0
+  set ndr_movable 0
   set guides_left 0
   # the guides taken from the held nets, for the fix pass (flow/eco_route_fix.tcl), which may give some back
   set held [open $::eco/eco_3_held_guides.txt w]
@@ -182,6 +183,11 @@ proc keep_frozen_wires {halo_um} {
     if {$inside} {
       incr movable
       incr guides_left [llength $guides]
+    } elseif {[$net getNonDefaultRule] ne "NULL"} {
+      # the clock tree's nets with a non-default rule are not held: held, 69 of them ended under spacing
+      # violations that the router could not repair (flow/eco_route.tcl)
+      incr ndr_movable
+      incr guides_left [llength $guides]
     } elseif {[llength $guides]} {
       foreach guide $guides {
         set box [$guide getBox]
@@ -192,9 +198,10 @@ proc keep_frozen_wires {halo_um} {
     }
   }
   close $held
-  puts [format "eco_3_route: %d nets without wires, %d um2 of routing area around them and the new cells (halo %.1f um), %d routed nets inside it may move, %d keep their wires, %d guides left" \
-    $unrouted [dict size $dirty] $halo_um $movable $kept $guides_left]
-  return [dict create unrouted $unrouted area [dict size $dirty] movable $movable kept $kept guides $guides_left]
+  puts [format "eco_3_route: %d nets without wires, %d um2 of routing area around them and the new cells (halo %.1f um), %d routed nets inside it may move, %d clock nets with a non-default rule outside it may move, %d keep their wires, %d guides left" \
+    $unrouted [dict size $dirty] $halo_um $movable $ndr_movable $kept $guides_left]
+  return [dict create unrouted $unrouted area [dict size $dirty] movable $movable ndr_movable $ndr_movable kept $kept \
+    guides $guides_left]
 }
 
 # violations in a detailed router's report: a list of {layer x0 y0 x1 y1 sources} in microns; a report that is missing

@@ -93,6 +93,7 @@ proc boxes_meet {box boxes} {
 }
 
 set rerouted 0
+set ndr_open 0
 set given_back 0
 set kept 0
 set names {}
@@ -117,6 +118,12 @@ foreach net [$block getNets] {
       break
     }
     set reroute [boxes_meet [lrange $guide 2 5] $boxes]
+  }
+  if {!$reroute && $own && [$net getNonDefaultRule] ne "NULL"} {
+    # a clock net with a non-default rule keeps its wires and its guides, so that the router may move it (as in
+    # eco_3_route)
+    incr ndr_open
+    continue
   }
   if {!$reroute} {
     if {$own} {
@@ -151,8 +158,8 @@ foreach net [$block getNets] {
 }
 close $held
 write_names $eco/reports/eco_3_route_fix${round}_nets.txt $names
-puts [format "eco_3_route_fix%d: %d violations in %s, halo %.1f um: %d nets route again (%d with the guides that eco_3_route took), %d keep their wires" \
-  $round [llength $violations] [file tail $report] $halo_um $rerouted $given_back $kept]
+puts [format "eco_3_route_fix%d: %d violations in %s, halo %.1f um: %d nets route again (%d with the guides that eco_3_route took), %d clock nets with a non-default rule keep wires and guides, %d keep their wires" \
+  $round [llength $violations] [file tail $report] $halo_um $rerouted $given_back $ndr_open $kept]
 
 # ECO_FIX_DRY=1 stops here: a trial of the choice of nets, without the route
 if {[info exists ::env(ECO_FIX_DRY)] && $::env(ECO_FIX_DRY)} {
