@@ -129,7 +129,8 @@ Repository layout
    * - eco/
      - the late change as patches of the RTL, the bench, design.json and the
        models, applied to a copy by ``make eco-src``, the pins whose nets the
-       ECO's detailed route strips before it starts (route_pins.txt), the
+       ECO's detailed route strips before it starts (route_pins.txt) and
+       routes again in its fix pass (route_fix_pins.txt), the
        flavour swaps that mend hold misses found by sign-off (hold_swaps.txt),
        and the checksum of the patched netlist the ECO database was built from
        (synth.sha256)

@@ -26,3 +26,5 @@ release-1.1-frozen,2026-12-26,final,13.3,0.0,5.6,0,0,7423.9,51.9,"release run of
 release-1.1-eco,2026-12-26,final,2.6,0.0,4.1,,0,7458.8,,"release run of 7c5b173: the ECO stages rebuilt the ECO database bit for bit (patched netlist 18fafd8c at the first attempt, final DEF c8baeea5 equal), route one attempt in 61 min; signoff run and signoff run --release: SIGNOFF PASS, 30 passed, frozen 5 of 5, record 24 of 24, goal cell_area_um2 met"
 clock-spread,2026-12-26,11_global_route,4.2,0.0,9.2,0,,7617.4,52.8,"gate branches balanced in the clock-tree stage (17 delay buffers in front of early gates, 3 builder delay buffers taken out above late ones): clk register spread at SS 123.3 to 85.8 ps and at FF 78.2 to 71.1 ps on placement parasitics; stage figure with macros 107.2 ps at SS at global route (127.1 before); 1,278 hold buffers in the clock-tree stage (1,290 before); not routed"
 release-1.2-frozen,2026-12-26,final,16.8,0.0,7.0,0,0,7517.7,51.9,"frozen database rebuilt with 49 spare clusters (75.7 um2), the clock-tree balance and the hold margins of two databases: signoff run SIGNOFF PASS, 29 passed, record 23 of 23 against release 1.1; clk register spread 83.5 ps at SS with no clock swap after routing; 1,436 hold buffers; route 90 min at 8 threads beside other work"
+eco-route-held-wires,2026-12-26,eco_3_route,50.7,0.0,4.0,,123,7556.2,,"ECO route on the release 1.2 frozen database holding the wires of 16,924 nets clear of the new routes (timing and area are the patch step's estimate): 123 metal spacing violations left from the sixth pass, all on held nets, 69 of 76 of them clock nets with the tree's non-default rule"
+eco-route-fix-pass,2026-12-26,eco_3_route_fix1,50.7,0.0,4.0,,180,7556.2,,"fix pass on the held-wire route: 4,986 nets within 2 um of the 123 violations routed again; 180 violations after the fifth and sixth passes, stopped as not converging; the route then stopped holding the non-default-rule nets (runs/spares-and-fixes.rst)"

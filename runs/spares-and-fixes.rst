@@ -72,15 +72,45 @@ block's 5 ps, and the route clears the guides of routed nets away from the new r
 
 On the rebuilt frozen database the patch step put the margin on 551 capture clock pins of the patch's 869
 endpoints, and its repair on placement parasitics added or resized 247 cells; the step's estimate read setup +50.7
-ps at SS and hold +4.0 ps at FF, at 7,556.2 um2 (the frozen database: 7,517.7 um2). The route step left 1,400 nets
-without wires, and of the routed nets 33,193 lay within 1 um of the new routes and kept their guides, 17,615 kept
-their wires without guides. Its first two attempts stopped with DRT-1231 on the SE pins of two scan flops, each
-early in the second optimization iteration after about 58 minutes (eco/route_pins.txt now lists both). The
-third attempt passed that point, and its violation count went 4,491, 876, 804, 173, 124, 123 and 123 over the
-first seven passes, where the release 1.1 route reached 0. The router rips up only nets that keep their guides, so
-violations against the 17,615 nets whose wires are held may be beyond its reach: the route change is the likely
-cause and is to be judged before the next attempt. The attempt was still running when this record landed, so the
-routed slack of the patch's endpoints is not known.
+ps at SS and hold +4.0 ps at FF, at 7,556.2 um2 (the frozen database: 7,517.7 um2).
+
+ECO route
+---------
+
+The route step leaves 1,402 nets without wires (the patch's nets and the nets of the three listed pins). The first
+form of the route held the wires of every routed net whose guides lie more than 1 um from the new routes and cells
+(flow/eco_common.tcl, ``keep_frozen_wires``): 33,882 routed nets kept their guides and could move, 16,924 kept their
+wires without guides. Four runs of it, each at 8 threads from the same patched database:
+
+.. list-table:: ECO route runs on the release 1.2 frozen database
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - 1 and 2
+     - stopped by DRT-1231 on the ``SE`` pins of two scan flops, each early in the second optimization
+       iteration after about 58 minutes; both pins are now in eco/route_pins.txt
+   * - 3, 64 passes allowed
+     - 4,491, 876, 804, 173, 124, 123 and 123 violations over the first seven passes; stopped in the eighth
+   * - 4, seven passes
+     - the same counts, ending at 123 metal spacing violations (40 on M1, 83 on M2) after about 48 minutes. Every one
+       lies on a held net: 76 nets, 69 of them clock nets with the tree's non-default rule and 2 other clock nets,
+       against a supply rail, a clock gate or another net. The router does not rip up a net without guides.
+   * - fix pass on run 4 (flow/eco_route_fix.tcl, nets within 2 um of a violation)
+     - 4,986 nets routed again, 3,555 of them with the guides that the route had taken; stopped by DRT-1231 on
+       ``u_receive.u_pipeline.c3_start[6]$_DFF_P_/SI`` in its third pass after about 60 minutes (pin now in
+       eco/route_fix_pins.txt)
+   * - the same with that pin's net
+     - 8,310, 548, 332, 192, 180 and 180 violations over six passes in about 85 minutes; stopped as not converging.
+       Its report was not written, so the nets under the 180 are not known; 196 of the rule's nets that it held
+       had lain clear of run 4's violations.
+
+The cause read from run 4 is the held clock nets: the tree's nets carry a non-default rule of double spacing, and
+held without guides they end under violations that no pass repairs. The route now never holds a net with a
+non-default rule (86 such nets lay clear of the new routes and are now free to move, 16,838 nets keep their wires),
+stops after seven passes, and hands what is left to the fix pass, which routes again only the nets within 2 um
+(then 5 um) of each violation and leaves the rule's nets their guides too. That run was started at commit fd643c0
+when this record landed.
 
 Hold margins
 ------------
@@ -144,7 +174,8 @@ The port registers took 67 more hold buffers with their larger margins, the scan
 What was not run
 ----------------
 
-The ECO database and the metal-only database of this build: the ECO route was in its third attempt when this
-record landed. ``make views`` ran on the frozen database (every view written, the SDC files read back), but its
+The ECO database and the metal-only database of this build: the ECO route of commit fd643c0 was running when this
+record landed, so neither database is routed, signed off or recorded, and the routed slack of the patch's endpoints is
+not known. ``make views`` ran on the frozen database (every view written, the SDC files read back), but its
 figures are not compared with release 1.1's here. The hold margins of two databases were not yet checked against
 this database's routed slack.

@@ -58,7 +58,7 @@ that of the release 1.1 build and comes from the finish step (build/tgen_eco/rep
 | Cells resized | 68 frozen cells whose master changed: 16 by the patch step's repair, 52 by the 69 threshold-flavour swaps after routing (65 cells, 13 of them added ones) |
 | Cells moved | 2 frozen cells that the patch step's repair resized and legalization moved |
 | Nets rerouted | 1,095 whose routing differs from the frozen DEF (sign-off's own count is 1,957), 604 added, 261 removed |
-| Cell area | at most 7,650 um2 (goal of the locked limits) | 7,517.7 um2 with 75.7 um2 of spares, 1,436 hold buffers | 7,458.8 um2, 1,389 hold buffers |
+| Cell area | 7,458.8 um2 |
 | Setup at SS, hold at FF | +13.3 ps and +5.6 ps before, +2.6 ps and +4.1 ps after (sign-off) |
 | Patched bench | 12 runs pass, coverage 99.39% / 98.88%, mutants 27 of 30 and 17 of 20 |
 
@@ -79,10 +79,12 @@ RTL patch, models, documents and bench (`make meco-test` in CI), and the frozen 
 and recorded. signoff/pending is empty.
 
 Open:
-- The ECO database of release 1.2 and the metal-only database `tgen_meco`: the ECO route on the new frozen
-  database stopped twice with DRT-1231, and its third attempt stalled at 123 violations, likely against the frozen
-  wires that the route now holds (runs/spares-and-fixes.rst), so neither database is built or signed off. The metal-only stage's edit is proved equal to the twice-patched RTL on the ECO's patched database
-  (`equiv` and `rtl` only; runs/metal-only-grant-hold.rst). Release 1.2 has no release run yet.
+- The ECO database of release 1.2 and the metal-only database `tgen_meco`: the ECO route holding the wires of
+  nets clear of the patch stalled at 123 violations, all on held nets, nearly all clock nets with the tree's
+  non-default rule, and a fix pass routing the nets around them stalled at 180. The route now never holds those
+  nets (commit fd643c0) and ran when this landed, so neither database is built or signed off
+  (runs/spares-and-fixes.rst). The metal-only edit is proved equal to the twice-patched RTL on the ECO's patched
+  database (`equiv` and `rtl` only; runs/metal-only-grant-hold.rst). Release 1.2 has no release run yet.
 - Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
 
 Known weaknesses of the implementation:
@@ -90,7 +92,7 @@ Known weaknesses of the implementation:
   on one endpoint of the ring clock (runs/hold-margins.rst).
 - The ECO's change finder copies whole changed cones, 458 logic cells for a small change (runs/eco-prefix.rst).
 - The ECO's detailed route still reroutes most nets near the patch, and each DRT-1231 stop costs a new attempt of
-  about 50 minutes (runs/spares-and-fixes.rst).
+  about 60 minutes (runs/spares-and-fixes.rst).
 - The release 1.1 ECO's setup margin rests on 69 flavour swaps after routing; the patch step now repairs its
   capture pins with a 65 ps margin, not yet seen routed (runs/eco-setup-margin.rst).
 - No flat chip-level timing was run.
