@@ -28,3 +28,4 @@ clock-spread,2026-12-26,11_global_route,4.2,0.0,9.2,0,,7617.4,52.8,"gate branche
 release-1.2-frozen,2026-12-26,final,16.8,0.0,7.0,0,0,7517.7,51.9,"frozen database rebuilt with 49 spare clusters (75.7 um2), the clock-tree balance and the hold margins of two databases: signoff run SIGNOFF PASS, 29 passed, record 23 of 23 against release 1.1; clk register spread 83.5 ps at SS with no clock swap after routing; 1,436 hold buffers; route 90 min at 8 threads beside other work"
 eco-route-held-wires,2026-12-26,eco_3_route,50.7,0.0,4.0,,123,7556.2,,"ECO route on the release 1.2 frozen database holding the wires of 16,924 nets clear of the new routes (timing and area are the patch step's estimate): 123 metal spacing violations left from the sixth pass, all on held nets, 69 of 76 of them clock nets with the tree's non-default rule"
 eco-route-fix-pass,2026-12-26,eco_3_route_fix1,50.7,0.0,4.0,,180,7556.2,,"fix pass on the held-wire route: 4,986 nets within 2 um of the 123 violations routed again; 180 violations after the fifth and sixth passes, stopped as not converging; the route then stopped holding the non-default-rule nets (runs/spares-and-fixes.rst)"
+eco-route-ndr-free,2026-12-26,eco_4_repair,6.3,0.0,0.6,,0,7556.2,,"ECO route of fd643c0 on the release 1.2 frozen database: 16,838 nets clear of the patch keep their wires, clock nets with a non-default rule free to move; 0 violations after seven passes in 4,119 s (28.4 GB, 8 threads), no fix pass; flow's extracted figures setup +6.3 ps at SS, hold +0.6 ps at FF, no swap or repair cell; not yet signed off"

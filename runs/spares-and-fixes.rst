@@ -109,8 +109,13 @@ The cause read from run 4 is the held clock nets: the tree's nets carry a non-de
 held without guides they end under violations that no pass repairs. The route now never holds a net with a
 non-default rule (86 such nets lay clear of the new routes and are now free to move, 16,838 nets keep their wires),
 stops after seven passes, and hands what is left to the fix pass, which routes again only the nets within 2 um
-(then 5 um) of each violation and leaves the rule's nets their guides too. That run was started at commit fd643c0
-when this record landed.
+(then 5 um) of each violation and leaves the rule's nets their guides too.
+
+Run 5, at commit fd643c0 (8 threads): 33,882 nets near the patch and 86 clock nets with the rule could move,
+16,838 kept their wires; 4,445, 869, 792, 49, 7, 7 and 0 violations over seven passes, so no fix pass ran; 4,119 s
+and 28.4 GB. On the extracted route (``eco_3_route.figures``, functional mode) setup read +6.3 ps at SS and hold
++0.6 ps at FF, and the repair step took no threshold-flavour swap and added no cell (release 1.1: 67 swaps from
+-41.7 ps). The finish step, sign-off, the nets-rerouted count and the own checks had not run when this landed.
 
 Hold margins
 ------------
@@ -174,8 +179,7 @@ The port registers took 67 more hold buffers with their larger margins, the scan
 What was not run
 ----------------
 
-The ECO database and the metal-only database of this build: the ECO route of commit fd643c0 was running when this
-record landed, so neither database is routed, signed off or recorded, and the routed slack of the patch's endpoints is
-not known. ``make views`` ran on the frozen database (every view written, the SDC files read back), but its
+The ECO database and the metal-only database of this build: the ECO database was routed and repaired (run 5 above)
+but neither database is signed off or recorded, and the metal-only stage has not run on the routed ECO database. ``make views`` ran on the frozen database (every view written, the SDC files read back), but its
 figures are not compared with release 1.1's here. The hold margins of two databases were not yet checked against
 this database's routed slack.

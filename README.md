@@ -80,11 +80,11 @@ and recorded. signoff/pending is empty.
 
 Open:
 - The ECO database of release 1.2 and the metal-only database `tgen_meco`: the ECO route holding the wires of
-  nets clear of the patch stalled at 123 violations, all on held nets, nearly all clock nets with the tree's
-  non-default rule, and a fix pass routing the nets around them stalled at 180. The route now never holds those
-  nets (commit fd643c0) and ran when this landed, so neither database is built or signed off
-  (runs/spares-and-fixes.rst). The metal-only edit is proved equal to the twice-patched RTL on the ECO's patched
-  database (`equiv` and `rtl` only; runs/metal-only-grant-hold.rst). Release 1.2 has no release run yet.
+  nets clear of the patch stalled at 123 violations on held clock nets with the tree's non-default rule; with those
+  nets free (commit fd643c0) it routed to 0 violations, setup +6.3 ps and hold +0.6 ps before sign-off, with no
+  swap (runs/spares-and-fixes.rst). Neither database is signed off yet. The metal-only edit is proved equal to the
+  twice-patched RTL on the ECO's patched database (`equiv` and `rtl` only; runs/metal-only-grant-hold.rst).
+  Release 1.2 has no release run yet.
 - Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
 
 Known weaknesses of the implementation:
