@@ -19,7 +19,7 @@ keep = ["outline", "pins", "pin_order", "placement"]
 reason = "the ECO removes the PREFIX register and the logic cones that it replaces, and repair may resize cells in place"
 # begin: cells removed or moved by the ECO, written by scripts/eco_frozen_except.py from its summary
 # 261 removed: registers of the removed PREFIX register and the gates that only they or the replaced
-# logic cones drove; 2 moved: cells that repair resized and legalization moved
+# logic cones drove; 17 moved: cells that repair resized and legalization moved
 except = [
   "_75980_",
   "_75981_",
@@ -282,8 +282,23 @@ except = [
   "u_config.cfg_prefix[5]$_SDFFE_PN1P_",
   "u_config.cfg_prefix[6]$_SDFFE_PN0P_",
   "u_config.cfg_prefix[7]$_SDFFE_PN0P_",
-  "_66831_",
   "_66833_",
+  "_66839_",
+  "_73572_",
+  "_84753_",
+  "_84984_",
+  "place7305",
+  "place8015",
+  "place8570",
+  "place8575",
+  "place8576",
+  "place8584",
+  "place8587",
+  "place8592",
+  "place8594",
+  "place8595",
+  "place8599",
+  "place8611",
 ]
 # end: cells removed or moved by the ECO
 
