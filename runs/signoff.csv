@@ -29,16 +29,16 @@ tgen_eco,bench_rx_cycles_per_descriptor,2
 tgen_eco,bench_tx_cycles_per_descriptor,2
 tgen_eco,bench_workload_end_ns,16860.3
 tgen_eco,bench_workload_start_ns,5100.3
-tgen_eco,cell_area_um2,7458.78
+tgen_eco,cell_area_um2,7556.2
 tgen_eco,core_area_um2,38392.3
 tgen_eco,die_area_um2,40139.1
 tgen_eco,excepted_endpoints,356
 tgen_eco,exceptions,18
-tgen_eco,hold_slack_ns,0.004126
+tgen_eco,hold_slack_ns,0.000601
 tgen_eco,max_delays_ns,1.176
 tgen_eco,period_ns,1.176
-tgen_eco,power_mw,83.807
-tgen_eco,setup_slack_ns,0.002609
+tgen_eco,power_mw,84.0691
+tgen_eco,setup_slack_ns,0.006277
 tgen_eco,synth_cells,49971
-tgen_eco,timed_endpoints,35662
-tgen_eco,wire_length_um,428303
+tgen_eco,timed_endpoints,35760
+tgen_eco,wire_length_um,432442
