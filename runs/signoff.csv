@@ -42,3 +42,25 @@ tgen_eco,setup_slack_ns,0.006277
 tgen_eco,synth_cells,49971
 tgen_eco,timed_endpoints,35760
 tgen_eco,wire_length_um,432442
+tgen_meco,bench_grant_latency_cycles,8
+tgen_meco,bench_long_flow_cycles_per_data_packet,3.022
+tgen_meco,bench_long_flow_tx_cycles_per_descriptor,2
+tgen_meco,bench_max_grant_latency_cycles,8
+tgen_meco,bench_open_latency_cycles,17
+tgen_meco,bench_rx_cycles_per_descriptor,2
+tgen_meco,bench_tx_cycles_per_descriptor,2
+tgen_meco,bench_workload_end_ns,16860.3
+tgen_meco,bench_workload_start_ns,5100.3
+tgen_meco,cell_area_um2,7556.2
+tgen_meco,core_area_um2,38392.3
+tgen_meco,die_area_um2,40139.1
+tgen_meco,excepted_endpoints,356
+tgen_meco,exceptions,18
+tgen_meco,hold_slack_ns,0.0006
+tgen_meco,max_delays_ns,1.176
+tgen_meco,period_ns,1.176
+tgen_meco,power_mw,84.0692
+tgen_meco,setup_slack_ns,0.006278
+tgen_meco,synth_cells,49559
+tgen_meco,timed_endpoints,35762
+tgen_meco,wire_length_um,432631

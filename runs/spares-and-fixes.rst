@@ -115,7 +115,34 @@ Run 5, at commit fd643c0 (8 threads): 33,882 nets near the patch and 86 clock ne
 16,838 kept their wires; 4,445, 869, 792, 49, 7, 7 and 0 violations over seven passes, so no fix pass ran; 4,119 s
 and 28.4 GB. On the extracted route (``eco_3_route.figures``, functional mode) setup read +6.3 ps at SS and hold
 +0.6 ps at FF, and the repair step took no threshold-flavour swap and added no cell (release 1.1: 67 swaps from
--41.7 ps). The finish step, sign-off, the nets-rerouted count and the own checks had not run when this landed.
+-41.7 ps).
+
+ECO sign-off
+------------
+
+The finish step on run 5's route (``build/tgen_eco/reports/eco_summary.txt``): 617 cells added, 261 removed, 112
+resized, 17 moved, 1,242 nets whose routing differs from the frozen DEF (release 1.1: 1,095), 7,556.2 um2. Of the
+added cells, 482 are the patch's and 135 the buffers of its repair on placement parasitics, 46 of them for hold.
+``signoff run signoff/tgen_eco.toml`` on it (no ``--record``) read SIGNOFF FAIL on slack alone: hold at FF in both
+modes -1.8 ps at one endpoint, ``trace_open_data[40]`` through three hold buffers to the new prefix flop
+``u_receive.u_open.prefix[0]``, whose capture clock comes from the open unit's clock gate 52 ps after the
+reference register of the port's budget; the flow's timing, with its own port budget, read +3.2 ps there. The other
+29 checks passed. Release 1.0 had the same kind of miss on ``prefix[7]`` (-0.8 ps). eco/hold_swaps.txt now moves
+that flop to RVT (the flow's timing: +3.2 to +6.2 ps on the path, setup of its paths at least 144 ps), and the
+repair, finish and GDS ran again (5 min); the route stage's inputs were unchanged.
+
+``signoff run signoff/tgen_eco.toml --record -j 6`` at commit c5e2b20 then read::
+
+    PASS  frozen       5 of 5 items passed, 231 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tgen_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +6.3 ps at SS (``u_receive.u_open.flow[0]`` to a macro's ``ce_in``), hold +0.6 ps at FF in both modes
+(``u_active_set.g_entry[37].word[15]`` to the scan input of ``c4_prefix[0]``), the equal of the flow's own figures.
+``make eco-checks`` passed (floorplan with the 49 clusters, farthest cell 26.3 um; SLVT 11.71% of 51,490 cells;
+``clk`` register skew 82.8 ps at SS and 61.7 ps at FF, port registers at most 41.4 ps from the mean; every chain
+shifts, chains of 1,150 to 1,156 flops; reset-x on the patched RTL).
 
 Hold margins
 ------------
@@ -175,6 +202,60 @@ Before and after
 
 The port registers took 67 more hold buffers with their larger margins, the scan links 89 more and the macro inputs
 61 fewer. The scan-link rise and the IR drop's rise by 3.2 mV with 0.26 mW more power were not traced to a cause.
+
+.. list-table:: ECO database, release 1.1 build against this build (sign-off, ``make eco-checks``, hold breakdown)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - With spares and fixes
+   * - Sign-off
+     - PASS, 29 passed
+     - PASS, 29 passed (after one hold swap)
+   * - Placed standard cells
+     - 50,589
+     - 51,490
+   * - ``cell_area_um2`` (goal at most 7,650)
+     - 7,458.8
+     - 7,556.2
+   * - Power (standard cells)
+     - 83.81 mW (9.10)
+     - 84.07 mW (9.36 = clock 3.21 + sequential 2.40 + combinational 3.76)
+   * - Setup at SS, func and shift
+     - +2.6 ps, +741.5 ps
+     - +6.3 ps, +743.8 ps
+   * - Hold at FF, func and shift
+     - +4.1 ps, +4.1 ps
+     - +0.6 ps, +0.6 ps
+   * - ``clk`` spread at SS, clock-tree stage (the frozen database's tree)
+     - 123.2 ps
+     - 93.8 ps
+   * - ``clk`` register spread after routing and repair, SS and FF
+     - 112.6 ps, 72.4 ps
+     - 82.8 ps, 61.7 ps
+   * - Swaps after routing
+     - 69 for setup
+     - one flop to RVT for hold (eco/hold_swaps.txt), none for setup
+   * - Hold buffers (scan link, active set, port register, functional, macro input, scan input port, mixed)
+     - 1,389 (230, 162, 308, 152, 520, 9, 8)
+     - 1,482 (317, 157, 366, 166, 459, 8, 9)
+   * - Wire length
+     - 428,303 um
+     - 432,442 um
+   * - Detailed route
+     - 3,560 s, one attempt
+     - 4,119 s, run 5 (runs before it: see ECO route)
+   * - SLVT share
+     - 11.93%
+     - 11.71%
+   * - Static IR drop, worst rail
+     - 1.19%
+     - 1.69% (11.8 mV)
+
+The ECO route now moves 1,242 nets against 1,095, although it holds the wires of 16,838 nets: the route frees every
+net within reach of a new route and every clock net with the tree's rule, and a freed net that comes back on other
+tracks counts. Hold at FF ends at +0.6 ps, the thinnest of the three releases: the hold margins of the patch's
+capture pins were not raised, and sign-off's port budget reads a port path of the patch 5 ps worse than the flow's.
 
 What was not run
 ----------------
