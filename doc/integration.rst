@@ -264,12 +264,12 @@ The late change (the per-flow prefix, see the interface specification's
 section Late change: per-flow prefix) is taken into the frozen database as an
 ECO (``make eco``; runs/eco-prefix.rst). The ECO database keeps the outline,
 every pin with its shape, layer and order, the macros and every frozen cell in
-place, except the 261 removed cells and one repair buffer that the patch step
-resized and legalization moved; the sign-off configuration of the ECO database
-(signoff/tgen_eco.toml, table ``frozen``) checks this against the frozen
-database. Its LEF abstract and pin order, written by ``make eco-views``, are
-the same as the frozen database's, line for line, so the chip's floorplan and
-routing to the block stay as they are.
+place, except the 261 removed cells and the 17 cells that the patch step's
+repair resized and legalization moved (release 1.2 build); the sign-off
+configuration of the ECO database (signoff/tgen_eco.toml, table ``frozen``)
+checks this against the frozen database. Its LEF abstract and pin order,
+written by ``make eco-views``, are the same as the frozen database's, line for
+line, so the chip's floorplan and routing to the block stay as they are.
 
 At the pins, only the meaning of ``trace_open_data[47:40]`` changes: the frozen
 database ignores these bits, and the ECO database reads them as the flow's
@@ -284,30 +284,52 @@ At the registers, the ECO removes the eight flops of the ``PREFIX`` register
 registers (``u_receive.u_pipeline.c3_prefix``, ``c4_prefix``). Each added flop
 is a scan flop stitched in after the nearest flop of its clock in a chain that
 holds less than an equal share of the core flops, and the removed flops leave
-their chains: chains 0, 1 and 3 to 6 hold 1,149 flops each, chain 2 holds
-1,143 and chain 7 holds 91. Every length is odd, so every chain of the ECO
-database inverts (in the frozen database only chains 6 and 7 do). A
+their chains. In the release 1.2 build chains 0, 1 and 3 to 6 hold 1,156 flops
+each, chain 2 holds 1,150 and chain 7 holds 91, so only chain 7 inverts. A
 tester's scan patterns for the frozen database do not fit the ECO database.
 
-In its sign-off run (runs/scan-along-tree.rst, section The ECO on the
-release 1.1 database), the ECO database signs off at +2.6 ps of setup at SS
-and +4.1 ps of hold at FF (against +13.3 and +5.6 ps for the frozen
-database). Both hold figures are the input ``trace_done_ready``, timed
-against the port budget of the reference register. These are the figures
-that ``signoff run`` measured on the block alone. The project ran no
+In its sign-off run (runs/spares-and-fixes.rst, section ECO sign-off), the ECO
+database of the release 1.2 build signs off at +6.3 ps of setup at SS and
++0.6 ps of hold at FF (against +16.8 and +7.0 ps for the frozen database). The
+hold figure is a scan link inside the block, into ``c4_prefix[0]``; the new
+prefix flop ``u_receive.u_open.prefix[0]``, whose input ``trace_open_data[40]``
+is timed against the port budget of the reference register, was moved to a
+slower threshold flavour after routing to meet hold there. These are the
+figures that ``signoff run`` measured on the block alone. The project ran no
 flat chip-level timing, so the chip team should time the block flat in its own
 run, on the ECO database's views and with the real arrival of
 ``trace_open_data``, before the top is closed. ``make eco-views`` writes its
 views into ``build/tgen_eco/views`` as described below. The figures in the
 tables below are of the frozen database.
 
+The metal-only database
+=======================
+
+The second late change, grant hold (CONTROL bit 1, see the interface
+specification's section Metal-only change: grant hold), is taken onto the
+routed ECO database by spare cells and metal alone (``make meco``;
+runs/metal-only-grant-hold.rst), as database ``build/tgen_meco``. Every cell,
+fill and tap keeps its master and place, and only the wires and vias of 27 nets
+change, on M1 to M6; the sign-off configuration signoff/tgen_meco.toml keeps
+the base layers, the outline, the pins and their order of the ECO database
+(table ``frozen``). Its LEF abstract and pin order, written by ``make
+meco-views``, are the same as those of the other two databases, and its timing
+model has the same 318 timing groups as the ECO database's: no pin changes its
+meaning. The spare flop that holds the bit was already on a core chain, so the
+chains and their lengths are those of the ECO database. Its sign-off run reads
+the ECO database's +6.3 ps of setup at SS and +0.6 ps of hold at FF.
+
+A driver that writes CONTROL must now write bit 1 as 0 unless it means to hold
+grants; in the earlier databases that bit ignored writes.
+
 Hand-off views
 ==============
 
 ``make views`` writes the views of the frozen database (``build/tgen``) into
-``build/tgen/views``, and ``make eco-views`` writes those of the ECO database
-(``build/tgen_eco``) into ``build/tgen_eco/views``. Both read only
-``final.odb``, ``final.spef`` and ``final.gds`` of their database, and
+``build/tgen/views``, ``make eco-views`` those of the ECO database
+(``build/tgen_eco``) into ``build/tgen_eco/views``, and ``make meco-views``
+those of the metal-only database into ``build/tgen_meco/views``. Each reads only
+``final.odb``, ``final.spef`` and ``final.gds`` of its database, and
 ``make views-sdc-test`` reads every SDC back. The figures below are from a run
 of ``make views`` on the frozen database of the release 1.1 build
 (runs/scan-along-tree.rst), at commit 57ff22e.
@@ -389,9 +411,9 @@ The clock-tree path of ``clk`` to its reference register arrives 305.3 ps
 ``ring_clk`` 181.6 to 215.5 ps at SS and 99.4 to 115.8 ps at FF. These are the
 arrivals from which the port budgets count.
 
-In the sign-off runs of the release 1.1 build (runs/scan-along-tree.rst),
-``signoff run`` measured a hold slack at FF of +5.6 ps on the frozen database
-and +4.1 ps on the ECO database. These figures are of the block alone. The project ran no flat
+In the sign-off runs of the release 1.2 build (runs/spares-and-fixes.rst),
+``signoff run`` measured a hold slack at FF of +7.0 ps on the frozen database
+and +0.6 ps on the ECO and metal-only databases. These figures are of the block alone. The project ran no flat
 chip-level timing, so the chip team should time the block flat in its own run
 and check hold inside the block there. Paths through the SRAM
 macros rest on the macros' typical view, derated by 10% at both corners, and

@@ -4,8 +4,8 @@ Metal-only change: grant hold on spare cells
 CONTROL bit 1, ``grant_hold``, is taken onto the routed ECO database by spare cells and metal alone (make meco,
 database ``build/tgen_meco``). The stage is flow/meco.tcl with its steps flow/meco_route.tcl, flow/meco_finish.tcl and
 flow/meco_timing.tcl. This record gives the mapping, the reserve read before the edit, the route, and what ran on
-which database. The ECO database with spares was not built yet when the stage was written, so the stage has not run
-on it, and no timing after the change is known.
+which database. Section Run on the routed ECO database gives the stage's run on the release 1.2 build and its
+sign-off; the sections before it describe the stage and the trials that shaped it.
 
 Mapping
 -------
@@ -279,7 +279,105 @@ database, against ``make meco-synth``'s twice-patched netlist and RTL, gave::
 so the mapping is proved equal to the RTL with grant hold, register by register, the spare flop matched to
 ``u_config.cfg_grant_hold``. The 8 random-cycle points are those of the late change's own ``rtl`` check.
 
-Not run: the stage on the routed ECO database with spares (``build/tgen_eco/final.odb``, whose route was in its
-third attempt when this record was written), so no routed timing after the change, no nets_rerouted figure of the
-real change and no layers touched; the whole sign-off run of signoff/tgen_meco.toml; make meco-checks, meco-gds
-and meco-views; and the Makefile's retry loop of the route, whose attempts ran one by one by hand.
+Run on the routed ECO database
+------------------------------
+
+``make THREADS=8 -o build/tgen_eco/final.odb meco-gds`` at commit c5e2b20, on the signed-off ECO database of the
+release 1.2 build (runs/spares-and-fixes.rst, section ECO sign-off). The summary is
+``build/tgen_meco/reports/meco_summary.txt``, written by scripts/meco_summary.py.
+
+The edit step (257 s, 2.9 GB) traced every net as described, mapped the same 11 spares at the same distances
+(farthest ``spare_7_inverter_l``, 20.3 um) and changed 26 nets. Its reserve, with the ECO database's SPEF:
+
+.. list-table:: Slack before the edit, routed ECO database (meco_1_reserve.txt), and after the route through the
+   spare on that path (functional mode, extracted, flow/meco_common.tcl's corners)
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS, hold at FF before
+     - Reserve
+     - Setup left
+     - After the route: setup, hold
+   * - write terms to the hold register (worse of two)
+     - 714.7 ps, 81.8 ps
+     - 369.0 ps
+     - 345.7 ps
+     - 552.3 ps, 28.1 ps (through the NOR)
+   * - CONTROL decode to the read data (worse of two)
+     - 598.8 ps, 95.3 ps
+     - 254.8 ps
+     - 344.0 ps
+     - 733.7 ps, 96.4 ps (through the decode NOR)
+   * - read data bit 1 (D pin)
+     - 451.6 ps, 44.7 ps
+     - 159.3 ps
+     - 292.3 ps
+     - 347.6 ps, 53.6 ps (through the OAI21)
+   * - ``access_pending`` to the read data
+     - 227.9 ps, 42.0 ps
+     - 78.6 ps
+     - 149.3 ps
+     - within the OAI21's figures above
+   * - ``access_data[1]`` to the hold register
+     - 497.2 ps, 36.8 ps
+     - 178.1 ps
+     - 319.1 ps
+     - within the AO22's: 578.4 ps, 28.1 ps
+   * - core reset to the window (worst of four)
+     - 602.3 ps, 134.8 ps
+     - 112.2 ps
+     - 490.1 ps
+     - 497.3 ps, 84.1 ps (through the window clear)
+
+The stage costs on the routed database were INVx1 80.7 ps, NAND2x1 110.3 ps, NOR2x1 65.8 ps, AO22x1 112.2 ps and
+OAI21x1 78.6 ps. The after-route figures are the worst setup and hold path through each spare's output, read by a
+scratch session from build/tgen_meco/final.odb and final.spef (not a committed script); the spare flop's own paths
+read setup 703.7 ps and hold 20.7 ps. Every joined path kept more setup after the route than its reserve left.
+
+The route's first attempt stopped on DRT-1231 at ``u_config.counter[2][25]$_SDFFCE_PN0P_/SI``, a pin of a held net,
+after 7 minutes of its first pass (9.2 GB); the second attempt routed that pin's net ``_05271_`` again from its
+guides with the 26 changed nets, in a window that held 52,176 nets, in 1,027 s at 10.0 GB: 0 violations on the routed
+nets and 79 between held wires, all of them metal spacing where a clock net or a supply meets another held net, as
+in the trial. ``spare_8_high`` is left with its tie alone and has no wires. The finish step (71 s) found all 558,217
+instances of the start database, fill and taps included, with 0 differences, and counted 17 nets whose DEF routing
+differs from the ECO database's (the 16 existing changed nets and ``_05271_``) and 10 added nets, on M1 to M6 with
+vias VIA12 to VIA56.
+
+.. list-table:: Timing before and after, flow/meco_timing.tcl, extracted
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS at SS, before
+     - after
+     - Hold WNS at FF, before
+     - after
+   * - func
+     - +6.3 ps
+     - +6.3 ps
+     - +0.6 ps
+     - +0.6 ps
+   * - shift
+     - +734.3 ps
+     - +734.4 ps
+     - +3.9 ps
+     - +3.9 ps
+
+No cell was added, moved, resized or swapped to close timing.
+
+``signoff run signoff/tgen_meco.toml --record -j 6`` at commit 9026ab9, whose flow files are those of c5e2b20::
+
+    PASS  frozen       4 of 4 items passed, 213 s
+    PASS  slack        36 of 36 items passed, 314 s
+    PASS  mutants      2 of 2 items passed, 1916 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS tgen_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and ``nets_rerouted`` 27 (its
+figures in report.json; the command does not write them to runs/signoff.csv), setup +6.3 ps at SS and hold +0.6 ps
+at FF in both modes (the ECO database's endpoints), 7,556.2 um2, 84.07 mW, the patched bench's coverage 99.40% of
+lines and 98.88% of branches, mutants 28 of 30 and 17 of 20. ``make meco-checks`` passed on the database: the
+floorplan with its 49 clusters, SLVT 11.71% of 51,490 cells, ``clk`` register skew 82.8 ps at SS and 61.7 ps at FF,
+every chain shifting with the ECO's lengths (``spare_8_flop`` drives its chain's next flop from the QN net that
+also feeds the hold inverter), reset-x on the twice-patched RTL. ``make meco-views`` wrote every view and read each
+SDC back; its tgen.lef is byte for byte that of the frozen and the ECO databases, and tgen_pins.csv differs from
+theirs only in the header line that names the source database.

@@ -254,13 +254,20 @@ The port registers took 67 more hold buffers with their larger margins, the scan
 
 The ECO route now moves 1,242 nets against 1,095, although it holds the wires of 16,838 nets: the route frees every
 net within reach of a new route and every clock net with the tree's rule, and a freed net that comes back on other
-tracks counts. Hold at FF ends at +0.6 ps, the thinnest of the three releases: the hold margins of the patch's
-capture pins were not raised, and sign-off's port budget reads a port path of the patch 5 ps worse than the flow's.
+tracks counts. Hold at FF ends at +0.6 ps, the thinnest of the three releases, on a scan link into the new flop
+``c4_prefix[0]``, which the flow's timing reads alike; its cause was not traced. Sign-off's port budget read the port
+path into ``prefix[0]`` 5 ps worse than the flow's timing, which the swap mended.
+
+The metal-only database (runs/metal-only-grant-hold.rst) has the ECO database's cells, so its placed cells, cell
+area, SLVT share, hold buffers, power (84.07 mW), IR drop and ``clk`` spreads (82.8 ps and 61.7 ps, ``make
+meco-checks``) are the ECO's; its sign-off read the same setup (+6.3 ps) and hold (+0.6 ps), its wire length is
+432,631 um, and its route of 27 nets took 1,027 s after a first attempt of 7 minutes that stopped on DRT-1231. It
+took no swap: a metal-only change cannot.
 
 What was not run
 ----------------
 
-The ECO database and the metal-only database of this build: the ECO database was routed and repaired (run 5 above)
-but neither database is signed off or recorded, and the metal-only stage has not run on the routed ECO database. ``make views`` ran on the frozen database (every view written, the SDC files read back), but its
-figures are not compared with release 1.1's here. The hold margins of two databases were not yet checked against
-this database's routed slack.
+The release run of this build. ``make views`` (frozen), ``make eco-views`` and ``make meco-views`` wrote every view
+and read each SDC back; their figures are not compared with release 1.1's here. The hold margins of two databases
+were not checked again against the ECO database's routed slack: its port path to ``prefix[0]`` fell 5 ps further at
+sign-off than in the flow's timing and took the swap above instead.
