@@ -16,8 +16,8 @@ macros outlined, the standard cells in the south band and the channels. doc/layo
 
 The release 1.2 development build (runs/spares-and-fixes.rst, runs/metal-only-grant-hold.rst): the frozen database
 with 49 spare-cell clusters, signed off and recorded at commit 3ed90c7; the ECO on it and the metal-only change on
-the ECO, both built with the flow of commit c5e2b20 and signed off and recorded at c5e2b20 and 9026ab9. RTL freeze: commit e0234c8
-(later changes in runs/rtl-pairing.rst).
+the ECO, both built with the flow of commit c5e2b20 and signed off and recorded at c5e2b20 and 9026ab9. RTL
+freeze: commit e0234c8 (later changes in runs/rtl-pairing.rst).
 
 | Target | Specification | Frozen | ECO | Metal-only |
 |---|---|---|---|---|
