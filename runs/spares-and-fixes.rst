@@ -264,7 +264,7 @@ meco-checks``) are the ECO's; its sign-off read the same setup (+6.3 ps) and hol
 432,631 um, and its route of 27 nets took 1,027 s after a first attempt of 7 minutes that stopped on DRT-1231. It
 took no swap: a metal-only change cannot.
 
-``make record THREADS=4`` at commit 73cb292 then ran the three recording sign-off runs one after another on the same
+``make record THREADS=4`` at commit 9316bc2 then ran the three recording sign-off runs one after another on the same
 three databases: SIGNOFF PASS on ``tgen`` (28 passed), ``tgen_eco`` (29) and ``tgen_meco`` (29), the record check
 not applicable under ``--record``, and runs/signoff.csv came out unchanged.
 
