@@ -271,7 +271,7 @@ not applicable under ``--record``, and runs/signoff.csv came out unchanged.
 What was not run
 ----------------
 
-The release run of this build. ``make views`` (frozen), ``make eco-views`` and ``make meco-views`` wrote every view
+Nothing of the three databases' builds: the release run (runs/release-1.2.rst) rebuilt them bit for bit. ``make views`` (frozen), ``make eco-views`` and ``make meco-views`` wrote every view
 and read each SDC back; their figures are not compared with release 1.1's here. The hold margins of two databases
 were not checked again against the ECO database's routed slack: its port path to ``prefix[0]`` fell 5 ps further at
 sign-off than in the flow's timing and took the swap above instead.

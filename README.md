@@ -16,8 +16,8 @@ macros outlined, the standard cells in the south band and the channels. doc/layo
 
 The release 1.2 development build (runs/spares-and-fixes.rst, runs/metal-only-grant-hold.rst): the frozen database
 with 49 spare-cell clusters, signed off and recorded at commit 3ed90c7; the ECO on it and the metal-only change on
-the ECO, both built with the flow of commit c5e2b20 and signed off and recorded at c5e2b20 and 9026ab9. RTL
-freeze: commit e0234c8 (later changes in runs/rtl-pairing.rst).
+the ECO, both built with the flow of commit c5e2b20 and signed off and recorded at c5e2b20 and 9026ab9; the
+release run rebuilt all three bit for bit. RTL freeze: commit e0234c8 (later changes in runs/rtl-pairing.rst).
 
 | Target | Specification | Frozen | ECO | Metal-only |
 |---|---|---|---|---|
@@ -58,20 +58,22 @@ stage's summary in its build folder and from sign-off:
 
 ## Releases
 
+Release 1.2 is commit 89dd2b0: `make signoff THREADS=8` in a fresh clone beside the locked limits, with empty
+build and home folders, rebuilt the frozen, ECO and metal-only databases bit for bit and signed all three off, the
+own checks and views passed, and `signoff run --release` read SIGNOFF PASS on all three (runs/release-1.2.rst).
 Release 1.1 is commit 7c5b173: `make signoff THREADS=8` in a fresh clone beside the locked limits, with empty
 build and home folders, rebuilt both databases bit for bit and signed both off, the own checks and views passed,
 and `signoff run --release` read SIGNOFF PASS on both (runs/release-1.1.rst). Release 1.0 is commit fef3222, signed
-off the same way (runs/release-1.0.rst). Release 1.2 has no release run yet.
+off the same way (runs/release-1.0.rst).
 
 ## Status
 
 Closed: the specification and models, the frozen RTL and its bench (12 runs, coverage and mutants in CI), the
 constraints of both modes, the flow to GDS, both late changes with their benches, models and documents, and the
-three databases of the release 1.2 build, each signed off and recorded, with own checks and views (doc/integration.rst).
-signoff/pending is empty.
+three databases of release 1.2, signed off, recorded and released, with own checks and views
+(doc/integration.rst). signoff/pending is empty.
 
 Open:
-- The release 1.2 run (fresh clone, `make signoff`, `signoff run --release` on three configurations).
 - Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
 
 Known weaknesses of the implementation:
