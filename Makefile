@@ -1,12 +1,16 @@
 THREADS ?= 8
 export THREADS
 
+# the stage rules build LEVEL in BUILD; the 1 GHz grade's targets at the end set both, with its sources and constraints
+LEVEL ?= tgen
+export LEVEL
 BUILD := build/tgen
 LOGS := $(BUILD)/logs
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 RTL := $(sort $(wildcard rtl/*.sv))
-STAGE_COMMON := flow/common.tcl constraints/tgen_func.sdc constraints/tgen_flow.sdc
+LEVEL_SDC ?=
+STAGE_COMMON := flow/common.tcl constraints/tgen_func.sdc constraints/tgen_flow.sdc $(LEVEL_SDC)
 
 .PHONY: all synth floorplan place cts route finish gds model ci-flow layout-picture layout-picture-routed clean-flow FORCE
 all: place
@@ -48,10 +52,12 @@ endef
 SYNTH_WORK ?= /tmp/tgen-synthesis-frozen
 SYNTH_ATTEMPTS ?= 3
 SYNTH_PIN ?= flow/synth.sha256
+SYNTH_SRC ?= .
+SYNTH_DELAY ?=
 $(BUILD)/1_synth.inputs: $(RTL) flow/synth.tcl scripts/synth_fixed.sh
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
 	$(call run,1_synth,sh scripts/synth_pinned.sh $(SYNTH_ATTEMPTS) "$(SYNTH_PIN)" $@ \
-	  sh scripts/synth_fixed.sh $(SYNTH_WORK) . $(BUILD) flow/synth.tcl)
+	  sh scripts/synth_fixed.sh $(SYNTH_WORK) $(SYNTH_SRC) $(BUILD) flow/synth.tcl $(SYNTH_DELAY))
 
 $(BUILD)/2_scan.inputs: $(BUILD)/1_synth.v flow/scan.tcl $(STAGE_COMMON)
 $(BUILD)/2_scan.odb: $(BUILD)/2_scan.inputs
@@ -136,8 +142,9 @@ clean-flow:
 test:
 	signoff run signoff/tgen.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
 
+SIGNOFF_CONFIG ?= signoff/tgen.toml
 early: $(BUILD)/7_scan_stitch.odb
-	signoff run signoff/tgen.toml --early $(BUILD)/7_scan_stitch.odb -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_scan_stitch.odb -j $(THREADS)
 
 check-floorplan-test: $(BUILD)/7_scan_stitch.odb
 	sh tests/cases/check_floorplan_rotated_macro.sh $(BUILD)/7_scan_stitch.odb $(BUILD)/4_taps.odb
@@ -178,7 +185,7 @@ check-slvt-test:
 	sh tests/cases/check_slvt_swapped.sh $(BUILD)/final.odb
 
 check-clocks:
-	sh scripts/check_clocks.sh $(BUILD)/final.odb $(BUILD)/final.spef $(CHECKS)/clocks
+	SDC=constraints/$(LEVEL)_func.sdc sh scripts/check_clocks.sh $(BUILD)/final.odb $(BUILD)/final.spef $(CHECKS)/clocks
 
 check-clocks-test:
 	sh tests/cases/check_clocks_broken.sh $(BUILD)/final.odb $(BUILD)/final.spef
@@ -249,6 +256,26 @@ record:
 	signoff run signoff/tgen_eco.toml --record -j $(THREADS) --out build/signoff/record_eco
 	signoff run signoff/tgen_meco.toml --record -j $(THREADS) --out build/signoff/record_meco
 
+# copy_sources NAME,FOLDER,PATCHES: rtl/, tb/, model/ and design.json copied into FOLDER/src and PATCHES applied in
+# order, each exactly and without fuzz; a patch that does not apply stops the build. The copy's design.json names the
+# copy's sources, since signoff reads its paths from the project's root.
+define copy_sources
+	@test -n "$(3)" || { echo "$(1): no patches to apply"; exit 1; }
+	rm -rf $(2)/src
+	mkdir -p $(2)/src
+	cp -r rtl tb model design.json $(2)/src/
+	@for patch in $(3); do \
+	  echo "$(1): patch -p1 < $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(2)/src -i "$(CURDIR)/$$patch" || \
+	    { echo "$(1): $$patch does not apply"; exit 1; }; \
+	done
+	@if find $(2)/src -name "*.rej" | grep -q .; then echo "$(1): rejected hunks"; exit 1; fi
+	sed -i -e 's#"rtl/#"$(2)/src/rtl/#' -e 's#"tb/#"$(2)/src/tb/#' $(2)/src/design.json
+	@grep -q '"$(2)/src/rtl/' $(2)/src/design.json || { echo "$(1): design.json names no patched source"; exit 1; }
+	cd $(2)/src && find rtl -type f | sort | xargs sha256sum > rtl.sha256
+	cd $(2)/src && find . -type f ! -name "*.sha256" | sort | xargs sha256sum > sources.sha256
+endef
+
 # ECO: the functional change in eco/*.patch, applied in name order to a copy of the sources, synthesized with the
 # frozen synthesis script and taken into the frozen routed database by edits. The frozen checkpoints stay as they
 # are; each ECO step keeps its own checkpoint, log, time and peak memory under build/tgen_eco.
@@ -274,21 +301,7 @@ $(ECO)/%.inputs: FORCE
 # a patch that does not apply exactly, without fuzz, stops the build
 $(ECO)/src.inputs: $(ECO_PATCHES) $(ECO_SOURCES)
 $(ECO)/src/sources.sha256 $(ECO)/src/rtl.sha256 &: $(ECO)/src.inputs
-	@test -n "$(ECO_PATCHES)" || { echo "eco-src: no eco/*.patch to apply"; exit 1; }
-	rm -rf $(ECO)/src
-	mkdir -p $(ECO)/src
-	cp -r rtl tb model design.json $(ECO)/src/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco-src: patch -p1 < $$patch"; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO)/src -i "$(CURDIR)/$$patch" || \
-	    { echo "eco-src: $$patch does not apply"; exit 1; }; \
-	done
-	@if find $(ECO)/src -name "*.rej" | grep -q .; then echo "eco-src: rejected hunks"; exit 1; fi
-	# the copy's design.json names the copy's sources, since signoff reads its paths from the project's root
-	sed -i -e 's#"rtl/#"$(ECO)/src/rtl/#' -e 's#"tb/#"$(ECO)/src/tb/#' $(ECO)/src/design.json
-	@grep -q '"$(ECO)/src/rtl/' $(ECO)/src/design.json || { echo "eco-src: design.json names no patched source"; exit 1; }
-	cd $(ECO)/src && find rtl -type f | sort | xargs sha256sum > rtl.sha256
-	cd $(ECO)/src && find . -type f ! -name "*.sha256" | sort | xargs sha256sum > sources.sha256
+	$(call copy_sources,eco-src,$(ECO),$(ECO_PATCHES))
 
 # the frozen synthesis script reads rtl/ and writes build/tgen/ under its working folder
 # the ECO was built from the patched netlist whose checksum is in eco/synth.sha256 (see SYNTH_PIN above)
@@ -432,20 +445,7 @@ $(MECO)/%.inputs: FORCE
 
 $(MECO)/src.inputs: $(ECO_PATCHES) $(MECO_PATCHES) $(ECO_SOURCES)
 $(MECO)/src/sources.sha256 $(MECO)/src/rtl.sha256 &: $(MECO)/src.inputs
-	@test -n "$(MECO_PATCHES)" || { echo "meco-src: no eco/meco/*.patch to apply"; exit 1; }
-	rm -rf $(MECO)/src
-	mkdir -p $(MECO)/src
-	cp -r rtl tb model design.json $(MECO)/src/
-	@for patch in $(ECO_PATCHES) $(MECO_PATCHES); do \
-	  echo "meco-src: patch -p1 < $$patch"; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(MECO)/src -i "$(CURDIR)/$$patch" || \
-	    { echo "meco-src: $$patch does not apply"; exit 1; }; \
-	done
-	@if find $(MECO)/src -name "*.rej" | grep -q .; then echo "meco-src: rejected hunks"; exit 1; fi
-	sed -i -e 's#"rtl/#"$(MECO)/src/rtl/#' -e 's#"tb/#"$(MECO)/src/tb/#' $(MECO)/src/design.json
-	@grep -q '"$(MECO)/src/rtl/' $(MECO)/src/design.json || { echo "meco-src: design.json names no patched source"; exit 1; }
-	cd $(MECO)/src && find rtl -type f | sort | xargs sha256sum > rtl.sha256
-	cd $(MECO)/src && find . -type f ! -name "*.sha256" | sort | xargs sha256sum > sources.sha256
+	$(call copy_sources,meco-src,$(MECO),$(ECO_PATCHES) $(MECO_PATCHES))
 
 # the twice-patched netlist is pinned as the others are (eco/meco/synth.sha256; see SYNTH_PIN above)
 MECO_SYNTH_PIN ?= eco/meco/synth.sha256
@@ -551,3 +551,49 @@ meco-views: $(MECO)/final.odb $(MECO)/final.gds
 meco-stage-test:
 	sh tests/cases/meco_cell_table_moved.sh $(ECO)/final.odb
 	sh tests/cases/meco_wires_small_def.sh
+
+# The 1 GHz grade: the twice-patched sources with fast/*.patch on top, in build/tgen_fast/src, built from RTL by the
+# stage rules above with the level's build folder, constraints and synthesis delay target. Its netlist is pinned as
+# the others are (fast/synth.sha256).
+FAST := build/tgen_fast
+FAST_PATCHES := $(sort $(wildcard fast/*.patch))
+FAST_SYNTH_PIN ?= fast/synth.sha256
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) LEVEL=tgen_fast RTL=$(FAST)/src/rtl.sha256 \
+  LEVEL_SDC="constraints/tgen_fast_func.sdc constraints/tgen_fast_shift.sdc constraints/tgen_fast_flow.sdc" \
+  SYNTH_SRC=$(FAST)/src SYNTH_WORK=/tmp/tgen-synthesis-fast SYNTH_DELAY=1000 SYNTH_PIN="$(FAST_SYNTH_PIN)" \
+  SIGNOFF_CONFIG=signoff/tgen_fast.toml
+
+.PHONY: fast-src fast-synth fast-place fast-cts fast-global-route fast-route fast fast-gds fast-ci-flow fast-early \
+  fast-test
+fast-src: $(FAST)/src/sources.sha256
+
+$(FAST)/src.inputs: $(ECO_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES) $(ECO_SOURCES)
+	@mkdir -p "$$(readlink -m build)" $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FAST)/src/sources.sha256 $(FAST)/src/rtl.sha256 &: $(FAST)/src.inputs
+	$(call copy_sources,fast-src,$(FAST),$(ECO_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES))
+
+fast-synth: fast-src
+	$(FAST_MAKE) synth
+fast-place: fast-src
+	$(FAST_MAKE) place
+fast-cts: fast-src
+	$(FAST_MAKE) cts
+fast-global-route: fast-src
+	$(FAST_MAKE) $(FAST)/11_global_route.odb
+fast-route: fast-src
+	$(FAST_MAKE) route
+fast: fast-src
+	$(FAST_MAKE) finish
+fast-gds: fast-src
+	$(FAST_MAKE) gds
+fast-ci-flow: fast-src
+	$(FAST_MAKE) ci-flow
+fast-early: fast-src
+	$(FAST_MAKE) early
+
+# the grade's test in CI: the locked limits, design.json, every bench run at 1 GHz, coverage and the mutants
+fast-test: fast-src
+	signoff run signoff/tgen_fast.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/fast-test

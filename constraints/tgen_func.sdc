@@ -1,7 +1,10 @@
 # times in ps, capacitances in fF
 
-# core clock
-create_clock -name clk -period 1176 [get_ports clk]
+# core clock, 850 MHz unless the 1 GHz grade's constraints set the period first
+if {![info exists core_period]} {
+  set core_period 1176
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -64,13 +67,13 @@ set core_scan_ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan
 set_input_delay {*}$core_outside 0 $core_scan_ports
 set ring_scan_ports [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_outside 0 $ring_scan_ports
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set core_scan_ports [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_outside 0 $core_scan_ports
 set ring_scan_ports [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside 0 $ring_scan_ports
-set_max_delay 1176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # resets enter asynchronously and reach only their synchronizers' first stages
@@ -78,12 +81,12 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set reset_inputs [get_ports {rst_n ring_rst_n}]
-set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # the ring handshake crosses between the two clocks through synchronizers, with address and data held stable
 # while the request is up; each path is bounded to one core cycle instead of timed, and has no hold check
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,5 +1,10 @@
 # times in ps, capacitances in fF
 
+# the functional core period bounds the crossings, 850 MHz unless the 1 GHz grade's constraints set it first
+if {![info exists core_period]} {
+  set core_period 1176
+}
+
 # both clocks shift at 100 MHz, still asynchronous to each other
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -53,12 +58,12 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set reset_inputs [get_ports {rst_n ring_rst_n}]
-set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # the ring handshake crosses between the two clocks through synchronizers, and no chain crosses
 # each path is bounded to one core cycle instead of timed, and has no hold check
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -17,7 +17,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-read_sdc constraints/tgen_$mode.sdc
+read_sdc constraints/${level}_$mode.sdc
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command {}
   rename ::sdc_$command ::$command

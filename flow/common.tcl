@@ -1,6 +1,13 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set out build/tgen
+
+# tgen at 850 MHz, or tgen_fast at 1 GHz in the same outline, each with its own build folder and constraints
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "tgen"}]
+if {$level ni {tgen tgen_fast}} {
+  error "LEVEL must be tgen or tgen_fast, not '$level'"
+}
+set out build/$level
+set flow_sdc constraints/${level}_flow.sdc
 file mkdir $out/reports
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 suppress_message STA 1212
@@ -37,7 +44,7 @@ proc read_design {checkpoint {clock_tree_built 0}} {
   set ::clock_tree_built $clock_tree_built
   read_db $checkpoint
   read_slow_libs
-  read_sdc constraints/tgen_flow.sdc
+  read_sdc $::flow_sdc
   source $::platform/setRC.tcl
 }
 

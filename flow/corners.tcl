@@ -24,7 +24,7 @@ proc read_corners {checkpoint {clock_tree_built 1}} {
   foreach lib $::fast_libs {
     read_liberty -corner fast $lib
   }
-  read_sdc constraints/tgen_flow.sdc
+  read_sdc $::flow_sdc
   set_wire_layers
   if {$clock_tree_built} {
     set_propagated_clock [all_clocks]

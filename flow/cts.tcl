@@ -73,7 +73,7 @@ write_db $out/10_cts_tree.odb
 
 # port budgets now count from the tree's mean arrival at the registers
 set ::clock_tree_built 1
-read_sdc constraints/tgen_flow.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

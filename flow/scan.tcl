@@ -49,6 +49,6 @@ if {$left > 0} {
   error "flops without a scan twin remain"
 }
 
-read_sdc constraints/tgen_flow.sdc
+read_sdc $flow_sdc
 report_stage 2_scan
 write_checkpoint 2_scan

@@ -9,7 +9,7 @@ fi
 mkdir -p "$out"
 status=0
 for corner in slow fast; do
-  if ! DATABASE="$database" SPEF="$spef" CORNER=$corner REPORT="$out/clocks.$corner.txt" \
+  if ! DATABASE="$database" SPEF="$spef" CORNER=$corner REPORT="$out/clocks.$corner.txt" SDC="${SDC:-constraints/tgen_func.sdc}" \
       openroad -exit -no_init -threads "${THREADS:-2}" scripts/clock_tree.tcl > "$out/clocks.$corner.log" 2>&1; then
     status=1
   fi

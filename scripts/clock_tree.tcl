@@ -41,7 +41,7 @@ foreach master [lsort -unique $macro_masters] {
   read_liberty $lib_dir/$master.lib
 }
 set ::clock_tree_built 1
-read_sdc constraints/tgen_func.sdc
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/tgen_func.sdc"}]
 set_propagated_clock [all_clocks]
 read_spef $spef
 if {[info commands ::clock_arrival::at_vertex] eq ""} {

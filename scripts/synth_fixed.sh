@@ -11,20 +11,22 @@
 # the run, so two builds on one machine take turns. The netlist, the ABC constraints and the reports are copied to
 # OUTDIR, the folder that flow/synth.tcl names as its output (build/tgen relative to SRCDIR).
 #
-# Usage: synth_fixed.sh WORKDIR SRCDIR OUTDIR SCRIPT
-#   WORKDIR  fixed absolute path of the working folder; it is emptied, used and removed
-#   SRCDIR   folder holding rtl/*.sv
-#   OUTDIR   folder that receives 1_synth.v, abc.constr and reports/
-#   SCRIPT   the synthesis script (flow/synth.tcl)
+# Usage: synth_fixed.sh WORKDIR SRCDIR OUTDIR SCRIPT [DELAY_PS]
+#   WORKDIR   fixed absolute path of the working folder; it is emptied, used and removed
+#   SRCDIR    folder holding rtl/*.sv
+#   OUTDIR    folder that receives 1_synth.v, abc.constr and reports/
+#   SCRIPT    the synthesis script (flow/synth.tcl)
+#   DELAY_PS  the delay target of ABC for another clock period; without it the script runs as committed
 
-if [ $# -ne 4 ]; then
-  echo "synth_fixed: usage: synth_fixed.sh WORKDIR SRCDIR OUTDIR SCRIPT"
+if [ $# -ne 4 ] && [ $# -ne 5 ]; then
+  echo "synth_fixed: usage: synth_fixed.sh WORKDIR SRCDIR OUTDIR SCRIPT [DELAY_PS]"
   exit 2
 fi
 work=$1
 src=$2
 out=$3
 script=$4
+delay=$5
 
 case "$work" in
   /*) ;;
@@ -56,6 +58,19 @@ rm -rf "$work"
 mkdir -p "$work/flow" "$work/build/tgen" || exit 1
 cp -r "$src/rtl" "$work/rtl" || exit 1
 cp "$script" "$work/flow/synth.tcl" || exit 1
+
+# the delay target is written into the copy rather than passed in the environment or read from a file, because
+# either would change the heap's layout and the netlists of the 850 MHz levels with it
+if [ -n "$delay" ]; then
+  case "$delay" in
+    *[!0-9]*) echo "synth_fixed: DELAY_PS must be a number of picoseconds, not '$delay'"; exit 2 ;;
+  esac
+  if [ "$(grep -c '^abc -D [0-9]* ' "$script")" != 1 ]; then
+    echo "synth_fixed: $script has no single 'abc -D' line for the delay target"
+    exit 1
+  fi
+  sed -i "s/^abc -D [0-9]* /abc -D $delay /" "$work/flow/synth.tcl" || exit 1
+fi
 
 status=0
 (cd "$work" && env -i PATH=/usr/local/bin:/usr/bin:/bin FLOW_HOME="$FLOW_HOME" HOME=/tmp YOSYS_MAX_THREADS=1 \
