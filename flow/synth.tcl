@@ -40,6 +40,9 @@ foreach lib [concat $cell_libs $macro_libs] {
 read_slang --threads 1 -D SYNTHESIS --ignore-assertions --top tgen {*}[lsort [glob rtl/*.sv]]
 hierarchy -check -top tgen
 
+# registers whose output the RTL marks keep, the copies of a broadcast, stay apart through the merging passes
+setattr -set keep 1 w:* a:keep %i %ci1:+\[Q\] c:* %i
+
 synth -flatten -top tgen -run :fine
 synth -top tgen -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
