@@ -114,3 +114,48 @@ The table calls for two RTL changes on the receive side, neither of which moves 
 
 The outputs and the broadcast stay for the clock tree and the floorplan (south port registers on a short branch),
 judged again after round 1.
+
+Round 1 synthesized to 50,023 cells (16 macros) and placed at +8.0 ps, TNS 0 (``make fast-place``, netlist
+413a0944):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial
+     - Round 1
+   * - Synthesized standard cells
+     - 49,559
+     - 50,007
+   * - WNS, TNS after repair (ps)
+     - -15.1, -18.7
+     - +8.0, 0
+   * - WNS before repair, scan stitched (ps)
+     - -200.0
+     - -77.1
+   * - Placed cells, cell area (um2)
+     - 55,730, 7,383.8
+     - 56,324, 7,451.6
+   * - SLVT
+     - 10.4%
+     - 9.7%
+
+The receive port's registers left the table (``transferred`` +34.6 ps, ``grant`` +22.5 ps) and the macros'
+``ce_in`` now has more than +40 ps. The synthesized netlist differs from the trial's by more than the change
+(448 cells more), because ABC maps the changed cones anew. The worst groups after repair:
+
+.. code-block:: text
+
+   worst_ps  endpoints below_0   group
+   8.0       1         0         register u_receive.u_open.trace_open_ready
+   8.3       2         0         register u_receive.u_open.state[*]
+   9.4       18        0         register u_active_set.entry_valid[*]
+   10.9      1         0         register u_send.u_tx_port.pe_tx_valid
+   11.1      26        0         register u_active_set.entry_pending[*]
+   11.3      47        0         port pe_tx_data
+   12.4      975       0         register u_active_set.g_entry[*].word[*]
+
+The open control's flow id reaches its state through the shared open lookup (``u_open.flow[0]``, 934 ps), and the
+broadcast key reaches the entries' flags and words through a buffer tree of about 210 ps
+(``u_receive.as_op_key[2]`` to ``g_entry[41].word[26]``, 928 ps); ``pe_tx_ready`` reaches ``pe_tx_valid`` through
+its gate with 10.9 ps to spare.
