@@ -159,3 +159,40 @@ The open control's flow id reaches its state through the shared open lookup (``u
 broadcast key reaches the entries' flags and words through a buffer tree of about 210 ps
 (``u_receive.as_op_key[2]`` to ``g_entry[41].word[26]``, 928 ps); ``pe_tx_ready`` reaches ``pe_tx_valid`` through
 its gate with 10.9 ps to spare.
+
+Round 2
+-------
+
+The flow, key and offset of each active-set operation are registered in four copies in the receive side, one for
+each group of 11 entries, and ``flow/synth.tcl`` keeps registers that the RTL marks keep apart, so that synthesis
+does not merge the copies (the netlist holds 168 copy flops, four times 42 bits). The frozen, ECO and metal-only
+netlists drawn with that synthesis script equal their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Round 1
+     - Round 2
+   * - Synthesized standard cells
+     - 50,007
+     - 50,212
+   * - WNS, TNS after repair (ps)
+     - +8.0, 0
+     - +6.7, 0
+   * - Placed cells, cell area (um2)
+     - 56,324, 7,451.6
+     - 56,662, 7,480.2
+   * - SLVT
+     - 9.7%
+     - 5.6%
+   * - Broadcast to the entry words, worst (ps), endpoints within 50 ps
+     - +12.4, 975
+     - +28.0, 264
+   * - Broadcast to ``entry_valid`` (ps)
+     - +9.4
+     - +19.4
+
+Round 2 was placed at 6 threads in a clone of the project (``make fast-place``). Its worst endpoints are the
+grant-and-sent macros' write data, from ``u_receive.u_open.flow[0]`` through the compare of the open's flow with
+the received grant in c3 and the pacer's entries, which selects the write's flow and word (+6.7 ps, 903 ps).

@@ -34,3 +34,4 @@ meco-grant-hold,2026-12-26,final,6.3,0.0,0.6,,0,7556.2,51.9,"metal-only change (
 release-1.2,2026-12-26,final,6.3,0.0,0.6,,0,7556.2,51.9,"release 1.2 run of commit 89dd2b0: fresh clone, empty build and home, make signoff THREADS=8 in 294 minutes rebuilt the frozen, ECO and metal-only databases bit for bit, signed all three off (record 23, 24, 24 equal), own checks and views passed; signoff run --release SIGNOFF PASS on all three (figures of the ECO and metal-only; frozen setup +16.8 ps, hold +7.0 ps, 7,517.7 um2)"
 fast-trial,2026-12-27,9_detail_place,-15.1,-18.7,12.1,,,7383.8,52.2,"1 GHz grade trial: twice-patched RTL unchanged (same netlist as the metal-only level), tgen floorplan; worst pe_rx_data[63] to the receive port register -15.1 ps, macro ce_in through the open lookup +2.1 ps, broadcast +24.6 ps; SLVT 10.4%"
 fast-round1,2026-12-27,9_detail_place,8.0,0.0,12.1,,,7451.6,52.3,"1 GHz grade round 1: receive port kind bit and handshake registered at their pins, macro enables without the open lookup; worst the open control state +8.0 ps and the broadcast +9.4 ps; SLVT 9.7%"
+fast-round2,2026-12-27,9_detail_place,6.7,0.0,,,,7480.2,52.4,"1 GHz grade round 2: broadcast flow, key and offset in four kept copies; broadcast worst +28.0 ps (round 1 +12.4); worst the open compare to the grant macros write data +6.7 ps; SLVT 5.6%; placed at 6 threads in a clone"
