@@ -154,7 +154,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # pass towards it: an early gate gets a delay buffer of the tree's kind (about 15 ps at SS) in front of its clock pin,
 # and a late gate joins the input net of the buffer that drives it, but only where that net's driver sits within 20 um,
 # because a gate hung on a distant upstream net loads it with wire and arrives no earlier
-set balance_tolerance 40.0
+# at 1 GHz the register spread may be 100 ps and the south port registers have 200 ps inside the block, so the
+# grade's gate branches come within 15 ps of the free registers
+set balance_tolerance [expr {$level eq "tgen_fast" ? 15.0 : 40.0}]
 set balance_reach [ord::microns_to_dbu 20.0]
 proc register_loads {net} {
   set loads {}
