@@ -104,9 +104,11 @@ $(BUILD)/11_global_route.inputs: $(BUILD)/10_cts.odb flow/global_route.tcl $(HOL
 $(BUILD)/11_global_route.odb: $(BUILD)/11_global_route.inputs
 	$(call run,11_global_route,$(OPENROAD) flow/global_route.tcl)
 
+# a detailed route of a whole database takes 26 to 28 GB, so the routes of the levels take turns on one lock
+ROUTE_LOCK ?= /tmp/tgen-detailed-route.lock
 $(BUILD)/12_route.inputs: $(BUILD)/11_global_route.odb flow/route.tcl $(ROUTE_COMMON)
 $(BUILD)/12_route.odb: $(BUILD)/12_route.inputs
-	$(call run,12_route,$(OPENROAD) flow/route.tcl)
+	$(call run,12_route,flock $(ROUTE_LOCK) $(OPENROAD) flow/route.tcl)
 
 # slew and hold misses of the extracted wires, mended in place on the routed database
 $(BUILD)/12_repair.inputs: $(BUILD)/12_route.odb flow/route_repair.tcl $(ROUTE_COMMON)
@@ -135,7 +137,7 @@ layout-picture: $(BUILD)/9_detail_place.odb
 	  -rd png_file=doc/layout_placed.png)
 
 clean-flow:
-	rm -rf $(BUILD) $(ECO) $(MECO)
+	rm -rf $(BUILD) $(ECO) $(MECO) $(FAST)
 
 # The README's test command: the locked limits, design.json, every bench run on the RTL, coverage and the mutants.
 .PHONY: test early check-floorplan-test ci
@@ -219,15 +221,22 @@ eco-checks:
 
 # The full run removes the flow's checkpoints, builds the frozen database to GDS, the ECO on it and the metal-only
 # change on the ECO, then runs the command on the three configurations, every own check on the three databases and
-# the hand-off views of all three. All of them run, and the target fails if any of them failed. The command compares
+# the hand-off views of all three (signoff-850), and then does the same for the 1 GHz grade (signoff-fast). All of them run, and the target fails if any of them failed. The command compares
 # the run's figures with runs/signoff.csv (the record check); it does not rewrite them. Once the databases are built,
 # the three sign-off runs go side by side in the background with SIGNOFF_JOBS jobs each (their output in
 # build/signoff/*.log, shown when they end) while the own checks and the views run one after another: these only read
 # the finished databases, the sign-off runs write only under their --out folders, and only one make works on the
 # build folder at a time.
 SIGNOFF_JOBS ?= 4
+.PHONY: signoff-850 signoff-fast
 signoff:
 	$(MAKE) clean-flow
+	@status=0; \
+	$(MAKE) signoff-850 || status=1; \
+	$(MAKE) signoff-fast || status=1; \
+	exit $$status
+
+signoff-850:
 	$(MAKE) gds
 	$(MAKE) eco-gds
 	$(MAKE) meco-gds
@@ -244,6 +253,19 @@ signoff:
 	wait $$meco || status=1; cat build/signoff/meco.log; \
 	exit $$status
 
+# The 1 GHz grade after the three: its [frozen] start is the frozen database, which is built first if it is missing
+# (a second session at the same commit starts here), then the grade from RTL to GDS, its sign-off, own checks and views.
+signoff-fast:
+	$(MAKE) gds
+	$(MAKE) fast-gds
+	@mkdir -p build/signoff; status=0; \
+	signoff run signoff/tgen_fast.toml -j $(SIGNOFF_JOBS) --out build/signoff/fast > build/signoff/fast.log 2>&1 & fast=$$!; \
+	for target in fast-checks fast-views; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	wait $$fast || status=1; cat build/signoff/fast.log; \
+	exit $$status
+
 # the committed list of spare cells, from the frozen database
 .PHONY: spare-list
 spare-list: $(BUILD)/final.odb
@@ -255,6 +277,7 @@ record:
 	signoff run signoff/tgen.toml --record -j $(THREADS) --out build/signoff/record
 	signoff run signoff/tgen_eco.toml --record -j $(THREADS) --out build/signoff/record_eco
 	signoff run signoff/tgen_meco.toml --record -j $(THREADS) --out build/signoff/record_meco
+	signoff run signoff/tgen_fast.toml --record -j $(THREADS) --out build/signoff/record_fast
 
 # copy_sources NAME,FOLDER,PATCHES: rtl/, tb/, model/ and design.json copied into FOLDER/src and PATCHES applied in
 # order, each exactly and without fuzz; a patch that does not apply stops the build. The copy's design.json names the
@@ -358,12 +381,12 @@ $(ECO)/eco_3_route.odb: $(ECO)/eco_3_route.inputs
 .PHONY: eco-route-attempt eco-route-fix
 eco-route-attempt: private LOGS := $(ECO)/logs
 eco-route-attempt:
-	$(call run,eco_3_route,$(OPENROAD) flow/eco_route.tcl)
+	$(call run,eco_3_route,flock $(ROUTE_LOCK) $(OPENROAD) flow/eco_route.tcl)
 
 eco-route-fix: private LOGS := $(ECO)/logs
 eco-route-fix:
 	$(call run,eco_3_route_fix$(ECO_FIX_ROUND),env ECO_FIX_ROUND=$(ECO_FIX_ROUND) ECO_FIX_HALO_UM=$(ECO_FIX_HALO_UM) \
-	  $(OPENROAD) flow/eco_route_fix.tcl)
+	  flock $(ROUTE_LOCK) $(OPENROAD) flow/eco_route_fix.tcl)
 
 $(ECO)/eco_4_repair.inputs: $(ECO)/eco_3_route.odb flow/eco_extract.tcl flow/eco_repair.tcl eco/hold_swaps.txt $(ECO_COMMON)
 $(ECO)/eco_4_repair.odb: $(ECO)/eco_4_repair.inputs
@@ -597,3 +620,20 @@ fast-early: fast-src
 # the grade's test in CI: the locked limits, design.json, every bench run at 1 GHz, coverage and the mutants
 fast-test: fast-src
 	signoff run signoff/tgen_fast.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/fast-test
+
+# the own checks on the grade's database, with its floorplan, the bounds of its period and its RTL, and its views
+FAST_CHECKS ?= build/checks_fast
+.PHONY: fast-checks fast-views fast-spare-list
+fast-checks: fast-src
+	@status=0; \
+	for target in check-floorplan check-slvt check-clocks scan-shift reset-x; do \
+	  $(FAST_MAKE) $$target CHECKS=$(FAST_CHECKS) RTL_DIR=$(FAST)/src/rtl || status=1; \
+	done; \
+	exit $$status
+
+fast-views: fast-src
+	$(FAST_MAKE) views
+
+fast-spare-list: fast-src
+	$(FAST_MAKE) $(FAST)/final.odb
+	DATABASE=$(FAST)/final.odb LIST=doc/spare_cells_fast.csv LEVEL=tgen_fast $(OPENROAD) scripts/spare_list.tcl
