@@ -590,10 +590,10 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) LEVEL=tgen_fast RTL=$(FAS
   fast-test
 fast-src: $(FAST)/src/sources.sha256
 
-$(FAST)/src.inputs: $(ECO_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES) $(ECO_SOURCES)
+# CI's two lanes both check this copy, so the list is written under a name of the process's own
+$(FAST)/src.inputs: $(ECO_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES) $(ECO_SOURCES) FORCE
 	@mkdir -p "$$(readlink -m build)" $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(FAST)/src/sources.sha256 $(FAST)/src/rtl.sha256 &: $(FAST)/src.inputs
 	$(call copy_sources,fast-src,$(FAST),$(ECO_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES))
