@@ -55,6 +55,23 @@ Commands
    * - ``make meco-model``
      - the two Murphi models with both model patches applied, and the
        pick-only hold variant that must fail
+   * - ``make fast-src``
+     - the 1 GHz grade ``tgen_fast``: ``eco/*.patch``, ``eco/meco/*.patch``
+       and then ``fast/*.patch`` applied to a copy of the sources in
+       build/tgen_fast/src
+   * - ``make fast-synth``, ``make fast-place``, ``make fast-cts``,
+       ``make fast-global-route``, ``make fast-route``, ``make fast``,
+       ``make fast-gds``
+     - the grade's build from its copy's RTL, by the stage rules of the frozen
+       database run with ``LEVEL=tgen_fast`` in build/tgen_fast, to the
+       netlist, the placed database, the clock tree, the global route, the
+       detailed route, the final database and the GDS
+   * - ``make fast-ci-flow``, ``make fast-early``
+     - the CI flow's checks and ``signoff run --early`` on the grade's placed
+       database
+   * - ``make fast-test``
+     - the locked limits, design.json, every bench run at 1 GHz, coverage and
+       the mutants on the grade's copy
    * - ``make spare-list``
      - doc/spare_cells.csv, every spare cell of the frozen database by cluster,
        role, cell and place
@@ -104,6 +121,19 @@ eco/synth.sha256), after up to ``SYNTH_ATTEMPTS`` = 3 tries. ``SYNTH_PIN=``
 takes the netlist as written, as CI does. The tools ``flock`` and ``setarch``
 (util-linux) are needed for it.
 
+The variable ``LEVEL`` names the level that the stage scripts build, ``tgen``
+(the default) or ``tgen_fast``, and flow/common.tcl refuses any other. It sets
+the build folder (build/LEVEL) and the constraints (constraints/LEVEL_func.sdc,
+LEVEL_shift.sdc and LEVEL_flow.sdc), and flow/cts.tcl takes the tolerance of its
+gate-branch balance from it (40 ps for ``tgen``, 15 ps for ``tgen_fast``). The
+``fast-*`` targets run the stage rules in a second make with ``LEVEL``,
+``BUILD``, the copy's RTL and the grade's constraints set. Their synthesis runs
+in /tmp/tgen-synthesis-fast with a delay target of 1,000 ps, and its netlist is
+pinned in fast/synth.sha256 (``FAST_SYNTH_PIN``) as the others are. The file
+does not exist yet, so the targets run with ``FAST_SYNTH_PIN=``, which takes
+the netlist as drawn. ``make signoff`` does not build the grade, and the grade
+has no views or own-check target yet.
+
 Repository layout
 =================
 
@@ -121,7 +151,9 @@ Repository layout
    * - model/
      - Murphi models of the grant protocol and the update pipeline
    * - constraints/
-     - SDC for the modes ``func`` and ``shift``, and the flow's variant
+     - SDC for the modes ``func`` and ``shift``, and the flow's variant, for
+       each level (``tgen_fast_*.sdc`` set the 1 GHz period and read those of
+       ``tgen``)
    * - flow/
      - Yosys and OpenROAD scripts, one per stage, the ECO stages
        (``eco_*.tcl``), and the checksum of the netlist the frozen database was
@@ -134,6 +166,9 @@ Repository layout
        flavour swaps that mend hold misses found by sign-off (hold_swaps.txt),
        and the checksum of the patched netlist the ECO database was built from
        (synth.sha256)
+   * - fast/
+     - the 1 GHz grade as patches of the RTL and of design.json, applied after
+       the two late changes' patches by ``make fast-src``
    * - scripts/
      - the synthesis wrappers (fixed environment, pinned netlist), the
        floorplan check, the own sign-off checks, the bump feed points, the

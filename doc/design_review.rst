@@ -30,6 +30,24 @@ spare on each database; the spares are created after global placement and
 before scan stitching; and the interface notes that bit 1 of ``CONTROL``,
 which used to ignore writes, now holds grants.
 
+Rows 35 to 39 come from the review of the plan for the 1 GHz grade
+``tgen_fast``, read against the requirements, the released specification, RTL,
+bench, constraints, flow and run records, and the sign-off tool's notes. Its
+lesser points are taken as well:
+
+* flat synthesis merges equal registers, so the broadcast's copies are marked
+  keep, synthesis keeps them apart, and the netlist holds all 168 copy flops,
+* the bench's clock defaults to 1.176 ns, so every run of the grade passes
+  ``+period_ns=1.0``,
+* the synthesis delay target and every ``set_max_delay`` bound follow the
+  period, to meet the locked ``max_delay_ns`` of 1.0,
+* the floorplan check's utilization bound leaves the synthesized scan netlist
+  only about 420 um2 above that of ``tgen`` in the same outline, so the area
+  goal of 8,100 um2 is a final area,
+* the grant, completion and open latencies at the pins would change with added
+  stages. The grade adds none, and the interface specification gives its
+  figures in cycles and in time.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 4 34 8 34 20
@@ -352,3 +370,69 @@ which used to ignore writes, now holds grants.
      - The three databases are signed off and recorded first, and the release
        run of release 1.2 starts early in a session of its own.
      - runs/release-1.2.rst
+   * - 35
+     - The grade's detailed route runs beside the frozen or the ECO route. The
+       routes of release 1.2 peaked at 26.0 GB (frozen) and at 27.7 and
+       28.4 GB (ECO), so two need 54 to 57 GB on a 48 GB machine, and the
+       release run is killed for lack of memory.
+     - serious
+     - Every detailed route of a whole database takes one lock, so the
+       grade's route runs after the ECO route and may run beside the
+       metal-only route (under 10 GB). The release run states its time, and
+       the grade's part may run in a session of its own at the same commit.
+       This is planned. The make flow takes no such lock yet, and
+       ``make signoff`` does not build the grade yet.
+     - the make flow and the release run record of the grade
+   * - 36
+     - With ``trace_done_ready`` low and 4 records queued, the queue still
+       admits a descriptor. Were the receiver's reads one slot later, the
+       descriptors in c1, c3, c5 and c7 and the admitted one could all
+       complete, 5 pushes into the 4 free entries of the 8-entry queue, and a
+       record would overwrite the oldest unsent one. Raising only the
+       threshold lowers ``pe_rx_ready`` at 4 queued records, which the bench
+       counts as guard slots and fails.
+     - serious
+     - Every cycle added between the ``pe_rx_ready`` decision and the push
+       raises the completions in flight, and the queue's depth and room
+       follow (for one slot, 9 entries with 5 in flight). The grade adds no
+       such cycle, so the queue keeps 8 entries and a room of 4.
+     - the bench case ``done_stall`` on the fast copy, with
+       ``trace_done_ready`` held low while completions are in flight
+   * - 37
+     - An uncontended grant takes 8 cycles. Moving the receiver's accesses by
+       a whole slot makes 10, and a compare split from the shift makes 11,
+       which fails the bench and ``bench_max_grant_latency_cycles``.
+     - serious
+     - At most two cycles are added to the grant path in all, with an enable
+       stage counted as two, and compare and shift stay in one cycle, with
+       copies of the broadcast for its fanout. fast/rtl.patch adds none, and
+       the grant latency stays 8 cycles.
+     - ``+test=latency`` on the fast copy at ``+period_ns=1.0`` (8 cycles,
+       bound 10), and ``bench_max_grant_latency_cycles`` in the grade's
+       sign-off
+   * - 38
+     - The set holds keys 3, 7 and 9. A refill places key 5 in one cycle and
+       the receiver places key 6 in the next, whose split compare sees the
+       entries before the shift, so the set becomes 3, 6, 5, 7, 9. With a full
+       set, an open's placement evicts the last entry, and a stale match then
+       removes the flow that moved into it, which is never granted again.
+     - serious
+     - Compare and shift stay in one cycle. fast/rtl.patch registers only the
+       broadcast's flow, key and offset, in four copies, and every entry
+       compares and shifts in the cycle of its operation.
+     - the pipeline model, which the fast copy carries unchanged
+       (``make meco-model``), and the bench's checks of the grant order among
+       the first K on the fast copy
+   * - 39
+     - The plan lowered the ``pe_*`` budget to 680 ps and the ``trace_*``
+       budget to 470 ps on a guess about the chip at 1 GHz. The requirement
+       fixes 765 and 530 ps, and with them only 200 ps stay inside on
+       ``pe_*``, so a ``pe_tx_ready`` path through its gate (about 220 ps)
+       would fail at the chip while sign-off passed.
+     - serious
+     - The grade's locked limits keep 765 ps on ``pe_*`` and 530 ps on
+       ``trace_*``, and its constraints read the budgets from the 850 MHz
+       files. The south port registers and the gate before each valid flop
+       sit at their pins, and the clock tree brings every gate branch within
+       15 ps of the free registers.
+     - sign-off's port budgets on signoff/tgen_fast.toml

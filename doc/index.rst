@@ -7,7 +7,8 @@ hard block that emulates both ends of a receiver-driven RDMA transport for up
 to 1,024 flows on one 800 Gb/s test port. Its documents are these:
 
 * `Specification <spec.html>`_ gives the design, the memory
-  schedule, the pipeline, clocks, resets, test, the floorplan and the budgets.
+  schedule, the pipeline, clocks, resets, test, the floorplan and the budgets,
+  and the speed grade at 1 GHz, ``tgen_fast``.
 * `Interface <interface.html>`_ gives what is seen at the
   ports and registers.
 * `Integration notes <integration.html>`_ give what the

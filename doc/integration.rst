@@ -322,6 +322,63 @@ the ECO database's +6.3 ps of setup at SS and +0.6 ps of hold at FF.
 A driver that writes CONTROL must now write bit 1 as 0 unless it means to hold
 grants; in the earlier databases that bit ignored writes.
 
+The 1 GHz grade
+===============
+
+The speed grade ``tgen_fast`` runs ``clk`` at 1 GHz and has the function of
+the metal-only database (the interface specification's section Speed grade
+tgen_fast). It is built from RTL as a database of its own, with its own spare
+cells, in ``build/tgen_fast`` (``make fast-gds``), and signed off with
+signoff/tgen_fast.toml. It keeps the outline of 244.512 by 164.160 um, every
+pin with its shape, layer and order, and the M8 and M9 grid of the frozen
+database, and its sign-off configuration holds the ports, pins, pin order and
+outline to those of the frozen database (table ``frozen``). Its LEF abstract
+and pin order are therefore those of the 850 MHz databases, and either grade
+drops into the same place in the chip's floorplan, with the same bumps and the
+same routing to the block.
+
+.. list-table:: Clocks of the 1 GHz grade
+   :header-rows: 1
+   :widths: 15 20 25 40
+
+   * - Clock
+     - Frequency
+     - Entry point
+     - Drives
+   * - ``clk``
+     - 1 GHz (1.0 ns)
+     - south edge, centre
+     - every core flop, clock gate and macro clock pin
+   * - ``ring_clk``
+     - 100 MHz (10 ns)
+     - north edge, west end
+     - the ring node
+
+Its constraints are constraints/tgen_fast_func.sdc and
+constraints/tgen_fast_shift.sdc. Each sets the core period to 1,000 ps and reads
+the 850 MHz file of its mode, so the port budgets of `Port budgets`_, the
+uncertainty, the on-chip variation and the driver and load assumptions are those
+of ``tgen``, and every ``set_max_delay`` bound is one core period. Inside the
+block 200 ps remain on ``pe_*`` (376 ps at 850 MHz), so the chip must meet the
+budgets as they stand. The chip must time the grade with the grade's own timing
+model, not with that of an 850 MHz database.
+
+``REUSE_DELAY`` and ``IDLE_TIMEOUT`` count ``clk`` cycles, which are 1.0 ns in
+the grade. The packet engine's delay in cycles is therefore 1.176 times its
+figure at 850 MHz, and a ``REUSE_DELAY`` set near its bound for the 850 MHz
+block must be raised by that ratio. At reset ``REUSE_DELAY`` is 4,096 cycles
+(4.1 us). The resets must be held low for at least 80 ns, as for ``tgen``.
+
+The grid, the bump model and the feed points of `Supply and IR drop`_ apply
+unchanged, and the IR estimate takes 3.53 mW for each 256x128 macro and
+2.35 mW for each other macro, scaled to the clock. The block keeps 3% of drop
+on each rail as its own share.
+
+The grade has eight scan chains with the stitching rules of `Scan`_, but its
+netlist and spare cells are its own, so the chain lengths and a tester's scan
+patterns of the 850 MHz databases do not fit it. The Makefile does not yet write
+the grade's hand-off views.
+
 Hand-off views
 ==============
 

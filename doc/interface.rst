@@ -919,3 +919,68 @@ the bit at 0.
 
 The bit's flop is a spare scan flop of the base and already sits in a scan
 chain, so the chains of the metal-only database are those of the ECO database.
+
+Speed grade tgen_fast
+=====================
+
+The speed grade ``tgen_fast`` runs ``clk`` at 1 GHz (1.0 ns). It has the ports,
+pins, descriptor formats, handshakes, registers, ordering rules, error cases and
+resets of the metal-only database, as this document gives them with the
+sections Late change: per-flow prefix and Metal-only change: grant hold.
+``ring_clk`` stays at 100 MHz. Every figure counted in ``clk`` cycles keeps its
+count, so a figure given in time becomes shorter, and the elapsed cycles of a
+completion record and ``TIMESTAMP`` count cycles of 1.0 ns.
+
+.. list-table:: Throughput and latency of the 1 GHz grade
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Cycles
+     - At 1 GHz
+     - At 850 MHz
+   * - Received descriptors
+     - 1 every 2
+     - 1 every 2.0 ns
+     - 1 every 2.35 ns
+   * - Received descriptors, worst case
+     - 1 every 2.125
+     - 1 every 2.125 ns
+     - 1 every 2.50 ns
+   * - Transmit descriptors
+     - 1 every 2
+     - 1 every 2.0 ns
+     - 1 every 2.35 ns
+   * - Grant latency
+     - 8, at most 10
+     - 8.0 ns, at most 10.0 ns
+     - 9.4 ns, at most 11.8 ns
+   * - Completion record latency
+     - 7
+     - 7.0 ns
+     - 8.2 ns
+   * - Open latency
+     - 17
+     - 17.0 ns
+     - 20.0 ns
+   * - Start-time initialization
+     - 256
+     - 256 ns
+     - 301 ns
+   * - Minimum reset length
+     - 80 ``clk`` and 8 ``ring_clk``
+     - 80 ns
+     - 80 ns (68 ``clk`` cycles)
+   * - ``REUSE_DELAY`` at reset
+     - 4,096
+     - 4.1 us
+     - 4.8 us
+   * - ``IDLE_TIMEOUT`` at reset
+     - 16,384
+     - 16.4 us
+     - 19.3 us
+
+The conditions are those of the throughput and latency table above. The ring
+forwarding delay of 2 ``ring_clk`` cycles does not depend on ``clk``. The ring
+access time of that table is stated for ``clk`` at 850 MHz and is not restated
+for the grade.

@@ -20,7 +20,9 @@ The block is one flat hard block in ASAP7 at 850 MHz with about 50,000 cells
 and 16 SRAM macros. The chip places four instances, one for each test port, and
 chains their register rings. The ports, descriptor formats and registers are
 specified in the interface specification, and the chip team's obligations in the
-integration notes. This document gives the design behind them.
+integration notes. This document gives the design behind them. A speed grade
+at 1 GHz, ``tgen_fast``, has the function, outline and pins of the metal-only
+database and is given in `Speed grade tgen_fast`_.
 
 The block has five units:
 
@@ -1400,3 +1402,197 @@ fail.
        ``trace_done_valid``, ``scan_out`` and ``ring_out_valid`` must be 0 or 1,
        and each data bus known while its valid is high. Data and scan inputs are
        unknown, valid inputs 0. The test removes the reset of the slot phase.
+
+Speed grade tgen_fast
+=====================
+
+``tgen_fast`` is the block's speed grade at 1 GHz. Its function is that of the
+metal-only database, with the per-flow prefix and grant hold, and it is built
+from RTL as a database of its own with its own spare cells. ``ACTIVE_ENTRIES``
+stays 44, because the depth of the active set is part of the function. The
+outline, ports, pins and pin order are those of ``tgen``, so either grade takes
+the same place in the chip. Everything in this specification, with the sections
+Late change: per-flow prefix and Metal-only change: grant hold, applies to the
+grade except what this section states.
+
+At 1 GHz one descriptor every two cycles is 500 million descriptors a second,
+which carries a full 800 Gb/s port down to 200-byte packets. With 256-byte
+packets a full port needs one descriptor every 1,000 / 390.6 = 2.56 cycles, so
+the worst-case rate of 2.125 cycles under the guard slots leaves about 17% to
+spare.
+
+RTL changes
+-----------
+
+The grade's RTL is the twice-patched RTL with fast/rtl.patch applied on top. The
+patch makes four changes for the shorter cycle. None of them moves a cycle at
+the pins or an access of the memory schedule, so the cycle tables, the memory
+schedule and the two Murphi models of the metal-only database hold for the
+grade unchanged.
+
+.. list-table:: Changes of the 1 GHz grade
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Change
+     - Cycle
+     - Why the behaviour is kept
+   * - The kind bit ``pe_rx_data[63]`` is taken into the capture register
+       with the flow id, and the transfer (``pe_rx_valid`` and
+       ``pe_rx_ready``) into a register of its own. ``data_valid`` and
+       ``grant_valid`` are decoded after the two registers.
+     - end of c0, decode in c1
+     - The capture register is clocked in every cycle in which
+       ``pe_rx_ready`` is high, so it holds the kind bit of each transfer, and
+       the decode gives in c1 the values that the registered decode gave. The
+       change is needed because the kind bit's pin and ``pe_rx_valid`` lie
+       about 103 um apart, and no single register reaches both within the
+       200 ps that the port budget leaves inside the block.
+   * - The receiver enables the flow-size, window and start-time macros of its
+       bank whenever it holds a data descriptor (``data_valid``), without
+       waiting for the ``open`` lookup.
+     - c1
+     - The bank-cycle was already reserved by ``data_valid`` alone, whether
+       the flow is open or not, so no open, refill or initialization loses an
+       access. For a closed flow the words are read and then ignored, because
+       the pipeline still takes its decision from the lookup, and nothing is
+       written. During the start-time initialization the initialization's
+       write keeps the start-time macro's address and write enable.
+   * - The flow, key and offset of each active-set operation are registered
+       in four copies, one for each group of 11 entries (entries 0 to 10, 11
+       to 21, 22 to 32 and 33 to 43). The copies are marked keep, and
+       synthesis keeps them apart, which gives 168 flops.
+     - registered at the end of c4, applied at the end of c5
+     - Every copy loads the same value in every cycle, so all 44 entries see
+       one operation, as before. Compare and shift stay in one cycle. The
+       refill and the ``waiting`` flags take their clear from copy 0, and the
+       report of a waiting flow takes copy 3.
+   * - The send side compares the flow of a received grant with the open's
+       flow one cycle early and registers the result. It holds the open's
+       grant-and-sent write while a live grant of that flow is in c3.
+     - end of c2 of the received grant, used in c3
+     - The open's flow holds still from its command to the end of its request
+       to the send side, so the registered result equals the compare made in
+       c3 in every cycle in which the open waits.
+
+The statement of the memory schedule that the receiver touches no memory for a
+descriptor of a closed flow becomes, for the grade, that the receiver writes no
+memory for it.
+
+Latency and the completion queue
+--------------------------------
+
+Since no cycle changes, the grant leaves 8 cycles after its descriptor against
+the limit of 10, a completion record 7 cycles after its descriptor, and an
+open's first data descriptor 17 cycles after the open, as at 850 MHz. At 1 GHz
+these are 8, 7 and 17 ns, against 9.4, 8.2 and 20.0 ns at 850 MHz. The
+interface specification gives the grade's figures at the ports.
+
+No cycle is added between the ``pe_rx_ready`` decision and the push of a record
+at the end of c5. The descriptors in c1, c3 and c5 and the one that the slot
+admits are still the only ones that can push, so the completion queue keeps its
+8 entries and raises ``pe_rx_ready`` only with at least 4 free entries. A later
+change that moves the receiver's accesses must raise both together, to 9
+entries and 5 in flight for one slot, so that ``pe_rx_ready`` still falls at
+the same number of queued records.
+
+Timing budget at 1 GHz
+----------------------
+
+At the slow corner a cycle is 1,000 ps. After 35 ps of setup uncertainty 965 ps
+remain, and with the 5% derate a register-to-register path may have
+965 / 1.05 = 919 ps of underated delay. A path from a macro to a register has
+965 - 240 = 725 ps, and a path from a register to a macro 965 - 55 = 910 ps.
+The port budgets, the uncertainty and the derate are those of ``tgen``, because
+the packet engine and the trace unit do not become faster with the block.
+
+.. list-table:: Time left inside the block at 1 GHz
+   :header-rows: 1
+   :widths: 22 14 28 18 18
+
+   * - Ports
+     - Outside (ps)
+     - Period less outside and uncertainty (ps)
+     - Underated at 5% (ps)
+     - At 850 MHz (ps)
+   * - ``pe_*``
+     - 765
+     - 1,000 - 765 - 35 = 200
+     - 190
+     - 376
+   * - ``trace_*``
+     - 530
+     - 1,000 - 530 - 35 = 435
+     - 414
+     - 611
+   * - ``ring_*``
+     - 4,500
+     - 10,000 - 4,500 - 35 = 5,465
+     - 5,205
+     - 5,465
+
+``pe_tx_ready`` reaches ``pe_tx_valid`` through one gate, a path that the
+850 MHz budget put at about 220 ps. With 200 ps inside the block, the gate and
+the valid flop must sit at the pin, and the flop's clock must arrive near the
+port registers' mean. Every ``set_max_delay`` bound of the constraints is one
+core period, 1,000 ps. Synthesis takes a delay target of 1,000 ps, but its ABC
+script maps for delay whatever the target, so the target does not change the
+netlist.
+
+Floorplan
+---------
+
+The grade keeps the outline, the pins and their order, the M8 and M9 grid and
+the macro places of ``tgen``. The outline and the pins must stay so that the
+grade takes the same place in the chip. The macros may move inside the outline
+where a path calls for it, but the paths that the trial at placement found near
+the limit (the receive port's kind bit, the macro enables through the ``open``
+lookup and the active set's broadcast) were mended in the RTL above, and no
+macro has moved. The run record 1 GHz grade: trial at placement gives the
+endpoints. The IR estimate scales the macro power with the clock, to 3.53 mW for
+each 256x128 macro and 2.35 mW for each other macro, and the bump feed points
+of ``tgen`` apply.
+
+The floorplan check holds the starting utilization at 52% within one point in
+the same core of 38,392 um2, so the synthesized scan netlist with taps may grow
+by about 420 um2 over that of ``tgen``. The cell area after routing must stay
+at most 8,100 um2 (``tgen``: 7,517.7 um2), which leaves the rest to repair and
+hold buffers.
+
+Clocks and port registers
+-------------------------
+
+The clock tree is built as for ``tgen``, with one difference. The gate branches
+are balanced to within 15 ps of the free registers' mean arrival at SS, where
+``tgen`` allows 40 ps, because at 1 GHz the register spread may be only 100 ps
+and the south port registers have 200 ps inside the block. As in ``tgen``, the
+south ports are registered at their pins. The kind bit now has its capture flop
+at its own pin on the east end of the south edge, and the transfer register sits
+beside ``pe_rx_valid``.
+
+The own clock check takes its bounds from the period. The register skew must be
+at most 100 ps, and every port register must lie within 50 ps of the port
+registers' mean arrival, from which the port budgets count.
+
+The minimum reset length stays 80 ns, which is 80 ``clk`` cycles. The
+derivation of `Clocks and resets`_ gives 43 ns for the core reset and 74 ns for
+the ring reset at 1 GHz.
+
+Verification and sign-off
+-------------------------
+
+``make fast-src`` writes the grade's copy of the RTL, the bench, the models and
+design.json into build/tgen_fast/src, with ``eco/*.patch``,
+``eco/meco/*.patch`` and ``fast/*.patch`` applied in that order.
+fast/design.patch sets the clock to 1.0 ns and runs every run of the
+twice-patched bench with ``+period_ns=1.0``. At that period the bench read 2.0
+cycles per received and per transmitted descriptor, a grant latency of 8 cycles
+and an open latency of 17 cycles. The models are those of the metal-only
+database (``make meco-model``).
+
+Sign-off runs at level ``tgen_fast`` against the grade's locked limits, which
+set ``clk`` to 1.0 ns, keep the port budgets and the outline of ``tgen``, and
+add a cell area of at most 8,100 um2 to the bench's throughput and grant
+latency goals. Its table ``frozen`` holds the ports, pins, pin order and outline
+to those of the frozen database. The grade's routed database has not been built yet, so this section
+gives no routed or signed-off figure.
