@@ -86,7 +86,9 @@ proc swap_in_tree {name order} {
   }
   return 0
 }
-set spread_aim [expr {0.1 * [get_property [get_clocks clk] period] - 5.0}]
+# the 1 GHz grade aims 10 ps inside its 100 ps, as its specification asks of the tree as built
+set spread_inside [expr {$level eq "tgen_fast" ? 10.0 : 5.0}]
+set spread_aim [expr {0.1 * [get_property [get_clocks clk] period] - $spread_inside}]
 for {set round 0} {$round < 4} {incr round} {
   set arrivals [clk_register_arrivals]
   set values [dict values $arrivals]
