@@ -281,7 +281,10 @@ report_stage 10_cts_scan
 # land on the setup paths into the macros, and the next stage sees those wires better
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 source flow/hold_margins.tcl
-set_hold_class_margins 10 25 21 17
+# at 1 GHz the south port registers' inputs have 200 ps inside the block, and a port path's extra hold buffers take
+# about twice their fast-corner delay from that at SS, so the grade's port registers get the common margin, and the
+# repair after routing slows their hold buffers where the routed hold falls further
+set_hold_class_margins 10 [expr {$level eq "tgen_fast" ? 10 : 25}] 21 17
 repair_timing -hold -hold_margin 10 -max_utilization 70
 unset_hold_class_margins
 detailed_placement

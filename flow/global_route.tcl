@@ -24,7 +24,8 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 # hold margins by class from this stage's estimate against the routed slack of two databases (runs/hold-margins.rst):
 # 9 ps, 14 ps for port registers, 21 ps after a gate branch crossing, 17 ps for macro inputs
 source flow/hold_margins.tcl
-set_hold_class_margins 9 14 21 17
+# the 1 GHz grade's port registers take the common margin, as at the clock tree stage
+set_hold_class_margins 9 [expr {$level eq "tgen_fast" ? 9 : 14}] 21 17
 repair_timing -hold -hold_margin 9 -max_utilization 70
 unset_hold_class_margins
 global_route -start_incremental

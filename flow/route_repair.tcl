@@ -167,14 +167,24 @@ for {set round 0} {$round < 3} {incr round} {
 # SS is above 50 ps
 set hold_margin 3.0
 set setup_floor 50.0
+set port_setup_floor 15.0
 for {set round 0} {$round < 3} {incr round} {
   set starts {}
+  set port_buffers {}
   foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100 \
                   -endpoint_path_count 1] {
     set start_pin [get_property $path startpoint]
     if {![get_property $start_pin is_port]} {
       set start [get_cells -of_objects $start_pin]
       dict set starts [get_full_name $start] $start
+    } elseif {$level eq "tgen_fast"} {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output" &&
+            [string match hold* [get_name [get_cells -of_objects $pin]]]} {
+          dict set port_buffers [get_full_name $pin] $pin
+        }
+      }
     }
   }
 
@@ -184,6 +194,15 @@ for {set round 0} {$round < 3} {incr round} {
     set setup_paths [find_timing_paths -path_delay max -corner slow -from $start]
     if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] >= $setup_floor} {
       lappend candidates $name
+    }
+  }
+
+  # the 1 GHz grade's input paths have no register to slow and too little setup slack for the floor above, so
+  # their hold buffers move to a slower flavour where the path keeps 15 ps of setup at SS
+  dict for {name pin} $port_buffers {
+    set setup_paths [find_timing_paths -path_delay max -corner slow -through $pin]
+    if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] >= $port_setup_floor} {
+      lappend candidates [get_full_name [get_cells -of_objects $pin]]
     }
   }
   set swapped 0
