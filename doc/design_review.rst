@@ -380,8 +380,10 @@ lesser points are taken as well:
        grade's route runs after the ECO route and may run beside the
        metal-only route (under 10 GB). The release run states its time, and
        the grade's part may run in a session of its own at the same commit.
-       This is planned. The make flow takes no such lock yet, and
-       ``make signoff`` does not build the grade yet.
+       The stage rule of the detailed route and the ECO and metal-only
+       route rules run under ``flock`` on one lock file (``ROUTE_LOCK``),
+       and ``make signoff`` builds and signs off the grade after the three
+       850 MHz databases.
      - the make flow and the release run record of the grade
    * - 36
      - With ``trace_done_ready`` low and 4 records queued, the queue still

@@ -376,8 +376,8 @@ on each rail as its own share.
 
 The grade has eight scan chains with the stitching rules of `Scan`_, but its
 netlist and spare cells are its own, so the chain lengths and a tester's scan
-patterns of the 850 MHz databases do not fit it. The Makefile does not yet write
-the grade's hand-off views.
+patterns of the 850 MHz databases do not fit it. ``make fast-views`` writes the
+grade's hand-off views into build/tgen_fast/views, with the grade's constraints.
 
 Hand-off views
 ==============
