@@ -72,6 +72,10 @@ Commands
    * - ``make fast-test``
      - the locked limits, design.json, every bench run at 1 GHz, coverage and
        the mutants on the grade's copy
+   * - ``make fast-checks``, ``make fast-views``, ``make fast-spare-list``
+     - the own checks on the grade's database (floorplan, SLVT, clocks with the
+       bounds of its period, scan shift, reset-x on its copy), its hand-off
+       views in build/tgen_fast/views, and doc/spare_cells_fast.csv
    * - ``make spare-list``
      - doc/spare_cells.csv, every spare cell of the frozen database by cluster,
        role, cell and place
@@ -82,7 +86,7 @@ Commands
        and corner, pin order. The last target reads the SDC back without the
        sign-off tool's files.
    * - ``make record``
-     - rewrites runs/signoff.csv from whole runs on the three databases. It is run
+     - rewrites runs/signoff.csv from whole runs on the four databases. It is run
        only after a change that moves the figures, with a run record.
    * - ``make eco-checks``, ``make meco-checks``
      - the own checks on the ECO and the metal-only database
@@ -129,10 +133,17 @@ gate-branch balance from it (40 ps for ``tgen``, 15 ps for ``tgen_fast``). The
 ``fast-*`` targets run the stage rules in a second make with ``LEVEL``,
 ``BUILD``, the copy's RTL and the grade's constraints set. Their synthesis runs
 in /tmp/tgen-synthesis-fast with a delay target of 1,000 ps, and its netlist is
-pinned in fast/synth.sha256 (``FAST_SYNTH_PIN``) as the others are. The file
-does not exist yet, so the targets run with ``FAST_SYNTH_PIN=``, which takes
-the netlist as drawn. ``make signoff`` does not build the grade, and the grade
-has no views or own-check target yet.
+pinned in fast/synth.sha256 (``FAST_SYNTH_PIN``) as the others are
+(``FAST_SYNTH_PIN=`` takes the netlist as drawn, as CI does). In the grade,
+flow/cts.tcl also moves the registers at the ``pe_*`` pins to their pins, copies
+a clock gate whose registers lie far apart, moves the tree's buffers to the
+middle of their loads, and lifts a late gate of port registers (doc/spec.rst,
+Speed grade tgen_fast). ``make signoff`` builds and signs off the grade after the
+three 850 MHz databases (``signoff-fast``), with its own checks
+(``make fast-checks``, in build/checks_fast, with the bounds of its period and its
+copy's RTL) and views (``make fast-views``). Every detailed route of a whole
+database runs under ``flock`` on one lock file (``ROUTE_LOCK``, by default
+/tmp/tgen-detailed-route.lock), so that two such routes never run side by side.
 
 Repository layout
 =================

@@ -1562,13 +1562,43 @@ hold buffers.
 Clocks and port registers
 -------------------------
 
-The clock tree is built as for ``tgen``, with one difference. The gate branches
-are balanced to within 15 ps of the free registers' mean arrival at SS, where
-``tgen`` allows 40 ps, because at 1 GHz the register spread may be only 100 ps
-and the south port registers have 200 ps inside the block. As in ``tgen``, the
-south ports are registered at their pins. The kind bit now has its capture flop
-at its own pin on the east end of the south edge, and the transfer register sits
-beside ``pe_rx_valid``.
+The clock tree is built by the builder of ``tgen``, and the grade's clock tree
+step adds five things, because at 1 GHz the register spread may be only 100 ps
+and a ``pe_*`` port path has 200 ps inside the block, of which the on-chip
+variation of the input's reference register and the capture register takes
+about 47 ps at SS (their common clock path earns no credit):
+
+- Every register that a ``pe_*`` pin reaches through buffers and inverters
+  alone moves to its pin with those cells before the tree is built, and the
+  nets that the move stretched are buffered. The wire then lies behind the
+  register, where a whole cycle pays for it. The placer had put the receive
+  port's flow registers 60 um from their pins, next to the logic that reads
+  them, and their input paths spent 100 ps on the wire. The kind bit's capture
+  flop sits at its own pin on the east end of the south edge. The
+  ``pe_tx_valid`` flop sits at its output pin, 105 um from the pin of
+  ``pe_tx_ready``, whose gate before the flop stays where the placer put it;
+  since both sides of that flop have 200 ps inside the block, the flop and its
+  gate belong halfway between the two pins, which this step does not yet do
+  (the run record 1 GHz grade: trial at placement gives the path).
+- A clock gate that clocks a port register and whose registers span more than
+  80 um gets a copy for each group of its registers within 60 um, with the same
+  clock, enable and test enable. The receive port's capture gate clocked the
+  value registers at the south edge, the flow registers in the middle and the
+  transfer time registers at the west edge; its tree's long wires, whose delay
+  barely changes between the corners, clocked the value registers at the mean
+  at SS and 29 ps after the reference at FF.
+- Each buffer of the tree that lies more than 10 um from the middle of its loads
+  and its driver moves there, leaves first. The builder had left buffers up to
+  87 um from their loads, where legalization pushed them off a macro.
+- The gate branches are balanced to within 15 ps of the free registers' mean
+  arrival at SS, where ``tgen`` allows 40 ps.
+- A gate of port registers that is late by more than twice that and beyond the
+  balancing's reach takes its clock from two levels up through a buffer beside
+  it, once. After the scan chains are reordered along the tree, links that cross
+  the block from a port register's output are buffered.
+
+The run record 1 GHz grade: trial at placement gives the trees that led to
+these steps, with the ideas that were tried and dropped.
 
 The own clock check takes its bounds from the period. The register skew must be
 at most 100 ps, and every port register must lie within 50 ps of the port

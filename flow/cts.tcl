@@ -32,6 +32,189 @@ foreach inst [$block getInsts] {
   incr index
 }
 
+# the 1 GHz grade has 200 ps inside the block on pe_* ports, and the placer put registers that capture a pe_* input, or
+# drive a pe_* output, up to 60 um from their pin, next to the logic that reads them; in the round 4 database the
+# receive port's flow registers spent 100 ps of their 200 on that wire. So in the grade, each register that a pe_* pin
+# reaches through buffers and inverters alone, and those buffers and inverters, move to the pin before the tree is
+# built (the wire moves behind the register, where a whole cycle pays for it), and are legalized there
+proc pin_chain {iterm direction depth} {
+  # the cells between a pin's net and the registers that it reaches through buffers and inverters: {cell register}
+  set found {}
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] || [string match DFF* $master]} {
+    return [list [list $inst 1]]
+  }
+  if {$depth > 3 || !([string match BUF* $master] || [string match INV* $master])} {
+    return {}
+  }
+  if {$direction eq "input"} {
+    set next_net [[$inst findITerm Y] getNet]
+    set next_iterms [lmap load [$next_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  } else {
+    set next_net [[$inst findITerm A] getNet]
+    set next_iterms [list [$next_net getFirstOutput]]
+  }
+  foreach next $next_iterms {
+    if {$next eq "NULL"} {
+      continue
+    }
+    set below [pin_chain $next $direction [expr {$depth + 1}]]
+    if {[llength $below]} {
+      lappend found [list $inst 0] {*}$below
+    }
+  }
+  return $found
+}
+if {$level eq "tgen_fast"} {
+  set core_box [$block getCoreArea]
+  set moved_registers 0
+  set moved_cells 0
+  foreach bterm [$block getBTerms] {
+    if {![string match pe_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set starts [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      set direction input
+    } else {
+      set starts [list [$net getFirstOutput]]
+      set direction output
+    }
+    foreach start $starts {
+      if {$start eq "NULL"} {
+        continue
+      }
+      foreach entry [lsort -unique [pin_chain $start $direction 0]] {
+        lassign $entry inst is_register
+        if {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "LOCKED"} {
+          continue
+        }
+        $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] [$core_box yMin]
+        $inst setPlacementStatus PLACED
+        if {$is_register} {
+          incr moved_registers
+        } else {
+          incr moved_cells
+        }
+      }
+    }
+  }
+  puts "pe_* port registers moved to their pins: $moved_registers, with $moved_cells buffers and inverters"
+  # their outputs now cross the block: buffer the nets that the move left over the slew, load and length limits
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+}
+
+# a clock gate whose registers lie far apart gets a tree that spans them, with long wires whose delay barely changes
+# between the corners; in the round 4 tree of the 1 GHz grade the receive port's capture gate at the block's middle
+# clocked the port's value registers at the south edge, its flow registers in the middle and the transfer time
+# registers at the west edge (170 um apart), and the value registers came at the register mean at SS but 7 ps after it
+# at FF, which their 200 ps inside the block cannot carry; so in the grade, a gate whose registers span more than 80
+# um and clocks a port register is cloned, one copy for each group of registers that lies within 60 um, placed at the
+# group's middle, with the same clock, enable and test enable (tgen keeps its gates)
+if {$level eq "tgen_fast"} {
+  set port_set {}
+  set port_inputs [get_ports {pe_* trace_*} -filter "direction == input"]
+  foreach path_end [find_timing_paths -from $port_inputs -group_path_count 10000 -endpoint_path_count 1] {
+    dict set port_set [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]] getName] 1
+  }
+  set port_outputs [get_ports {pe_* trace_*} -filter "direction == output"]
+  foreach path_end [find_timing_paths -to $port_outputs -group_path_count 10000 -endpoint_path_count 1] {
+    dict set port_set [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]] getName] 1
+  }
+  set span_limit [ord::microns_to_dbu 80.0]
+  set group_reach [ord::microns_to_dbu 60.0]
+  set clone_index 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set port_sinks [llength [lmap sink $sinks {
+      expr {[dict exists $port_set [[[lindex $sink 0] getInst] getName]] ? 1 : [continue]}}]]
+    if {[llength $sinks] < 2 || $port_sinks == 0} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+        [tcl::mathfunc::min {*}$ys] <= $span_limit} {
+      continue
+    }
+    # groups grow from the sink farthest from those already taken: each takes the sinks within reach of its seed
+    set groups {}
+    set left $sinks
+    while {[llength $left]} {
+      if {![llength $groups]} {
+        set seed [lindex $left 0]
+      } else {
+        set best -1
+        foreach sink $left {
+          set near [tcl::mathfunc::min {*}[lmap group $groups {
+            expr {abs([lindex $sink 1] - [lindex $group 0]) + abs([lindex $sink 2] - [lindex $group 1])}}]]
+          if {$near > $best} {
+            set best $near
+            set seed $sink
+          }
+        }
+      }
+      set members {}
+      set rest {}
+      foreach sink $left {
+        if {abs([lindex $sink 1] - [lindex $seed 1]) + abs([lindex $sink 2] - [lindex $seed 2]) <= $group_reach} {
+          lappend members $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      lappend groups [list [lindex $seed 1] [lindex $seed 2] $members]
+      set left $rest
+    }
+    if {[llength $groups] < 2} {
+      continue
+    }
+    # the gate keeps the group nearest to it; each other group gets a copy
+    lassign [$inst getLocation] gate_x gate_y
+    set order [lsort -integer -index 0 [lmap group $groups {
+      list [expr {abs([lindex $group 0] - $gate_x) + abs([lindex $group 1] - $gate_y)}] $group}]]
+    foreach entry [lrange $order 1 end] {
+      set members [lindex $entry 1 2]
+      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$clone_index]
+      set copy_net [odb::dbNet_create $block [$gated_net getName]_copy_$clone_index]
+      incr clone_index
+      $copy_net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $members {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $copy_net
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / double([llength $members]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / double([llength $members]))}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      puts [format "gate %s copied as %s for %d registers around %.1f %.1f um" [$inst getName] [$copy getName] \
+        [llength $members] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+  }
+  detailed_placement
+}
+
 # one strong buffer throughout, routed on M4 and above
 # with both corners loaded the builder's dummy loads find no layout (CTS-0118), so it balances without them
 set clock_buffer BUFx12f_ASAP7_75t_L
@@ -64,6 +247,66 @@ dict for {name stand_in} $stand_ins {
   }
   puts "macro $name clocked from [$net getName], beside [$leaf_buffer getName] on [$parent_net getName]"
   incr index
+}
+# the builder leaves some of its buffers far from what they drive, at a branch point of its topology or where
+# legalization pushed them off a macro: in the grade's tree with the port registers at their pins,
+# clkbuf_4_7__f_clk_regs
+# sat 87 um from the middle of its 15 loads, and the registers and grant macros below it came 88 ps after the mean at
+# SS; so in the grade, each buffer of the tree that lies more than 10 um from the middle of its loads and its driver
+# (the driver counted as one load) moves there, leaves first, in three rounds (the macros' own leaf buffers stay
+# beside their macros)
+proc clock_buffer_depth {inst} {
+  set depth 0
+  while {$depth < 40} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      break
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+    incr depth
+  }
+  return $depth
+}
+if {$level eq "tgen_fast"} {
+  set tree_buffers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_buffer && ![string match clkbuf_macro_* [$inst getName]]} {
+      lappend tree_buffers [list $inst [clock_buffer_depth $inst]]
+    }
+  }
+  set tree_buffers [lsort -integer -decreasing -index 1 $tree_buffers]
+  set reach [ord::microns_to_dbu 10.0]
+  for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    foreach entry $tree_buffers {
+      set inst [lindex $entry 0]
+      set xs {}
+      set ys {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      set input_net [[$inst findITerm A] getNet]
+      if {![llength $xs] || $input_net eq "NULL" || [$input_net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      lassign [[$input_net getFirstOutput] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      lassign [$inst getLocation] old_x old_y
+      if {abs($x - $old_x) + abs($y - $old_y) > $reach} {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+        incr moved
+      }
+    }
+    puts "clock buffers moved to the middle of their loads and driver, round $round: $moved"
+    detailed_placement
+  }
 }
 global_connect
 detailed_placement
@@ -191,6 +434,13 @@ proc balance_gate_branches {pass} {
       }
     }
     if {[llength $pins]} {
+      if {$::level eq "tgen_fast"} {
+        foreach name [register_loads [[$inst findITerm GCLK] getNet]] {
+          if {[dict exists $::port_set [file dirname $name]]} {
+            dict set ::port_gates $inst 1
+          }
+        }
+      }
       dict set gates $inst $pins
       foreach pin $pins {
         dict set gated $pin 1
@@ -223,17 +473,46 @@ proc balance_gate_branches {pass} {
         continue
       }
       lassign [$gate getLocation] x y
-      lassign [[[[$input getNet] getFirstOutput] getInst] getLocation] upstream_x upstream_y
-      if {abs($x - $upstream_x) + abs($y - $upstream_y) > $::balance_reach} {
+      set upstream [[[$input getNet] getFirstOutput] getInst]
+      lassign [$upstream getLocation] upstream_x upstream_y
+      if {abs($x - $upstream_x) + abs($y - $upstream_y) <= $::balance_reach} {
+        $clock_pin disconnect
+        $clock_pin connect [$input getNet]
+        set action "moved above [$driver getName]"
+      } elseif {$::level eq "tgen_fast" && [dict exists $::port_gates $gate] && $error > 2 * $::balance_tolerance &&
+                ![string match clkbuf_gate_lift_* [$driver getName]] && [$upstream findITerm A] ne "NULL" &&
+                [[[$upstream findITerm A] getNet] getFirstOutput] ne "NULL"} {
+        # a gate of port registers that is late by more than twice the tolerance and far from its upstream buffer: a
+        # new buffer beside the gate takes its clock from two levels up, so that the gate skips its two drivers for
+        # one buffer, once; the trace open capture gate at the west edge came 50 ps late at SS in the round 4 tree
+        # and could not move otherwise. Lifting every late gate this way (round 5) did not settle: a lift skips
+        # about 50 ps, and gates that share the upstream nets load them, so 220 moves left a spread of 136 ps
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] \
+          clkbuf_gate_lift_$::delay_index]
+        set lift_net [odb::dbNet_create $::block clknet_gate_lift_$::delay_index]
+        incr ::delay_index
+        $lift_net setSigType CLOCK
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[$upstream findITerm A] getNet]
+        [$buffer findITerm Y] connect $lift_net
+        $clock_pin disconnect
+        $clock_pin connect $lift_net
+        set action "lifted above [$driver getName] and [$upstream getName] by [$buffer getName]"
+      } else {
         continue
       }
-      $clock_pin disconnect
-      $clock_pin connect [$input getNet]
-      set action "moved above [$driver getName]"
       if {[llength [$net getITerms]] == 1} {
+        set driver_input [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
         append action ", which drove nothing more and went"
+        if {[llength [$driver_input getITerms]] == 1} {
+          set upstream_name [[[$driver_input getFirstOutput] getInst] getName]
+          odb::dbInst_destroy [[$driver_input getFirstOutput] getInst]
+          odb::dbNet_destroy $driver_input
+          append action ", as did $upstream_name"
+        }
       }
     } else {
       set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] clkbuf_gate_delay_$::delay_index]
@@ -255,6 +534,10 @@ proc balance_gate_branches {pass} {
   return $moves
 }
 set delay_index 0
+set port_gates {}
+if {![info exists port_set]} {
+  set port_set {}
+}
 for {set pass 0} {$pass < 6} {incr pass} {
   if {[balance_gate_branches $pass] == 0} {
     break
@@ -272,6 +555,14 @@ report_stage 10_cts_built
 source flow/scan_reorder.tcl
 reorder_scan_chains
 estimate_parasitics -placement
+# in the grade the port registers sit at their pins, and a scan link from one of them to a flop on its leaf can cross
+# the block on the register's functional output (QN drives both): in the first such tree, u_send.u_tx_port.total[23]
+# drove 33.7 fF with a 428 ps slew and pe_tx_data[71] missed by 210 ps; buffer what the new links left over the limits
+if {$level eq "tgen_fast"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_stage 10_cts_scan
 
 # setup at the slow corner, then hold at the fast corner with margins for the routed wires by class, each the

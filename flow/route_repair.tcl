@@ -2,6 +2,14 @@ source flow/corners.tcl
 read_corners $out/12_route.odb
 read_spef -corner slow $out/12_route.spef
 read_spef -corner fast $out/12_route.spef
+# the port budgets count from the register nearest the mean arrival, which the SDC picks when it is read; read before
+# the wires, it picked at the 1 GHz grade's global route a register 25 ps after the mean at SS, so that every input
+# port path read about 25 ps worse at SS than it would from the mean; the grade reads it again once the routed wires
+# are in (tgen keeps its reading)
+if {$level eq "tgen_fast"} {
+  read_sdc $flow_sdc
+  set_propagated_clock [all_clocks]
+}
 report_stage 12_repair_before
 
 # the last setup, hold and slew misses of the extracted wires are mended by moving cells between threshold flavours,

@@ -196,3 +196,202 @@ netlists drawn with that synthesis script equal their pins.
 Round 2 was placed at 6 threads in a clone of the project (``make fast-place``). Its worst endpoints are the
 grant-and-sent macros' write data, from ``u_receive.u_open.flow[0]`` through the compare of the open's flow with
 the received grant in c3 and the pacer's entries, which selects the write's flow and word (+6.7 ps, 903 ps).
+
+Round 1 through the clock tree and global route
+-----------------------------------------------
+
+Round 1 was taken on through the clock tree and global route at 8 threads (``make fast-global-route``) to see what
+the tree costs at 1 GHz. Before its repair the built tree read -189.2 ps with 2,105 violating endpoints, the worst
+the enables of the clock gates, which sit near the root while the free registers' tree carries five delay buffers
+to match the gated branches:
+
+.. code-block:: text
+
+   u_send.first_cycle (clock arrival 428 ps) -> u_send.u_ready.g_group[2].u_gate.u_cell/ENA (gate clock 233 ps)
+   -185.2 ps, library setup time 81.7 ps with a 124 ps slew at ENA
+
+The setup repair brought that to -9.2 ps. After the hold repair and at global route every miss was an input of the
+receive port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Cell area (um2)
+     - ``clk`` spread at SS (ps)
+   * - Clock tree
+     - -34.5
+     - -795.9
+     - -3.0
+     - 7,893.7
+     - 96.5
+   * - Global route
+     - -35.9
+     - -561.2
+     - +4.1
+     - 7,913.2
+     - 101.8
+
+.. code-block:: text
+
+   pe_rx_data[5] -> u_receive.u_port.flow[5]  -35.9 ps
+     input external delay 765.0 at the reference register's late arrival (425.7 ps)
+     three hold buffers 94.7 ps at SS; capture register clocked at 320.1 ps through the capture gate's branch
+   at FF the same path holds +26.6 ps; without the buffers it would miss by about 18 ps
+
+Two causes add up. The capture registers sit on the gate branch of ``u_receive.u_port.u_capture_gate``, which
+arrives about 50 ps before the free registers' mean at SS and was inside the 40 ps tolerance of the gate balancing.
+And the port class's hold margin (25 ps at the clock tree, 14 ps at global route, derived at 850 MHz) puts three
+hold buffers on each input, which cost twice their fast-corner delay at SS. Internal paths all met. The register
+spread of 96.5 to 101.8 ps misses the grade's aim of 90 ps.
+
+Round 3 tightens the gate balancing to 15 ps for the grade and registers the open's compare with the received grant
+a cycle early (the next worst path). Round 4 also gives the grade's port registers the common hold margin, with the
+repair after routing slowing an input path's hold buffers where its routed hold falls further.
+
+Round 4: the port class's hold margin
+-------------------------------------
+
+Round 4 keeps the round 3 netlist (e7a5f876) and gives the grade's port registers the common hold margin of 10 ps at
+the clock tree and 9 ps at global route (``make fast-global-route``, 8 threads, on a new machine; the netlist drew
+again at the first attempt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Cell area (um2)
+     - ``clk`` spread at SS (ps)
+     - Port registers from the mean (ps)
+   * - Clock tree as built
+     - -163.6
+     - -20,415.0
+     - -110.5
+     - 7,768.3
+     - 93.2
+     - 53.2
+   * - Clock tree
+     - -30.1
+     - -681.3
+     - 0.0
+     - 7,870.0
+     - 93.2
+     - 53.2
+   * - Global route
+     - -32.5
+     - -410.0
+     - -5.8
+     - 7,891.2
+     - 90.4
+     - 55.8
+
+Three faults of the tree showed in its reports:
+
+.. code-block:: text
+
+   u_receive.u_open.flow[1] (clock 464.7 ps late at SS) -> grant macro wd_in[44]   -30.1 ps at the clock tree
+     the trace open capture gate at the west edge is 50 ps after the register mean at SS: its upstream buffers
+     lie 50 um away, beyond the 20 um reach of the gate balancing, which skipped it without a word
+   pe_rx_data[23] -> u_receive.u_port.value[7]   -32.5 ps at global route, hold +6.9 ps at FF
+     four hold buffers 120 ps at SS; the capture register's clock is 8 ps before the reference at SS and 29 ps after
+     it at FF: its last stage has 49 ps of wire at FF, because the receive port's capture gate at the block's middle
+     clocks the value registers at the south edge, the flow registers in the middle and the transfer time registers
+     at the west edge, 170 um apart
+   pe_rx_data[1] -> u_receive.u_port.flow[1]   -22.5 ps at global route
+     the flow register sits 60 um from its pin, next to the logic that reads it: 100 ps of the 200 on the wire
+
+A port path has 200 ps inside the block at SS; the input's reference register and the capture register share
+about half their clock path, which earns no credit for common path, so the on-chip variation of both whole paths
+comes off (about 47 ps at SS and 22 ps at FF), and a hold buffer costs about 2.5 times at SS what it adds at FF.
+
+Round 5: the port registers at their pins and a tree that follows its loads
+-----------------------------------------------------------------------------
+
+Round 5 changes the grade's clock tree step only (flow/cts.tcl, ``LEVEL=tgen_fast``); tgen's stays as it was:
+
+- every register that a ``pe_*`` pin reaches through buffers and inverters alone moves to its pin with those cells
+  before the tree is built (89 registers, 167 buffers and inverters), so that the wire lies behind the register,
+  where a whole cycle pays for it;
+- a clock gate that clocks a port register and whose registers span more than 80 um is copied, one copy for each
+  group within 60 um (the receive port's capture gate: one copy for its 32 transfer time registers at the west edge,
+  one for the kind register at the east end of the south edge);
+- each buffer of the tree that lies more than 10 um from the middle of its loads and its driver moves there, leaves
+  first, in three rounds (238, 53 and 41 buffers moved); the builder had left clkbuf_4_7__f_clk_regs 87 um from its
+  15 loads, and the registers and grant macros below it came 88 ps after the mean;
+- a gate of port registers that is more than twice the tolerance late and beyond the balancing's reach gets a buffer
+  beside it fed from two levels up, once.
+
+Two further ideas were tried on the way and dropped, each judged at the tree as built:
+
+- a buffer at the clock pin, which took 41 ps off the mean insertion at SS but left the registers of the root's
+  second branch 88 ps late (spread 112.5 ps);
+- the lift above for every late gate: a lift skips about 50 ps and the gates share the upstream nets, so 220 moves
+  in six passes did not settle (spread 136.5 ps).
+
+After the reordering of the scan chains along the tree, a link from a register at its pin to a flop on its leaf can
+cross the block on the register's functional output, since QN drives both: in the first such tree
+``u_send.u_tx_port.total[23]`` drove 33.7 fF with a 428 ps slew and ``pe_tx_data[71]`` missed by 210 ps, which the
+setup repair did not mend in 25 minutes. The grade's step now buffers what the new links leave over the slew and load
+limits (``repair_design``) before the repair.
+
+Round 5 through global route (commit of this record, 8 threads, ``LEVEL=tgen_fast``; the clock tree step's figures
+from ``make fast-global-route``, the global route run by hand on its database with the same script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Cell area (um2)
+     - ``clk`` spread at SS, FF (ps)
+     - Port registers from the mean at SS (ps)
+   * - Clock tree as built
+     - -145.4
+     - -13,336.3
+     - -70.7
+     - 7,742.9
+     - 60.4, 40.8
+     - 20.4
+   * - Clock tree
+     - -56.9
+     - -718.6
+     - +10.2
+     - 7,819.3
+     - 60.4, 40.8
+     - 20.4
+   * - Global route
+     - -61.0
+     - -487.8
+     - +7.5
+     - 7,829.5
+     - 68.8, 49.0
+     - 23.2
+
+The spread as built is 60.4 ps at SS (round 4: 93.2), 29.6 ps inside the aim of 90 ps, and every port register lies
+within 23.2 ps of the mean (round 4: 55.8). The misses at global route are all port paths:
+
+.. code-block:: text
+
+   pe_tx_ready -> (AO21) -> u_send.u_tx_port.pe_tx_valid    -61.0 ps
+     the valid flop sits at its output pin, 105 um from pe_tx_ready's pin, and its gate near the input
+   pe_rx_data[23] -> u_receive.u_port.value[7]               -27.3 ps, then the flow registers -19.9 to -15.9 ps
+
+Two causes. The valid flop and its gate belong halfway between their two pins, since both of its sides have 200 ps
+inside the block. Tried on the same placement (the step moves the flop and its gate halfway between the pins before
+the tree), the clock tree's setup repair ended at +4.8 ps with no miss, where round 5 ended at -56.9 ps; it was not
+carried on to global route, since the detailed route of round 5 had started. And the SDC picks the reference register
+of the port budgets when it is read, before the stage's wires are estimated: at global route it picked
+``u_receive.u_open_vector.g_group[0].group_flags[0]``, 25 ps after the mean at SS. Read again once the global route's
+wires are in, the same database reads -44.9 ps (``pe_tx_valid``), -11.1 ps (``value[7]``) and under 4 ps on the flow
+registers, hold +4.6 ps at FF. The repair after the detailed route reads the SDC again for the grade once the routed
+wires are in.
+
+Round 5 goes on to the detailed route (12_route) at 8 threads.

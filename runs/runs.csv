@@ -35,3 +35,6 @@ release-1.2,2026-12-26,final,6.3,0.0,0.6,,0,7556.2,51.9,"release 1.2 run of comm
 fast-trial,2026-12-27,9_detail_place,-15.1,-18.7,12.1,,,7383.8,52.2,"1 GHz grade trial: twice-patched RTL unchanged (same netlist as the metal-only level), tgen floorplan; worst pe_rx_data[63] to the receive port register -15.1 ps, macro ce_in through the open lookup +2.1 ps, broadcast +24.6 ps; SLVT 10.4%"
 fast-round1,2026-12-27,9_detail_place,8.0,0.0,12.1,,,7451.6,52.3,"1 GHz grade round 1: receive port kind bit and handshake registered at their pins, macro enables without the open lookup; worst the open control state +8.0 ps and the broadcast +9.4 ps; SLVT 9.7%"
 fast-round2,2026-12-27,9_detail_place,6.7,0.0,,,,7480.2,52.4,"1 GHz grade round 2: broadcast flow, key and offset in four kept copies; broadcast worst +28.0 ps (round 1 +12.4); worst the open compare to the grant macros write data +6.7 ps; SLVT 5.6%; placed at 6 threads in a clone"
+fast-round1-grt,2026-12-27,11_global_route,-35.9,-561.2,4.1,,,7913.2,,"1 GHz grade round 1 through global route: every miss a receive port input (capture gate branch 50 ps early, three hold buffers per input from the 850 MHz port margin); clk spread 101.8 ps at SS"
+fast-round4-grt,2026-12-27,11_global_route,-32.5,-410.0,-5.8,,,7891.2,,"1 GHz grade round 4 (port registers at the common hold margin) through global route: clk spread 90.4 ps at SS, trace open capture gate 50 ps late and out of the balancing's reach; value registers clocked 29 ps after the reference at FF through the capture gate's 170 um tree; flow registers 60 um from their pins"
+fast-round5-grt,2026-12-27,11_global_route,-61.0,-487.8,7.5,,,7829.5,,"1 GHz grade round 5 through global route: pe_* port registers at their pins, the receive capture gate copied per register group, tree buffers at the middle of their loads; clk spread 60.4 ps at SS as built, port registers within 23.2 ps of the mean; misses pe_tx_ready to pe_tx_valid (flop at its output pin) and pe_rx inputs, -44.9 and -11.1 ps with the SDC read again after the wires"
