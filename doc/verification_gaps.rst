@@ -74,3 +74,11 @@ Other gaps
 * The bound on an open's wait in the case ``open_wait`` takes its 17 cycles of
   uncontended latency from the bench, since the specification gives no figure
   for it. The waits of 16 slots and a guard slot come from the specification.
+* The bound of 12 + 2K cycles on the grant of a lost flow that is placed again
+  is the bench's own allowance for contention at ``pe_tx``, because the
+  specification gives only the uncontended grant latency of 8 cycles. The
+  grade's copy of the bench counts it from the flow's first accepted data
+  descriptor. The bench of ``tgen`` and of the late changes counts it from the
+  flow's first descriptor of either kind, and a held grant to the flow's sender
+  that arrives first adds the cycles until the data descriptor, so a seed can
+  fail there without a fault of the design.
