@@ -77,10 +77,50 @@ idle test, bank 0's window macro enable stuck at 1, bank 2's ``rx_start_here`` s
 ``writeback_closing`` stuck at 0, and ``c3_valid`` stuck at 1 inside the receive pipeline's ``query_busy``. They are
 open: none has a bench check yet that observes it.
 
+The lost-packet case's re-placement bound
+----------------------------------------
+
+A sweep of ``+test=cases`` over seeds 1 to 30 at both periods (60 runs, after the change above) failed the
+lost-packet case's re-placement check on seeds 9, 11 and 12 at 1.176 ns and 3, 12, 15 and 23 at 1.0 ns, with and
+without fast/rtl.patch, for example seed 9 at 1.176 ns: "lost flow 306: granted 21 cycles after its packet placed it
+again" against the bench's bound of 12 + 2k cycles. The cause is in the bench. The case timed the new grant from the
+flow's first received descriptor of any kind, but while a lost flow is held the bench also holds the grants to its
+sender, and one of those may arrive first; a grant does not place a flow, only an accepted data packet does (section
+Active set). In that run the held grant arrived at cycle 157200, the first data descriptor transferred at 157212,
+the flow was placed at the end of its c5 (157217), picked at 157218, and its grant left on ``pe_tx_valid`` at 157221
+after one cycle behind a data packet of the flow: 9 cycles from the placing packet, the specified 8 and one of
+contention. In every failing run a grant came first and data 4 to 12 cycles later; counted from the data descriptor
+the grants took 8 to 13 cycles.
+
+fast/tb.patch now times the new grant from the flow's first accepted data descriptor after the hold (the model's
+remaining count falls), keeps the bound of 12 + 2k, and fails a grant sooner than the 8-cycle grant latency after
+that packet. All 60 runs pass. The bound of 12 + 2k is the bench's own allowance for contention at ``pe_tx``; the
+specification gives only the grant latency of 8 cycles without contention (doc/verification_gaps.rst). The locked
+bench of the 850 MHz levels still times from the first descriptor of either kind.
+
+The grade's bench, coverage and mutants after this change (``signoff run signoff/tgen_fast.toml --only
+bench,coverage,mutants`` at 2 threads): bench 12 of 12 runs (16 items), coverage 99.40% of lines (989 of 995) and
+98.88% of branches (443 of 448), mutants 28 of 30 and 17 of 20 caught, the same five alive. Of those five, by
+reading the RTL (no proof ran to the end at this size):
+
+- the ``entry_age`` bit of entry 40 is read only by the idle removal's match, and an idle removal names a flow
+  from the first 8 entries, which moves at most one place a cycle before the removal applies, so the bit is
+  equivalent there;
+- bank 0's window macro enable stuck at 1 changes only one write in the first reset cycle, which the flow's next
+  open overwrites, and reads while c3 holds no valid descriptor, so it is equivalent at the pins;
+- bank 2's ``rx_start_here`` stuck at 0 drops the completion-time write, so a reopened flow of bank 2 passes its
+  reuse check against its old open time; the ``findings`` case's immediate reopen should catch it and does not, for
+  a reason not yet found;
+- the pacer's ``writeback_closing`` stuck at 0 would send data for a closed flow, which needs a flow to complete
+  while its sender is in a burst with granted packets left; the bench avoids that case;
+- ``c3_valid`` stuck at 1 in ``query_busy`` makes a refill skip a waiting flow whose id matches the last
+  descriptor's, which shows only while the receive port is quiet with a full set of fully granted flows.
+
 Open
 ----
 
-- With ``+seed=8`` at 1.176 ns the lost-packet case's re-placement check fails ("lost flow 53: granted 17 cycles
-  after its packet placed it again", bound 12 + 2k), with and without fast/rtl.patch. Sign-off runs seed 1 only.
-  The failure is not yet traced to the design or to the bench's bound.
-- The five surviving mutants above.
+- Three surviving mutants (bank 2's ``rx_start_here``, the pacer's ``writeback_closing``, ``c3_valid`` in
+  ``query_busy``) have no bench check that kills them yet; two more are equivalent by the reading above.
+- The bound of 12 + 2k cycles is not derived in the specification, so it is not shown never to be too tight when
+  a flow ahead takes several ``pe_tx`` slots.
+- The locked bench keeps both timing flaws of the lost-packet cases for the 850 MHz levels.
