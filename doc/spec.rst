@@ -1553,6 +1553,13 @@ endpoints. The IR estimate scales the macro power with the clock, to 3.53 mW for
 each 256x128 macro and 2.35 mW for each other macro, and the bump feed points
 of ``tgen`` apply.
 
+The spare plan of ``tgen`` applies (doc/spare_cells.rst): a cluster at the
+cell-area centroid of each 26 um tile that holds at least 1 um2 of cells. In the
+grade's placement a lone output buffer at the north-east corner lay 54 um from
+the nearest cluster, so a tile under that bound also takes a cluster where one
+of its cells lies more than 25 um from every other cluster; the floorplan
+check's bound of 28 um is that of ``tgen``.
+
 The floorplan check holds the starting utilization at 52% within one point in
 the same core of 38,392 um2, so the synthesized scan netlist with taps may grow
 by about 420 um2 over that of ``tgen``. The cell area after routing must stay
@@ -1575,11 +1582,12 @@ about 47 ps at SS (their common clock path earns no credit):
   port's flow registers 60 um from their pins, next to the logic that reads
   them, and their input paths spent 100 ps on the wire. The kind bit's capture
   flop sits at its own pin on the east end of the south edge. The
-  ``pe_tx_valid`` flop sits at its output pin, 105 um from the pin of
-  ``pe_tx_ready``, whose gate before the flop stays where the placer put it;
-  since both sides of that flop have 200 ps inside the block, the flop and its
-  gate belong halfway between the two pins, which this step does not yet do
-  (the run record 1 GHz grade: trial at placement gives the path).
+  ``pe_tx_valid`` flop drives its output pin and takes ``pe_tx_ready`` through
+  one gate, and the two pins lie 105 um apart; since both sides of the flop
+  have 200 ps inside the block, the flop and that gate sit halfway between the
+  two pins. ``trace_done_valid`` has 435 ps inside the block on each side,
+  and its path from ``trace_done_ready`` kept 271 ps at placement, so the step
+  leaves its flop and gate where the placer put them.
 - A clock gate that clocks a port register and whose registers span more than
   80 um gets a copy for each group of its registers within 60 um, with the same
   clock, enable and test enable. The receive port's capture gate clocked the

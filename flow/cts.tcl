@@ -70,6 +70,7 @@ if {$level eq "tgen_fast"} {
   set core_box [$block getCoreArea]
   set moved_registers 0
   set moved_cells 0
+  set output_registers {}
   foreach bterm [$block getBTerms] {
     if {![string match pe_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
       continue
@@ -97,6 +98,9 @@ if {$level eq "tgen_fast"} {
         $inst setPlacementStatus PLACED
         if {$is_register} {
           incr moved_registers
+          if {$direction eq "output"} {
+            dict set output_registers $inst $pin_x
+          }
         } else {
           incr moved_cells
         }
@@ -104,6 +108,52 @@ if {$level eq "tgen_fast"} {
     }
   }
   puts "pe_* port registers moved to their pins: $moved_registers, with $moved_cells buffers and inverters"
+  # a register that drives a pe_* output and takes a pe_* input through one gate (pe_tx_valid, whose gate takes
+  # pe_tx_ready) has 200 ps inside the block on both sides, and its two pins lie 105 um apart; at its output pin the
+  # input side missed by 57 ps in the first such tree, so the register and its gate sit halfway between the pins
+  dict for {inst output_x} $output_registers {
+    set d_net [[$inst findITerm D] getNet]
+    if {$d_net eq "NULL" || [$d_net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set gate [[$d_net getFirstOutput] getInst]
+    set gate_master [[$gate getMaster] getName]
+    if {[string match BUF* $gate_master] || [string match INV* $gate_master] || [string match SDF* $gate_master]} {
+      continue
+    }
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 4} {incr depth} {
+        set port ""
+        foreach bterm [$net getBTerms] {
+          if {[string match pe_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+            set port $bterm
+          }
+        }
+        if {$port ne "" || [$net getFirstOutput] eq "NULL"} {
+          break
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {!([string match BUF* [[$driver getMaster] getName]] || [string match INV* [[$driver getMaster] getName]])} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$port eq ""} {
+        continue
+      }
+      set box [$port getBBox]
+      set x [expr {(([$box xMin] + [$box xMax]) / 2 + $output_x) / 2}]
+      foreach cell [list $inst $gate] {
+        $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [$core_box yMin]
+      }
+      puts "[$inst getName] and its gate [$gate getName] halfway between their output pin and [$port getName]"
+      break
+    }
+  }
   # their outputs now cross the block: buffer the nets that the move left over the slew, load and length limits
   detailed_placement
   estimate_parasitics -placement

@@ -34,6 +34,7 @@ proc create_spare_cells {} {
 
   # standard-cell area by tile, and its centroid
   set tiles {}
+  set points {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE" || [string match TAPCELL* [$master getName]]} {
@@ -44,6 +45,7 @@ proc create_spare_cells {} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set key [expr {($x - [$core xMin]) / $pitch}],[expr {($y - [$core yMin]) / $pitch}]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    lappend points [list $x $y $key]
     if {![dict exists $tiles $key]} {
       dict set tiles $key {0.0 0.0 0.0}
     }
@@ -52,13 +54,37 @@ proc create_spare_cells {} {
   }
 
   set tile_area [expr {[ord::microns_to_dbu 1.0] ** 2 * $::spare_tile_area}]
+
+  # a tile under the area bound gets a cluster too where one of its cells lies more than 25 um from every other
+  # cluster: in the 1 GHz grade's placement the buffer of ring_out_data[4] at the north-east corner lay 54.3 um from
+  # the nearest (the floorplan check allows 28 um); tgen keeps its plan
+  set lone_tiles {}
+  if {$::level eq "tgen_fast"} {
+    set centres {}
+    dict for {key value} $tiles {
+      lassign $value total sum_x sum_y
+      if {$total >= $tile_area} {
+        lappend centres [list [expr {$sum_x / $total}] [expr {$sum_y / $total}]]
+      }
+    }
+    set reach [ord::microns_to_dbu 25.0]
+    foreach point $points {
+      lassign $point x y key
+      set near [tcl::mathfunc::min {*}[lmap centre $centres {
+        expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}}]]
+      if {$near > $reach} {
+        dict set lone_tiles $key 1
+      }
+    }
+    puts "spare tiles under the area bound taken for cells beyond 25 um: [lsort [dict keys $lone_tiles]]"
+  }
   set scan_enable [$block findNet scan_en]
   set clock [$block findNet clk]
   set row_height [ord::microns_to_dbu 0.27]
   set index 0
   foreach key [lsort -dictionary [dict keys $tiles]] {
     lassign [dict get $tiles $key] total sum_x sum_y
-    if {$total < $tile_area} {
+    if {$total < $tile_area && ![dict exists $lone_tiles $key]} {
       continue
     }
     set x0 [expr {round($sum_x / $total)}]

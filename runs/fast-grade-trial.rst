@@ -395,3 +395,17 @@ registers, hold +4.6 ps at FF. The repair after the detailed route reads the SDC
 wires are in.
 
 Round 5 goes on to the detailed route (12_route) at 8 threads.
+
+Round 6: the flow for the next build
+------------------------------------
+
+Two changes follow from round 5, both of the grade alone, and the round 5 database (detailed route started from
+commit 78aca2e) is not built with them:
+
+- the clock tree step moves the ``pe_tx_valid`` flop and its gate halfway between ``pe_tx_valid`` and
+  ``pe_tx_ready`` (tried on the round 5 placement: setup repair at the clock tree ended at +4.8 ps, no miss);
+- the spare plan takes a cluster in a tile under its area bound where one of the tile's cells lies more than 25 um
+  from every other cluster. On the grade's placement the buffer of ``ring_out_data[4]`` at the north-east corner lay
+  54.3 um from the nearest cluster and the floorplan check (28 um) failed in CI's flow of the grade; with the change
+  four more tiles take a cluster (52 in all, 80.36 um2 of spares) and the farthest cell lies 24.0 um from one
+  (``make fast-ci-flow`` at 4 threads in a clone).
