@@ -620,6 +620,13 @@ report_stage 10_cts_scan
 # (runs/hold-margins.rst): 10 ps, 25 ps for port registers, 21 ps for the first flop after a gate branch crossing
 # macro inputs get the global-route stage's 17 ps and not their 26.5 ps here, because hold buffers on estimated wires
 # land on the setup paths into the macros, and the next stage sees those wires better
+# the grade's port budgets count from the register nearest the mean arrival: picked again with the tree final and its
+# wires estimated (see global_route.tcl); tgen keeps its reading
+if {$level eq "tgen_fast"} {
+  read_sdc $flow_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 source flow/hold_margins.tcl
 # at 1 GHz the south port registers' inputs have 200 ps inside the block, and a port path's extra hold buffers take

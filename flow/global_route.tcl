@@ -14,6 +14,14 @@ set_global_routing_layer_adjustment M4-M7 0.20
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/11_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# the grade's port budgets count from the register nearest the mean arrival, which the SDC picks when it is read: read
+# again with the routed wires in, so that the repair counts from the register that sign-off's mean would pick (read
+# before them, it picked in round 5 a register 25 ps after the mean at SS); tgen keeps its reading
+if {$level eq "tgen_fast"} {
+  read_sdc $flow_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
 report_stage 11_global_route_first
 
 # repair with the routed wires, then route again what placement moved
