@@ -124,3 +124,33 @@ Open
 - The bound of 12 + 2k cycles is not derived in the specification, so it is not shown never to be too tight when
   a flow ahead takes several ``pe_tx`` slots.
 - The locked bench keeps both timing flaws of the lost-packet cases for the 850 MHz levels.
+
+Checks for three survivors
+--------------------------
+
+The ``findings`` case missed bank 2's ``rx_start_here`` because its reopen never took place. It queued the first
+open and then waited for the flow to complete, but the wait ended at once, since the model still showed the flow
+closed from its earlier use (or never opened). The reopen was queued behind its own first open and dropped as an
+open of an open flow, and ``closed_at`` was the earlier use's completion. fast/tb.patch now waits for the first open
+to transfer and for the 16-cycle completion window before the reopen, so the reopen is immediate, and the model
+fails the mutant's first data packet as sent before its open could take effect. The locked bench keeps the defect.
+
+Three cases are added to ``+test=cases``, so the grade keeps twelve runs. ``reopen_long_use`` holds a flow of each
+bank for half of a ``REUSE_DELAY`` of 3,000 cycles, reopens it at once after its completion and checks that
+``trace_open_ready`` stays low until ``REUSE_DELAY`` after the completion, not after the first open. It kills bank
+2's ``rx_start_here``, where the reopen is done 1,499 cycles after the completion (3,005 without the mutant).
+``burst_completion`` delivers every packet of a 48-packet flow with a prefix of 48 while its sender has sent 4 of
+them and ``pe_tx_ready`` is held low. Only the descriptor already in the ``pe_tx`` register may leave after the
+completion, which the bench lets through when it was loaded before the completing descriptor transferred. It kills
+the pacer's ``writeback_closing``, whose write-back sets ``ready`` and sends packets 5 onward of the closed flow.
+``quiet_refill`` fills the 44 entries with held flows that have no prefix, makes a 100-packet flow wait with the
+last two received descriptors, and writes ``IDLE_TIMEOUT`` 128. The waiting flow must be granted within
+6 x (2 x 128 + 64) cycles, which allows one batch of K = 8 idle removals per two ticks. It was granted after 562 to
+814 cycles over seeds 1 to 12, and never with ``c3_valid`` stuck at 1 in ``query_busy``. Its two packets go
+straight to ``pe_rx``, because the held grants fill the 24 places that the network model scans.
+
+``signoff run signoff/tgen_fast.toml --only lock,design,bench,coverage,mutants -j 2``: lock 3 of 3, design 14 of
+14, bench 16 of 16 (12 runs, 27.1 s of simulation, 23.8 s before), coverage 99.40% of lines (989 of 995) and
+98.88% of branches (443 of 448), unchanged, and mutants 28 of 30 caught in the first set and 20 of 20 in the
+control logic's set (one more proved equivalent). The ``entry_age`` bit and bank 0's window macro enable survive,
+equivalent by the reading above.
