@@ -335,7 +335,8 @@ database, and its sign-off configuration holds the ports, pins, pin order and
 outline to those of the frozen database (table ``frozen``). Its LEF abstract
 and pin order are therefore those of the 850 MHz databases, and either grade
 drops into the same place in the chip's floorplan, with the same bumps and the
-same routing to the block.
+same routing to the block. The grade's database has not yet passed sign-off, and
+its views are not yet for hand-off; the README gives its status.
 
 .. list-table:: Clocks of the 1 GHz grade
    :header-rows: 1

@@ -116,15 +116,6 @@ reading the RTL (no proof ran to the end at this size):
 - ``c3_valid`` stuck at 1 in ``query_busy`` makes a refill skip a waiting flow whose id matches the last
   descriptor's, which shows only while the receive port is quiet with a full set of fully granted flows.
 
-Open
-----
-
-- Three surviving mutants (bank 2's ``rx_start_here``, the pacer's ``writeback_closing``, ``c3_valid`` in
-  ``query_busy``) have no bench check that kills them yet; two more are equivalent by the reading above.
-- The bound of 12 + 2k cycles is not derived in the specification, so it is not shown never to be too tight when
-  a flow ahead takes several ``pe_tx`` slots.
-- The locked bench keeps both timing flaws of the lost-packet cases for the 850 MHz levels.
-
 Checks for three survivors
 --------------------------
 
@@ -154,3 +145,17 @@ straight to ``pe_rx``, because the held grants fill the 24 places that the netwo
 98.88% of branches (443 of 448), unchanged, and mutants 28 of 30 caught in the first set and 20 of 20 in the
 control logic's set (one more proved equivalent). The ``entry_age`` bit and bank 0's window macro enable survive,
 equivalent by the reading above.
+
+Open
+----
+
+- Two mutants of the first set survive (the ``entry_age`` bit of entry 40, bank 0's window macro enable stuck at
+  1); they are equivalent at the pins by the reading above, which no proof has confirmed.
+- The bound of 12 + 2k cycles is not derived in the specification, so it is not shown never to be too tight when
+  a flow ahead takes several ``pe_tx`` slots.
+- The locked bench keeps both timing flaws of the lost-packet cases and the ``findings`` reopen defect for the
+  850 MHz levels.
+- The bench's network model scans only the first 24 queued descriptors, so held descriptors at the front block
+  those behind them; cases that hold many flows may stall or miss deliveries for that reason.
+- ``quiet_refill`` takes the 44 entries from the specification, and checks ``STATUS`` for a full set.
+- The seed sweeps ran on the plain build; the coverage build draws other trajectories from the same seeds.
