@@ -409,3 +409,62 @@ commit 78aca2e) is not built with them:
   54.3 um from the nearest cluster and the floorplan check (28 um) failed in CI's flow of the grade; with the change
   four more tiles take a cluster (52 in all, 80.36 um2 of spares) and the farthest cell lies 24.0 um from one
   (``make fast-ci-flow`` at 4 threads in a clone).
+
+Round 6 was taken through the clock tree and global route at 8 threads in a clone of the project (``make
+fast-global-route`` at commit 3c77129, beside round 5's detailed route), with the repairs counting from a reference
+register picked with the wires in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Cell area (um2)
+     - ``clk`` spread at SS, FF (ps)
+     - Port registers from the mean at SS (ps)
+   * - Clock tree as built
+     - -147.2
+     - -16,716.5
+     - -70.7
+     -
+     - 57.5, 41.9
+     - 11.7
+   * - Clock tree, setup repair
+     - +4.9
+     -
+     -
+     -
+     -
+     -
+   * - Clock tree
+     - -35.6
+     - -859.6
+     - +10.1
+     - 7,823.3
+     - 57.5, 41.9
+     - 11.7
+   * - Global route
+     - -30.0
+     - -608.7
+     - +9.0
+     - 7,834.9
+     - 69.3, 45.0
+     - 11.7
+
+``pe_tx_valid`` no longer misses. Every miss at global route is a ``pe_rx_data`` input into the receive port's flow
+and value registers, and the hold repair makes them: setup met (+4.9 ps) before it, and each input then carries five
+hold buffers, 140 ps at SS. Read on the clock tree's database with its estimated wires:
+
+.. code-block:: text
+
+   pe_rx_data[9] -> u_receive.u_port.flow[9]     setup -35.6 ps at SS, hold +22.1 ps at FF
+     reference register u_send.u_tx_port.total[3]: 9 ps after the capture register at SS, 13 ps before it at FF
+     hold needs 47.5 ps of data delay at FF (34.8 of clock skew and variation, 8 of uncertainty, 4.7 of hold time)
+
+The capture gate's branch arrives 9 ps before the reference at SS and 13 ps after it at FF, so the hold at FF asks
+for about 22 ps more than a capture clock at the reference would; the hold buffers cost 2.5 times at SS what they add
+at FF, and the repair's 10 ps margin and whole buffers of 11.5 ps at FF leave 22 ps of hold slack. The next round
+aims the receive port's capture gates early at SS, so that they are not late at FF, and takes the port class's hold
+margin from the routed database.
