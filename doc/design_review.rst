@@ -434,7 +434,10 @@ lesser points are taken as well:
      - serious
      - The grade's locked limits keep 765 ps on ``pe_*`` and 530 ps on
        ``trace_*``, and its constraints read the budgets from the 850 MHz
-       files. The south port registers and the gate before each valid flop
-       sit at their pins, and the clock tree brings every gate branch within
-       15 ps of the free registers.
-     - sign-off's port budgets on signoff/tgen_fast.toml
+       files. The grade's clock tree step moves the south port registers to
+       their pins, and the ``pe_tx_valid`` flop with its gate halfway between
+       its two pins, 105 um apart, and brings every gate branch within 15 ps
+       of the free registers. In the round 5 database, where that flop sat at
+       its output pin, sign-off read -15.2 ps on the ``pe_tx_ready`` path.
+     - sign-off's port budgets on signoff/tgen_fast.toml (round 5 misses, as
+       runs/fast-grade-database.rst gives; round 6 is not yet routed)

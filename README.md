@@ -56,6 +56,25 @@ stage's summary in its build folder and from sign-off:
 | Route | 4,119 s, 0 violations | 1,027 s, 0 violations on routed nets |
 | Setup at SS, hold at FF | +16.8 and +7.0 ps before, +6.3 and +0.6 ps after, one hold swap | +6.3 and +0.6 ps before and after |
 
+## The 1 GHz grade
+
+`tgen_fast` runs `clk` at 1 GHz in the outline, pins, pin order and LEF of the 850 MHz block, with the function of
+the metal-only database and one more RTL patch (fast/rtl.patch: the receive port's kind bit and handshake registered
+at their pins, macro enables without the open lookup, the active set's broadcast in four copies, the open's compare
+a cycle early; grant, completion and open latency unchanged at 8, 7 and 17 cycles). Its level, constraints, clock
+tree steps and bench are in place; no database of it is signed off yet. Figures of this session's builds
+(runs/fast-grade-trial.rst, runs/fast-grade-bench.rst, runs/fast-grade-database.rst; doc/layout_fast_routed.png is
+the routed round 5 database, drawn by scripts/layout_picture.py):
+
+| Figure | Limit | Round 5, routed (flow of commit 78aca2e) | Round 6, global route (commit 3c77129) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | setup at SS -15.2 ps (pe_tx_ready to pe_tx_valid, 2 endpoints); hold, LVS, frozen pins, bench met | not routed |
+| Bench, coverage, mutants | 2.0 cycles per descriptor, grant latency 10; 90%; 26 of 30, 14 of 20 | 2.0 and 2.0, 8 cycles; 99.40%, 98.88%; 28 of 30, 20 of 20 (commit 8388482) | the same RTL and bench |
+| Synthesized cells, SLVT | about 50,000; at most 28% | 49,992 (netlist e7a5f876); 15.41% of 51,735 | the same netlist |
+| `clk` spread at SS, port registers | 100 ps (aim 90 as built); 50 ps of the mean | 60.4 ps as built, 66.3 routed; 21.6 ps | 57.5 ps as built; 11.7 ps |
+| Cell area | at most 8,100 um2 | 7,829.5 um2, 950 hold buffers | 7,834.9 um2 at global route |
+| Own checks | floorplan with spares, scan, reset | floorplan fails: a cell 54.3 um from a spare cluster (28); others pass | spare rule mended: 24.0 um |
+
 ## Releases
 
 Release 1.2 is commit 89dd2b0: `make signoff THREADS=8` in a fresh clone beside the locked limits, with empty
@@ -74,7 +93,14 @@ three databases of release 1.2, signed off, recorded and released, with own chec
 (doc/integration.rst). signoff/pending is empty.
 
 Open:
-- Synthesis repeats itself only in its fixed environment on this machine (runs/synthesis-repeatability.rst).
+- Release 1.3: the 1 GHz grade is not signed off. Its round 6 flow misses setup by 30.0 ps at global route on the
+  `pe_rx_data` inputs, whose hold buffers (five an input, 140 ps at SS) the capture gate's lateness at FF calls for;
+  the next round aims that gate early at SS and takes the port class's hold margin from a routed database. Its
+  route, sign-off, own checks, views, the record against the frozen database, `make record` and the release run
+  follow. The grade's own checks, views and spare list have targets (`make fast-checks`, `fast-views`,
+  `fast-spare-list`) that have not run on a signed-off database.
+- Synthesis repeats itself only in its fixed environment; the frozen database rebuilt bit for bit on a new machine
+  in this session (netlist aa2e4f04, final DEF c8297354), and the grade's netlist e7a5f876 drew at the first attempt.
 
 Known weaknesses of the implementation:
 - Hold repair adds 1,436 buffers, 459 of them at macro inputs; the port-register margins rest on one endpoint of
@@ -99,5 +125,5 @@ KLayout, GNU patch for the late change's copy, `flock` and `setarch` (util-linux
 ## Use
 
 `make test` is the test command. It runs `signoff run` of the locked limits, design.json, every bench run,
-coverage and the mutants. `make signoff` rebuilds the three databases and signs them off, and `bash .ci/run` runs
-what CI runs. doc/build.rst describes every make target, the synthesis settings and the folders.
+coverage and the mutants. `make signoff` rebuilds the four databases (the 1 GHz grade after the three of 850 MHz,
+each detailed route under one lock) and signs them off, and `bash .ci/run` runs what CI runs. doc/build.rst describes every make target, the synthesis settings and the folders.
