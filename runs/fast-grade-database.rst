@@ -16,16 +16,21 @@ plan (runs/fast-grade-trial.rst).
 Sign-off
 --------
 
-``signoff run`` on the round 5 database: every check that finished passed except these:
+``signoff run`` on the round 5 database read SIGNOFF FAIL: 26 checks passed (among them lock, design, bench,
+coverage, mutants, gatesim, equiv, rtl, frozen, drc, lvs, routing, clocks, electrical, macros, goals), antenna,
+rebuilt, levels and faults had nothing to judge, and these failed:
 
 - ``slack``: setup in ``func`` at SS misses at 2 of 17,998 endpoints, by 18.2 ps in all, the worst -15.2 ps from
   ``pe_tx_ready`` to ``u_send.u_tx_port.pe_tx_valid``: the flop sits at its output pin, 105 um from
   ``pe_tx_ready``'s pin, and the path's cells are already of the fastest flavour, so 60 ps of it is wire (the
   flow's own reading after the route: -15.6 ps, the other miss ``pe_rx_data[23]`` at -3.4 ps). Hold passes at
-  both corners in both modes. Round 6 places that flop and its gate halfway between the pins.
+  every corner in both modes (worst +1.0 ps at FF); setup in ``shift`` keeps 577 ps at SS. Round 6 places that flop and its gate halfway between the pins.
 - ``power`` and ``ir`` stopped with an error: the grade's configuration named the workload ``test=workload``,
   while its bench runs carry ``period_ns=1.0``; signoff/tgen_fast.toml now names ``test=workload,period_ns=1.0``,
-  and the two checks ran again on their own (below).
+  and the two checks ran again on their own (``--only power,ir -j 2``): both pass, 99.2 mW with 87.5 mW in the
+  macros (11.8 mW in the standard cells: 2.2 mW of leakage, 4.1 mW in the clock tree), static IR drop 1.38%
+  (9.7 mV).
+- ``record``: runs/signoff.csv has no row for ``tgen_fast``; a database that fails sign-off is not recorded.
 
 The own checks (``make fast-checks`` at 4 threads, build/checks_fast): the clock check passes (``clk`` register
 skew 66.3 ps at SS and 42.2 ps at FF, at most 100), SLVT 15.41% of 51,735 cells (at most 28%), every scan chain
@@ -45,9 +50,12 @@ Figures
    * - Placed cells (with spares, taps and fill excluded as the hold breakdown counts them)
      - 51,735
      - 51,134
-   * - Cell area after the routed repair
-     - 7,829.5 um2
+   * - Cell area (sign-off's ``cell_area_um2``; the flow's own count in brackets)
+     - 7,638.9 um2 (7,829.5)
      - 7,517.7 um2
+   * - Hold at FF, both modes (sign-off)
+     - +1.0 ps
+     - +7.0 ps
    * - Setup at SS, ``func``
      - -15.2 ps (sign-off)
      - +16.8 ps
@@ -60,6 +68,9 @@ Figures
    * - Port registers, worst from the mean at SS after the routed repair
      - 21.6 ps
      - 39.5 ps
+   * - Power (macros), static IR drop
+     - 99.2 mW (87.5), 1.38%
+     - 83.8 mW (74.7), 1.64%
    * - Flavour swaps after routing
      - none
      - none

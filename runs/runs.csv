@@ -39,4 +39,4 @@ fast-round1-grt,2026-12-27,11_global_route,-35.9,-561.2,4.1,,,7913.2,,"1 GHz gra
 fast-round4-grt,2026-12-27,11_global_route,-32.5,-410.0,-5.8,,,7891.2,,"1 GHz grade round 4 (port registers at the common hold margin) through global route: clk spread 90.4 ps at SS, trace open capture gate 50 ps late and out of the balancing's reach; value registers clocked 29 ps after the reference at FF through the capture gate's 170 um tree; flow registers 60 um from their pins"
 fast-round5-grt,2026-12-27,11_global_route,-61.0,-487.8,7.5,,,7829.5,,"1 GHz grade round 5 through global route: pe_* port registers at their pins, the receive capture gate copied per register group, tree buffers at the middle of their loads; clk spread 60.4 ps at SS as built, port registers within 23.2 ps of the mean; misses pe_tx_ready to pe_tx_valid (flop at its output pin) and pe_rx inputs, -44.9 and -11.1 ps with the SDC read again after the wires"
 fast-round6-grt,2026-12-27,11_global_route,-30.0,-608.7,9.0,,,7834.9,,"1 GHz grade round 6 through global route (clone, commit 3c77129): pe_tx_valid flop and gate halfway between their pins, spares within 24 um, SDC read again with the wires; clk spread 57.5 ps at SS as built, port registers within 11.7 ps; setup +4.9 ps before the hold repair, then every pe_rx_data input carries five hold buffers (-30.0 ps); capture gate 9 ps before the reference at SS, 13 ps after it at FF"
-fast-round5-routed,2026-12-27,final,-15.2,,1.0,,0,7829.5,,"1 GHz grade round 5 database (flow of 78aca2e) routed in 6,276 s at 27.0 GB with 0 violations; signoff run: setup at SS -15.2 ps on pe_tx_ready to pe_tx_valid (flop at its output pin, 2 endpoints miss by 18.2 ps in all), hold met at both corners; clk spread 66.3 ps at SS after the routed repair, 950 hold buffers; own floorplan check fails on one cell 54.3 um from a spare cluster"
+fast-round5-routed,2026-12-27,final,-15.2,,1.0,,0,7638.9,,"1 GHz grade round 5 database (flow of 78aca2e) routed in 6,276 s at 27.0 GB with 0 violations; signoff run: setup at SS -15.2 ps on pe_tx_ready to pe_tx_valid (flop at its output pin, 2 endpoints miss by 18.2 ps in all), hold met at both corners; clk spread 66.3 ps at SS after the routed repair, 950 hold buffers; own floorplan check fails on one cell 54.3 um from a spare cluster"

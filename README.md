@@ -68,11 +68,11 @@ the routed round 5 database, drawn by scripts/layout_picture.py):
 
 | Figure | Limit | Round 5, routed (flow of commit 78aca2e) | Round 6, global route (commit 3c77129) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | setup at SS -15.2 ps (pe_tx_ready to pe_tx_valid, 2 endpoints); hold, LVS, frozen pins, bench met | not routed |
+| Sign-off | SIGNOFF PASS | FAIL: setup at SS -15.2 ps (pe_tx_ready to pe_tx_valid, 2 endpoints); 26 checks passed, hold +1.0 ps at FF; power 99.2 mW (macros 87.5), IR 1.38% | not routed |
 | Bench, coverage, mutants | 2.0 cycles per descriptor, grant latency 10; 90%; 26 of 30, 14 of 20 | 2.0 and 2.0, 8 cycles; 99.40%, 98.88%; 28 of 30, 20 of 20 (commit 8388482) | the same RTL and bench |
 | Synthesized cells, SLVT | about 50,000; at most 28% | 49,992 (netlist e7a5f876); 15.41% of 51,735 | the same netlist |
 | `clk` spread at SS, port registers | 100 ps (aim 90 as built); 50 ps of the mean | 60.4 ps as built, 66.3 routed; 21.6 ps | 57.5 ps as built; 11.7 ps |
-| Cell area | at most 8,100 um2 | 7,829.5 um2, 950 hold buffers | 7,834.9 um2 at global route |
+| Cell area | at most 8,100 um2 | 7,638.9 um2 (sign-off), 950 hold buffers | 7,834.9 um2 at global route (flow's count) |
 | Own checks | floorplan with spares, scan, reset | floorplan fails: a cell 54.3 um from a spare cluster (28); others pass | spare rule mended: 24.0 um |
 
 ## Releases
@@ -114,6 +114,8 @@ Known weaknesses of the implementation:
 Known weaknesses of the verification (doc/verification_gaps.rst): three general and four control-logic mutants
 survive, the guard-slot bound is never reached exactly, the pipeline model leaves out three behaviours, three
 bench cases are simplified, and the grant-hold order after release is checked in full only for a window of one.
+The locked bench of the 850 MHz levels times its lost-packet cases from the wrong events and never makes the
+`findings` reopen immediate; the grade's bench mends both in fast/tb.patch (runs/fast-grade-bench.rst).
 
 ## Required tools
 
