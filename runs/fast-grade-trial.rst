@@ -255,9 +255,9 @@ repair after routing slowing an input path's hold buffers where its routed hold 
 Round 4: the port class's hold margin
 -------------------------------------
 
-Round 4 keeps the round 3 netlist (e7a5f876) and gives the grade's port registers the common hold margin of 10 ps at
-the clock tree and 9 ps at global route (``make fast-global-route``, 8 threads, on a new machine; the netlist drew
-again at the first attempt):
+Round 4 keeps the round 3 netlist (e7a5f876, 49,992 standard cells and 16 macros) and gives the grade's port
+registers the common hold margin of 10 ps at the clock tree and 9 ps at global route (``make fast-global-route``,
+8 threads, on a new machine; the netlist drew again at the first attempt):
 
 .. list-table::
    :header-rows: 1
