@@ -3,7 +3,7 @@
 
 The round 5 database of ``tgen_fast`` (build/tgen_fast, flow of commit 78aca2e: the clock tree step of round 5 and
 the routed repair's second reading of the SDC) was routed and finished at 8 threads in the project's own build
-folder, and ``signoff run signoff/tgen_fast.toml -j 8`` ran on it. Beside it in the same session the frozen database
+folder, and ``signoff run signoff/tgen_fast.toml -j 8`` ran on it. Beside it on the same day the frozen database
 of ``tgen`` was rebuilt at 8 threads from the same commits' stages of ``tgen``, which are unchanged: its netlist
 (aa2e4f04) and its final DEF and netlist (c8297354, b3c918a0) equal those of release 1.2, so its sign-off figures are
 those of runs/signoff.csv and runs/release-1.2.rst. Both builds shared the machine's 15 cores with other runs, so

@@ -62,7 +62,7 @@ stage's summary in its build folder and from sign-off:
 the metal-only database and one more RTL patch (fast/rtl.patch: the receive port's kind bit and handshake registered
 at their pins, macro enables without the open lookup, the active set's broadcast in four copies, the open's compare
 a cycle early; grant, completion and open latency unchanged at 8, 7 and 17 cycles). Its level, constraints, clock
-tree steps and bench are in place; no database of it is signed off yet. Figures of this session's builds
+tree steps and bench are in place; no database of it is signed off yet. Figures of the builds of 2026-12-27
 (runs/fast-grade-trial.rst, runs/fast-grade-bench.rst, runs/fast-grade-database.rst; doc/layout_fast_routed.png is
 the routed round 5 database, drawn by scripts/layout_picture.py):
 
@@ -100,7 +100,7 @@ Open:
   follow. The grade's own checks, views and spare list have targets (`make fast-checks`, `fast-views`,
   `fast-spare-list`) that have not run on a signed-off database.
 - Synthesis repeats itself only in its fixed environment; the frozen database rebuilt bit for bit on a new machine
-  in this session (netlist aa2e4f04, final DEF c8297354), and the grade's netlist e7a5f876 drew at the first attempt.
+  on 2026-12-27 (netlist aa2e4f04, final DEF c8297354), and the grade's netlist e7a5f876 drew at the first attempt.
 
 Known weaknesses of the implementation:
 - Hold repair adds 1,436 buffers, 459 of them at macro inputs; the port-register margins rest on one endpoint of
