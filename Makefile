@@ -100,7 +100,8 @@ $(BUILD)/10_cts.inputs: $(BUILD)/9_detail_place.odb flow/cts.tcl $(HOLD_MARGINS)
 $(BUILD)/10_cts.odb: $(BUILD)/10_cts.inputs
 	$(call run,10_cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/11_global_route.inputs: $(BUILD)/10_cts.odb flow/global_route.tcl $(HOLD_MARGINS) $(ROUTE_COMMON)
+$(BUILD)/11_global_route.inputs: $(BUILD)/10_cts.odb flow/global_route.tcl flow/port_hold.tcl $(HOLD_MARGINS) \
+  $(ROUTE_COMMON)
 $(BUILD)/11_global_route.odb: $(BUILD)/11_global_route.inputs
 	$(call run,11_global_route,$(OPENROAD) flow/global_route.tcl)
 

@@ -24,6 +24,14 @@ if {$level eq "tgen_fast"} {
 }
 report_stage 11_global_route_first
 
+# the grade's input paths: their hold buffers take the SLVT flavour and lose what the margin can spare (port_hold.tcl)
+# before the setup repair reads them, and again after the hold repair
+if {$level eq "tgen_fast"} {
+  source flow/port_hold.tcl
+  trim_port_hold 9 -global_routing ""
+  report_stage 11_global_route_trimmed
+}
+
 # repair with the routed wires, then route again what placement moved
 # extraction of the detailed wires reads slews up to 2% above this estimate on long nets of many loads, so the
 # repair aims 20% under the 320 ps limit
@@ -35,6 +43,10 @@ source flow/hold_margins.tcl
 # the 1 GHz grade's port registers take the common margin, as at the clock tree stage
 set_hold_class_margins 9 [expr {$level eq "tgen_fast" ? 9 : 14}] 21 17
 repair_timing -hold -hold_margin 9 -max_utilization 70
+# with the class margins set, the port registers go back to the port class's margin (9 ps, no extra) for the trim
+if {$level eq "tgen_fast"} {
+  trim_port_hold 9 -global_routing 0
+}
 unset_hold_class_margins
 global_route -start_incremental
 detailed_placement
