@@ -439,5 +439,10 @@ lesser points are taken as well:
        its two pins, 105 um apart, and brings every gate branch within 15 ps
        of the free registers. In the round 5 database, where that flop sat at
        its output pin, sign-off read -15.2 ps on the ``pe_tx_ready`` path.
-     - sign-off's port budgets on signoff/tgen_fast.toml (round 5 misses, as
-       runs/fast-grade-database.rst gives; round 6 is not yet routed)
+       The hold buffers behind the input ports take the SLVT flavour, whose
+       delay grows least from FF to SS, and the port registers are repaired
+       to the port class's margin.
+     - sign-off's port budgets on signoff/tgen_fast.toml: the round 7
+       database passes with +0.9 ps at SS on a ``pe_rx_data`` input and
+       +25.8 ps on ``pe_rx_ready`` (runs/fast-grade-database.rst, which also
+       gives round 5's misses)

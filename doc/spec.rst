@@ -1608,6 +1608,18 @@ about 47 ps at SS (their common clock path earns no credit):
 The run record 1 GHz grade: trial at placement gives the trees that led to
 these steps, with the ideas that were tried and dropped.
 
+An input port's hold at FF asks for about 47 ps of data delay on a ``pe_*``
+path, and every picosecond of it costs about twice as much at SS out of the
+200 ps. The global route step therefore gives the hold buffers between an input
+port and the first logic cell or register the SLVT flavour, whose delay grows
+1.62 times from FF to SS against 1.87 times for the RVT buffer that the repair
+picks, tops those paths up with SLVT buffers alone, and removes a buffer where
+every path below it keeps the margin. The hold margins by class are clock
+uncertainties on the capturing registers, so a receive port register that also
+opens a scan chain's run under a new gate branch would take that scan link's
+21 ps on its port input too; the step judges the port registers at the port
+class's margin, and their scan links keep their own.
+
 The own clock check takes its bounds from the period. The register skew must be
 at most 100 ps, and every port register must lie within 50 ps of the port
 registers' mean arrival, from which the port budgets count.
@@ -1632,5 +1644,6 @@ Sign-off runs at level ``tgen_fast`` against the grade's locked limits, which
 set ``clk`` to 1.0 ns, keep the port budgets and the outline of ``tgen``, and
 add a cell area of at most 8,100 um2 to the bench's throughput and grant
 latency goals. Its table ``frozen`` holds the ports, pins, pin order and outline
-to those of the frozen database. The grade's routed database has not been built yet, so this section
-gives no routed or signed-off figure.
+to those of the frozen database. The round 7 database (flow of commit 99b54c4) read SIGNOFF PASS on
+2026-12-27 with setup +0.9 ps at SS and hold +2.9 ps at FF, 7,650.8 um2 of cells and 99.4 mW
+(runs/fast-grade-database.rst).

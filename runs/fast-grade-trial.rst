@@ -468,3 +468,88 @@ for about 22 ps more than a capture clock at the reference would; the hold buffe
 at FF, and the repair's 10 ps margin and whole buffers of 11.5 ps at FF leave 22 ps of hold slack. The next round
 aims the receive port's capture gates early at SS, so that they are not late at FF, and takes the port class's hold
 margin from the routed database.
+
+Round 7: the hold buffers behind the input ports
+------------------------------------------------
+
+The round 6 reading above said that a capture gate early at SS and late at FF costs hold at FF. Shifting the capture
+clock pays little: one of the delay buffers on the receive port's capture branch (``delaybuf_12_clk``, 16.7 ps at SS
+and 11.9 ps at FF) taken off would cost 16.7 ps of setup and spare hold buffers worth about 25 ps at SS, a net 8 ps,
+and it moves the port registers away from the mean; it was not tried. Two other causes were found on the machine of this round, where round 6's
+clock tree was rebuilt bit for bit at 8 threads from commit 18995d6 (``10_cts`` at -35.6 ps, -859.6 ps TNS, hold
++10.1 ps, as in the table above):
+
+- the resizer's hold buffer is ``BUFx2_ASAP7_75t_R``, whose delay grows 1.87 times from FF to SS, where the SLVT
+  ``BUFx2`` grows 1.62 times and the LVT one 1.73 times (three in a row into 1 fF, 20 ps input slew, OpenSTA on the
+  kit's Liberty: 38.9 to 72.6 ps, 28.9 to 46.9 ps and 32.5 to 56.1 ps);
+- the hold margins by class are clock uncertainties on register clock pins (flow/hold_margins.tcl), and a receive
+  port register that opens a scan chain's run under a new gate branch takes the 21 ps margin of such a scan link, on
+  its port input as well. ``u_receive.u_port.grant`` is one: its input from ``pe_rx_data[63]`` was repaired to 21 ps
+  where the port class asks for 9 ps, the 22 ps of hold slack that round 6's reading found.
+
+The global route stage of the grade now trims the hold buffers behind the input ports (flow/port_hold.tcl), before its
+setup repair and again after its hold repair: every hold buffer between an input port and the first logic cell or
+register takes the SLVT flavour, the repair tops the paths up with SLVT buffers alone, and a buffer goes where every
+path below it keeps the margin with 1.5 ps to spare, judged down each port's buffer tree; after the hold repair the
+port registers' clock pins are set back to the port class's margin for the trim, so that the scan link margin no
+longer lands on their port inputs. A port register's scan link keeps what the repair gave it.
+
+The first version walked the buffer tree only through hold and input buffers and left the class margins as they
+were. On the same clock tree it ended at -24.3 ps (-83.8 ps TNS, 0 buffers removed): read with the global routes and
+the SDC read again,
+
+.. code-block:: text
+
+   pe_rx_data[63] -> u_receive.u_port.grant    setup -23.7 ps at SS, hold +23.1 ps at FF
+     pe_rx_data[63], hold13207, hold13139, hold12201 (SLVT), input23, hold12202 (SLVT), place11714, hold12203 (RVT)
+     the walk stopped at place11714, and the grant's clock pin carried the scan link's 21 ps
+
+Run by hand on that database, the trim with the port class margin took ``grant`` to +5.6 ps and ``flow[0]`` from
+-17.1 to +1.2 ps, with 4 buffers removed. The committed version walks through every buffer and sets the port class
+margin (``make fast-global-route`` at 8 threads, commit 99b54c4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Cell area (um2)
+     - Hold buffers behind the input ports
+   * - Global route, first estimate
+     - -61.2
+     - -4,385.7
+     - +0.3
+     - 7,823.3
+     - 269 RVT
+   * - after the first trim
+     - -61.2
+     - -3,364.9
+     - +5.8
+     - 
+     - 270 to SLVT, 317 after the top-up, none removed
+   * - Global route
+     - -2.8
+     - -8.0
+     - +9.0
+     - 7,841.4
+     - 25 more to SLVT, 339 after the top-up, none removed
+
+The first estimate's -61.2 ps lies on paths that the setup repair mends; the last misses are six ``pe_rx_data``
+inputs into the receive port's flow and value registers, the worst ``pe_rx_data[30]`` into ``value[14]`` through six
+SLVT hold buffers (108 ps at SS). The ``clk`` spread is 69.3 ps at SS and 45.0 ps at FF, port registers within 11.7 ps
+of the mean, no overflow. The trim removed no buffer in the stage: after the SLVT swap no path kept a whole buffer's delay
+(about 9 ps at FF) and the guard above the margin. The removal itself worked in the hand run above.
+
+A separate reading of this database with a fresh global route in a session of its own (not the stage's routes)
+found a register path at -32.6 ps, ``u_receive.u_port.flow[1]`` to ``_87615_``, where the ``clk`` port's wire
+to the gate tree's first buffer read 87.7 ps late against 62.0 ps early to the free tree's; the stage's own routes do
+not show it. The routed database decides.
+
+The round 7 global route went on to the detailed route, the routed repair, finish and GDS (``make fast-route`` and
+``make fast-gds`` at 8 threads, commit 99b54c4): 0 violations after the detailed route (3,748 s, 26.9 GB), setup
+-0.0 ps and hold -3.2 ps at FF there, +2.1 ps and +2.9 ps after seven flavour swaps, and sign-off read SIGNOFF PASS with
+setup +0.9 ps at SS on ``pe_rx_data[30]`` into ``value[14]`` and hold +2.9 ps at FF. The register path that the
+separate reading above found at -32.6 ps does not miss in the routed database. runs/fast-grade-database.rst has the
+sign-off, the own checks, the hold margins read from this database and the comparison with the frozen database.

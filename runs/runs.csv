@@ -40,3 +40,5 @@ fast-round4-grt,2026-12-27,11_global_route,-32.5,-410.0,-5.8,,,7891.2,,"1 GHz gr
 fast-round5-grt,2026-12-27,11_global_route,-61.0,-487.8,7.5,,,7829.5,,"1 GHz grade round 5 through global route: pe_* port registers at their pins, the receive capture gate copied per register group, tree buffers at the middle of their loads; clk spread 60.4 ps at SS as built, port registers within 23.2 ps of the mean; misses pe_tx_ready to pe_tx_valid (flop at its output pin) and pe_rx inputs, -44.9 and -11.1 ps with the SDC read again after the wires"
 fast-round6-grt,2026-12-27,11_global_route,-30.0,-608.7,9.0,,,7834.9,,"1 GHz grade round 6 through global route (clone, commit 3c77129): pe_tx_valid flop and gate halfway between their pins, spares within 24 um, SDC read again with the wires; clk spread 57.5 ps at SS as built, port registers within 11.7 ps; setup +4.9 ps before the hold repair, then every pe_rx_data input carries five hold buffers (-30.0 ps); capture gate 9 ps before the reference at SS, 13 ps after it at FF"
 fast-round5-routed,2026-12-27,final,-15.2,,1.0,,0,7638.9,,"1 GHz grade round 5 database (flow of 78aca2e) routed in 6,276 s at 27.0 GB with 0 violations; signoff run: setup at SS -15.2 ps on pe_tx_ready to pe_tx_valid (flop at its output pin, 2 endpoints miss by 18.2 ps in all), hold met at both corners; clk spread 66.3 ps at SS after the routed repair, 950 hold buffers; own floorplan check fails on one cell 54.3 um from a spare cluster"
+fast-round7-grt,2026-12-27,11_global_route,-2.8,-8.0,9.0,0,,7841.4,53.3,"1 GHz grade round 7 through global route (commit 99b54c4, 8 threads, on round 6's clock tree rebuilt bit for bit): hold buffers behind the input ports to SLVT with an SLVT-only top-up, port registers judged at the port class's margin; the last misses are six pe_rx_data inputs into the receive port's flow and value registers (six SLVT hold buffers on the worst); clk spread 69.3 ps at SS; no overflow"
+fast-round7-routed,2026-12-27,final,0.9,0.0,2.9,0,0,7650.8,53.3,"1 GHz grade round 7 routed and signed off (commit 99b54c4, 8 threads): SIGNOFF PASS with 29 checks, setup +0.9 ps at SS on pe_rx_data[30] into value[14], hold +2.9 ps at FF in both modes; route 3,748 s, 26.9 GB, 439,003 um; seven flavour swaps after routing; 1,032 hold buffers, 360 of them SLVT; cell area by sign-off's count"

@@ -42,6 +42,28 @@ tgen_eco,setup_slack_ns,0.006277
 tgen_eco,synth_cells,49971
 tgen_eco,timed_endpoints,35760
 tgen_eco,wire_length_um,432442
+tgen_fast,bench_grant_latency_cycles,8
+tgen_fast,bench_long_flow_cycles_per_data_packet,3.021
+tgen_fast,bench_long_flow_tx_cycles_per_descriptor,2
+tgen_fast,bench_max_grant_latency_cycles,8
+tgen_fast,bench_open_latency_cycles,17
+tgen_fast,bench_rx_cycles_per_descriptor,2
+tgen_fast,bench_tx_cycles_per_descriptor,2
+tgen_fast,bench_workload_end_ns,14487
+tgen_fast,bench_workload_start_ns,4487
+tgen_fast,cell_area_um2,7650.78
+tgen_fast,core_area_um2,38392.3
+tgen_fast,die_area_um2,40139.1
+tgen_fast,excepted_endpoints,356
+tgen_fast,exceptions,18
+tgen_fast,hold_slack_ns,0.002915
+tgen_fast,max_delays_ns,1
+tgen_fast,period_ns,1
+tgen_fast,power_mw,99.3637
+tgen_fast,setup_slack_ns,0.000935
+tgen_fast,synth_cells,49992
+tgen_fast,timed_endpoints,36282
+tgen_fast,wire_length_um,439003
 tgen_meco,bench_grant_latency_cycles,8
 tgen_meco,bench_long_flow_cycles_per_data_packet,3.022
 tgen_meco,bench_long_flow_tx_cycles_per_descriptor,2

@@ -14,7 +14,12 @@ if {![llength $rows]} {
 }
 
 set out [open $::env(LIST) w]
-puts $out "# written by scripts/spare_list.tcl (make spare-list) from [file tail $::env(DATABASE)] of the frozen database"
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "tgen_fast"} {
+  set source "(make fast-spare-list) from [file tail $::env(DATABASE)] of the 1 GHz grade's database"
+} else {
+  set source "(make spare-list) from [file tail $::env(DATABASE)] of the frozen database"
+}
+puts $out "# written by scripts/spare_list.tcl $source"
 puts $out "cluster,role,cell,x_um,y_um"
 foreach row [lsort -integer -index 0 [lsort -index 1 $rows]] {
   puts $out [join [lmap value $row {expr {[string is double -strict $value] && [string first . $value] >= 0 ? [format %.3f $value] : $value}}] ,]

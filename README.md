@@ -61,19 +61,19 @@ stage's summary in its build folder and from sign-off:
 `tgen_fast` runs `clk` at 1 GHz in the outline, pins, pin order and LEF of the 850 MHz block, with the function of
 the metal-only database and one more RTL patch (fast/rtl.patch: the receive port's kind bit and handshake registered
 at their pins, macro enables without the open lookup, the active set's broadcast in four copies, the open's compare
-a cycle early; grant, completion and open latency unchanged at 8, 7 and 17 cycles). Its level, constraints, clock
-tree steps and bench are in place; no database of it is signed off yet. Figures of the builds of 2026-12-27
-(runs/fast-grade-trial.rst, runs/fast-grade-bench.rst, runs/fast-grade-database.rst; doc/layout_fast_routed.png is
-the routed round 5 database, drawn by scripts/layout_picture.py):
+a cycle early; grant, completion and open latency unchanged at 8, 7 and 17 cycles). Its round 7 database, built on
+2026-12-27 with the flow of commit 99b54c4, is signed off and recorded (runs/fast-grade-database.rst,
+runs/fast-grade-trial.rst, runs/fast-grade-bench.rst; doc/layout_fast_routed.png is that database, drawn by
+scripts/layout_picture.py):
 
-| Figure | Limit | Round 5, routed (flow of commit 78aca2e) | Round 6, global route (commit 3c77129) |
+| Figure | Limit | Round 7, signed off (flow of commit 99b54c4) | Frozen `tgen` (release 1.2) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL: setup at SS -15.2 ps (pe_tx_ready to pe_tx_valid, 2 endpoints); 26 checks passed, hold +1.0 ps at FF; power 99.2 mW (macros 87.5), IR 1.38% | not routed |
-| Bench, coverage, mutants | 2.0 cycles per descriptor, grant latency 10; 90%; 26 of 30, 14 of 20 | 2.0 and 2.0, 8 cycles; 99.40%, 98.88%; 28 of 30, 20 of 20 (commit 8388482) | the same RTL and bench |
-| Synthesized cells, SLVT | about 50,000; at most 28% | 49,992 (netlist e7a5f876); 15.41% of 51,735 | the same netlist |
-| `clk` spread at SS, port registers | 100 ps (aim 90 as built); 50 ps of the mean | 60.4 ps as built, 66.3 routed; 21.6 ps | 57.5 ps as built; 11.7 ps |
-| Cell area | at most 8,100 um2 | 7,638.9 um2 (sign-off), 950 hold buffers | 7,834.9 um2 at global route (flow's count) |
-| Own checks | floorplan with spares, scan, reset | floorplan fails: a cell 54.3 um from a spare cluster (28); others pass | spare rule mended: 24.0 um |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks; setup at SS +0.9 ps (a `pe_rx_data` input), hold at FF +2.9 ps | PASS; +16.8 and +7.0 ps |
+| Bench, coverage, mutants | 2.0 cycles per descriptor, grant latency 10; 90%; 26 of 30, 14 of 20 | 2.0 and 2.0, 8 cycles; 99.40%, 98.88%; 28 of 30, 20 of 20 | 850 MHz bench |
+| Synthesized cells, SLVT | about 50,000; at most 28% | 49,992 (netlist e7a5f876); 16.10% of 51,878 | 49,704; 11.42% of 51,134 |
+| `clk` spread at SS, port registers | 100 ps (aim 90 as built); 50 ps of the mean | 57.5 ps as built, 59.5 routed; 11.0 ps | 93.8 ps as built, 91.4 routed; 39.5 ps |
+| Cell area, power, IR | at most 8,100 um2; 3% | 7,650.8 um2, 1,032 hold buffers; 99.4 mW (macros 87.5); 1.44% | 7,517.7 um2; 83.8 mW; 1.64% |
+| Own checks, views | floorplan with spares, scan, reset; LEF of the others | all pass (spares within 27.0 um); LEF byte-equal | all pass |
 
 ## Releases
 
@@ -88,17 +88,19 @@ off the same way (runs/release-1.0.rst).
 ## Status
 
 Closed: the specification and models, the frozen RTL and its bench (12 runs, coverage and mutants in CI), the
-constraints of both modes, the flow to GDS, both late changes with their benches, models and documents, and the
+constraints of both modes, the flow to GDS, both late changes with their benches, models and documents, the
 three databases of release 1.2, signed off, recorded and released, with own checks and views
-(doc/integration.rst). signoff/pending is empty.
+(doc/integration.rst), and the 1 GHz grade's round 7 database, signed off and recorded (runs/signoff.csv) with
+its own checks, views and spare list. signoff/pending is empty.
 
 Open:
-- Release 1.3: the 1 GHz grade is not signed off. Its round 6 flow misses setup by 30.0 ps at global route on the
-  `pe_rx_data` inputs, whose hold buffers (five an input, 140 ps at SS) the capture gate's lateness at FF calls for;
-  the next round aims that gate early at SS and takes the port class's hold margin from a routed database. Its
-  route, sign-off, own checks, views, the record against the frozen database, `make record` and the release run
-  follow. The grade's own checks, views and spare list have targets (`make fast-checks`, `fast-views`,
-  `fast-spare-list`) that have not run on a signed-off database.
+- Release 1.3: the release run of the four databases (a fresh clone beside the locked limits, `make signoff`, then
+  `signoff run --release` on each level) has not run; it needs a session of its own. `make record` has not run
+  whole: the grade's row comes from its own `--record` run, and the ECO and metal-only databases were not rebuilt
+  on this machine, so their rows stand from release 1.2.
+- The grade's margins are thin: setup +0.9 ps at SS on a `pe_rx_data` input and hold +2.9 ps at FF. Its port
+  registers' hold fell 11.5 ps from the global route's estimate to the routed wires against a margin of 9 ps, which
+  the routed repair covers by flavour swaps; a build with the margins read from its routed database has not run.
 - Synthesis repeats itself only in its fixed environment; the frozen database rebuilt bit for bit on a new machine
   on 2026-12-27 (netlist aa2e4f04, final DEF c8297354), and the grade's netlist e7a5f876 drew at the first attempt.
 
