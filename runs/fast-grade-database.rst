@@ -33,6 +33,18 @@ The routed repair (flow/route_repair.tcl) read setup -0.0 ps and hold -3.2 ps at
 figures, the SDC read again with the routed wires; seven flavour swaps (six logic cells, one tie cell) ended it at
 +2.1 ps and +2.9 ps, and no wire moved.
 
+The 850 MHz stages
+------------------
+
+``make record``'s command for the frozen database (``signoff run signoff/tgen.toml --record -j 8``) ran on its
+rebuild of the same day at commit a39c812: SIGNOFF PASS with 28 checks, and its rows in runs/signoff.csv came out
+unchanged. Round 7 changed flow/global_route.tcl (the trim runs at ``tgen_fast`` only) and made flow/port_hold.tcl a
+prerequisite of the global route stage, so that stage of ``tgen`` runs again after the change. It was run again at
+commit a39c812 on a hard-linked copy of the rebuild's checkpoints up to ``10_cts`` (only that stage ran, 8 threads,
+341 s): its netlist, its DEF, every net's guides and its stage figures equal those of the rebuild at commit 18995d6,
+while the two .odb files differ in some bytes outside them. The later stages of ``tgen`` were not run again. The ECO
+and metal-only databases were not rebuilt on this machine, and their rows in runs/signoff.csv stand from release 1.2.
+
 Own checks and views
 --------------------
 

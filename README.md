@@ -96,8 +96,9 @@ its own checks, views and spare list. signoff/pending is empty.
 Open:
 - Release 1.3: the release run of the four databases (a fresh clone beside the locked limits, `make signoff`, then
   `signoff run --release` on each level) has not run; it needs a session of its own. `make record` has not run
-  whole: the grade's row comes from its own `--record` run, and the ECO and metal-only databases were not rebuilt
-  on this machine, so their rows stand from release 1.2.
+  whole: its commands for the grade and the frozen database ran on this build (SIGNOFF PASS on both, the frozen
+  row unchanged), and the ECO and metal-only databases were not rebuilt on this machine, so their rows stand from
+  release 1.2.
 - The grade's margins are thin: setup +0.9 ps at SS on a `pe_rx_data` input and hold +2.9 ps at FF. Its port
   registers' hold fell 11.5 ps from the global route's estimate to the routed wires against a margin of 9 ps, which
   the routed repair covers by flavour swaps; a build with the margins read from its routed database has not run.
