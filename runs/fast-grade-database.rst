@@ -37,7 +37,7 @@ The 850 MHz stages
 ------------------
 
 ``make record``'s command for the frozen database (``signoff run signoff/tgen.toml --record -j 8``) ran on its
-rebuild of the same day at commit a39c812: SIGNOFF PASS with 28 checks, and its rows in runs/signoff.csv came out
+rebuild of the same day, with the flow and limits of commit 99b54c4: SIGNOFF PASS with 28 checks, and its rows in runs/signoff.csv came out
 unchanged. Round 7 changed flow/global_route.tcl (the trim runs at ``tgen_fast`` only) and made flow/port_hold.tcl a
 prerequisite of the global route stage, so that stage of ``tgen`` runs again after the change. It was run again at
 commit a39c812 on a hard-linked copy of the rebuild's checkpoints up to ``10_cts`` (only that stage ran, 8 threads,
