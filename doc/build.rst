@@ -137,7 +137,9 @@ pinned in fast/synth.sha256 (``FAST_SYNTH_PIN``) as the others are
 (``FAST_SYNTH_PIN=`` takes the netlist as drawn, as CI does). In the grade,
 flow/cts.tcl also moves the registers at the ``pe_*`` pins to their pins, copies
 a clock gate whose registers lie far apart, moves the tree's buffers to the
-middle of their loads, and lifts a late gate of port registers (doc/spec.rst,
+middle of their loads, and lifts a late gate of port registers, and
+flow/global_route.tcl gives the hold buffers behind the input ports the SLVT
+flavour and removes those that the margin can spare (flow/port_hold.tcl; doc/spec.rst,
 Speed grade tgen_fast). ``make signoff`` builds and signs off the grade after the
 three 850 MHz databases (``signoff-fast``), with its own checks
 (``make fast-checks``, in build/checks_fast, with the bounds of its period and its
