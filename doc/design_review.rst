@@ -181,9 +181,9 @@ lesser points are taken as well:
        ``REUSE_DELAY`` cycles, and the grant then leaves and raises the new
        flow's allowance beyond what its receiver granted.
      - serious
-     - Grant issue cancels a held or just-picked grant when its flow
-       completes. A grant already in the ``pe_tx`` register cannot be
-       withdrawn, so every open waits while it is held and for
+     - Grant issue cancels a held or just-picked grant when its flow completes.
+       A grant in the ``pe_tx`` register at the end of the completion's cycle
+       cannot be withdrawn, so every open waits while it is held and for
        ``REUSE_DELAY`` cycles after its transfer (row 24).
      - protocol model (``make model``), ``+test=findings`` (reopen at once after
        completion), ``+test=directed`` (a grant held behind a low
@@ -297,7 +297,7 @@ lesser points are taken as well:
        its flow)
    * - 28
      - A command written for the frozen database carries zeros in bits 47:40,
-       which the ECO database reads as a prefix of 0, and the 17-cycle open
+       which the ECO database reads as a prefix of 0, and the stated open
        latency then cannot hold.
      - minor
      - The interface says that a zero field means no unscheduled packets, and

@@ -61,13 +61,15 @@ the flow id is reopened.
 The block relies on this bound when it reuses a flow id. An open waits until
 ``REUSE_DELAY`` cycles have passed since the flow's completion time, which is
 the transfer of its completing descriptor on ``pe_rx``. A grant of the flow that
-waits inside the block is cancelled at the completion. A grant that is already
-in the ``pe_tx`` register cannot be withdrawn, because valid holds until the
-transfer, so every open waits while it is held and for ``REUSE_DELAY`` cycles
-after its transfer. The 16 cycles cover the pipeline from the completing
-descriptor's transfer to its completion in c5, during which a grant of the flow
-can still transfer on ``pe_tx``. A descriptor that is late beyond the bound could
-be applied to a new flow of the same id.
+waits inside the block is cancelled at the completion, in c5 of the completing
+descriptor, unless the TX arbiter loads it into the ``pe_tx`` register at the
+end of that cycle. A grant that is in the ``pe_tx`` register at the end of c5
+cannot be withdrawn, because valid holds until the transfer, so every open waits
+while it is held and for ``REUSE_DELAY`` cycles after its transfer. The 16
+cycles cover the pipeline from the completing descriptor's transfer to its
+completion in c5, during which a grant of the flow can still transfer on
+``pe_tx``. A descriptor that is late beyond the bound could be applied to a new
+flow of the same id.
 
 The engine may reorder descriptors of different flows and of the same flow. The
 transport does no loss recovery, so a discarded descriptor leaves its flow open

@@ -356,13 +356,14 @@ accept every order.
        completing
      - The picked grant is sent.
    * - A grant pick and the completion of the same flow
-     - A grant that waits in grant issue, or is picked in the cycle in which
-       the completion reaches the send side (c5 of the completing descriptor),
-       is cancelled and never appears on ``pe_tx``. A grant already loaded into
-       the ``pe_tx`` register leaves, and when it returns it is dropped and
-       counted in ``GRANTS_DROPPED``. While it is held, and for
-       ``REUSE_DELAY`` cycles after its transfer, every open waits with
-       ``trace_open_ready`` low.
+     - A grant that waits in grant issue, or is picked, in the cycle in which
+       the completion reaches the send side (c5 of the completing descriptor) is
+       cancelled and never appears on ``pe_tx``, unless the TX arbiter loads it
+       into the ``pe_tx`` register at the end of that cycle. A grant in the
+       ``pe_tx`` register then, or loaded into it at the end of c5, leaves, and
+       when it returns it is dropped and counted in ``GRANTS_DROPPED``. While it
+       is held, and for ``REUSE_DELAY`` cycles after its transfer, every open
+       waits with ``trace_open_ready`` low.
    * - An open with no allowance (``PREFIX`` 0) and a full active set
      - The open places its flow at once. A flow with fewer remaining packets
        than the last entry evicts it, and the evicted flow waits for refill.
@@ -547,17 +548,18 @@ Node behaviour
   the access and then sends a response with hop count 0, the response bit set,
   the write bit copied, the status, the same address, and as data the read
   value, or for a write the register value after the write.
-* A frame cut short, with valid low before its seventh byte, is discarded. The
-  bytes already forwarded stay sent, and the next node discards the rest.
+* A frame cut short, with valid low before its seventh byte, is discarded. A
+  frame cut short after 2 to 6 bytes that the node forwards leaves it whole,
+  and the next node discards it.
 * A frame that arrives while the node is busy with its own access or response
   is discarded.
 * ``ring_out_valid`` is low between frames.
 
 * A frame cut short after its first byte is not forwarded at all. Bytes
   beyond the seventh are dropped.
-* The node is busy from the cycle in which it takes a request until one cycle
-  after the last byte of its response, and a frame that starts in that time is
-  discarded.
+* The node is busy from the cycle in which it takes a request until the cycle
+  before the last byte of its response is on ``ring_out_*``, and a frame whose
+  first byte arrives in that time is discarded.
 * The response to a refused write carries the register's unchanged value.
 * A CORE_RESET response carries data 0.
 
@@ -724,7 +726,7 @@ Throughput and latency
      - from the completing ``pe_rx`` transfer to the first cycle with
        ``trace_done_valid`` high, completion queue empty
    * - Open latency
-     - 17 cycles
+     - 17 cycles, or 16 when the open transfers in the second cycle of a slot
      - from the ``trace_open`` transfer to the first cycle with ``pe_tx_valid``
        high for the flow's first data descriptor, idle block, reuse delay
        already passed
@@ -737,7 +739,8 @@ Throughput and latency
    * - Ring access
      - 7 ``ring_clk`` cycles
      - from the cycle with the last request byte on ``ring_in_*`` to the cycle
-       with the first response byte on ``ring_out_*``, ``clk`` at 850 MHz
+       with the first response byte on ``ring_out_*``, ``clk`` at 850 MHz or
+       1 GHz
 
 Late change: per-flow prefix
 ============================
@@ -797,7 +800,7 @@ Operation in the ECO database:
   flow's completion, so an open that waits for ``REUSE_DELAY`` or for a held
   grant already counts, although descriptors of its flow are still dropped as
   for a closed flow. The frozen database counts the same way.
-- The open latency of 17 cycles holds for an open with a prefix of at least 1.
+- The open latency given above holds for an open with a prefix of at least 1.
   With a prefix of 0 the first data packet follows the first grant's round
   trip through the packet engine.
 - ``PREFIX`` is removed: address 0x03 is an unlisted address, and a read or write
@@ -960,9 +963,9 @@ completion record and ``TIMESTAMP`` count cycles of 1.0 ns.
      - 7.0 ns
      - 8.2 ns
    * - Open latency
-     - 17
-     - 17.0 ns
-     - 20.0 ns
+     - 17, or 16 in a slot's second cycle
+     - 17.0 ns, or 16.0 ns
+     - 20.0 ns, or 18.8 ns
    * - Start-time initialization
      - 256
      - 256 ns
@@ -981,6 +984,4 @@ completion record and ``TIMESTAMP`` count cycles of 1.0 ns.
      - 19.3 us
 
 The conditions are those of the throughput and latency table above. The ring
-forwarding delay of 2 ``ring_clk`` cycles does not depend on ``clk``. The ring
-access time of that table is stated for ``clk`` at 850 MHz and is not restated
-for the grade.
+forwarding delay of 2 ``ring_clk`` cycles does not depend on ``clk``.

@@ -466,12 +466,13 @@ pick path. In the metal-only database ``CONTROL`` bit 1 empties the window (see
 `Metal-only change: grant hold`_).
 
 When ``done_valid`` names a flow, grant issue cancels a grant of that flow that
-waits in the grant register or is picked in that cycle. Without the cancel, a
-grant repeated for a flow that completes could wait behind a held ``pe_tx_ready``
-until after the flow id is reopened and raise the new flow's allowance (see the
-model check, section Decisions and counterexamples). A grant that the TX arbiter has already loaded into
-the ``pe_tx`` register cannot be withdrawn, and the integration notes bound its
-delivery.
+waits in the grant register or is picked in that cycle, unless the TX arbiter
+takes it into the ``pe_tx`` register at the end of that cycle. Without the
+cancel, a grant repeated for a flow that completes could wait behind a held
+``pe_tx_ready`` until after the flow id is reopened and raise the new flow's
+allowance (see the model check, section Decisions and counterexamples). A grant
+that is in the ``pe_tx`` register at the end of the cycle of the completion
+cannot be withdrawn, and the integration notes bound its delivery.
 
 The pending bit is set only when an entry's offset rises or the entry is
 inserted, and it stays set while the entry is outside the first K. A flow that
@@ -543,8 +544,8 @@ live received grant of the flow is in c3.
 A completion clears the flow's ``ready`` bit in a cycle with ``slot_first`` = 0,
 through one held register. It marks a burst entry that holds the flow as
 closing, so the entry sends nothing more and its write-back sets no ``ready``,
-and it drops a received grant of the flow from c1 to c3. A descriptor that was
-loaded into the ``pe_tx`` register by the cycle of the completion can still
+and it drops a received grant of the flow from c1 to c3. A descriptor that is in
+the ``pe_tx`` register at the end of the cycle of the completion can still
 leave.
 
 A data descriptor carries the packet number, the total bytes, and a length of
@@ -1484,9 +1485,10 @@ Latency and the completion queue
 
 Since no cycle changes, the grant leaves 8 cycles after its descriptor against
 the limit of 10, a completion record 7 cycles after its descriptor, and an
-open's first data descriptor 17 cycles after the open, as at 850 MHz. At 1 GHz
-these are 8, 7 and 17 ns, against 9.4, 8.2 and 20.0 ns at 850 MHz. The
-interface specification gives the grade's figures at the ports.
+open's first data descriptor 17 cycles after the open, or 16 when the open
+transfers in the second cycle of a slot, as at 850 MHz. At 1 GHz these are 8, 7
+and 17 or 16 ns, against 9.4, 8.2 and 20.0 or 18.8 ns at 850 MHz. The interface
+specification gives the grade's figures at the ports.
 
 No cycle is added between the ``pe_rx_ready`` decision and the push of a record
 at the end of c5. The descriptors in c1, c3 and c5 and the one that the slot

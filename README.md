@@ -61,7 +61,8 @@ stage's summary in its build folder and from sign-off:
 `tgen_fast` runs `clk` at 1 GHz in the outline, pins, pin order and LEF of the 850 MHz block, with the function of
 the metal-only database and one more RTL patch (fast/rtl.patch: the receive port's kind bit and handshake registered
 at their pins, macro enables without the open lookup, the active set's broadcast in four copies, the open's compare
-a cycle early; grant, completion and open latency unchanged at 8, 7 and 17 cycles). Its round 7 database, built on
+a cycle early; grant, completion and open latency unchanged at 8, 7 and 17 cycles, or 16 for an open that transfers
+in a slot's second cycle). Its round 7 database, built on
 2026-12-27 with the flow of commit 99b54c4, is signed off and recorded (runs/fast-grade-database.rst,
 runs/fast-grade-trial.rst, runs/fast-grade-bench.rst; doc/layout_fast_routed.png is that database, drawn by
 scripts/layout_picture.py):
