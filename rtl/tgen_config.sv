@@ -180,14 +180,21 @@ module tgen_config (
     endcase
   end
 
+  // response word, outside the core reset: the ring node can still load it after a reset has dropped the
+  // acknowledge, so it must hold the access's value until the next access
+  always_ff @(posedge register_clk) begin
+    if (access_pending) begin
+      ring_read_data <= read_value;
+      ring_status <= access_status;
+    end
+  end
+
   // capture, registers and counters
   always_ff @(posedge register_clk) begin
     if (core_reset) begin
       access_write <= 1'b0;
       access_address <= '0;
       access_data <= '0;
-      ring_read_data <= '0;
-      ring_status <= STATUS_OK;
       cfg_enable <= 1'b1;
       cfg_overcommit <= 4'd4;
       cfg_grant_window <= 8'd64;
@@ -202,11 +209,6 @@ module tgen_config (
         access_write <= ring_write;
         access_address <= ring_address;
         access_data <= ring_write_data;
-      end
-
-      if (access_pending) begin
-        ring_read_data <= read_value;
-        ring_status <= access_status;
       end
 
       if (access_pending && write_control) begin

@@ -5,6 +5,8 @@ module tgen_pacer (
   input  logic        slot_first,
   input  logic        candidate_valid,
   input  logic [9:0]  candidate_flow,
+  input  logic        candidate_blocked,
+  input  logic        ready_waiting,
   output logic        pick,
   input  logic [55:0] load_word,
   input  logic [9:0]  query_flow,
@@ -77,7 +79,7 @@ module tgen_pacer (
   logic hungry;
 
   assign hungry = |is_idle && !(|is_loading) && !(|is_queued);
-  assign pick = slot_first && candidate_valid && hungry;
+  assign pick = slot_first && candidate_valid && !candidate_blocked && hungry;
 
   always_comb begin
     picked = '0;
@@ -98,6 +100,7 @@ module tgen_pacer (
   logic        send_closing;
   logic        sending_any;
   logic        restart;
+  logic        requeue;
   logic        sending_leaves;
   logic        next_may_send;
 
@@ -128,6 +131,11 @@ module tgen_pacer (
   // a flow alone keeps its entry for another turn, without a write-back
   assign restart = send_more && !send_turn_left && !send_closing
                    && !(|is_loading) && !(|is_queued);
+
+  // with no flow waiting in the ready vector, a flow whose turn ends keeps its entry and queues behind the
+  // next one, because a write-back and a new pick would leave the slots after a short burst empty
+  assign requeue = send_more && !send_turn_left && !send_closing
+                   && ((|is_loading) || (|is_queued)) && !ready_waiting;
   assign sending_leaves = sending_any && !data_valid && !restart;
   assign next_may_send = !sending_any || sending_leaves;
 
@@ -198,7 +206,7 @@ module tgen_pacer (
     logic         entry_clk;
 
     assign take = is_sending[e] && data_take;
-    assign again = is_sending[e] && restart;
+    assign again = is_sending[e] && (restart || requeue);
     assign update = update_valid && update_entry == 2'(e);
 
     // granted exceeds sent, kept as a flag so that a take does not wait for the compare
@@ -238,7 +246,9 @@ module tgen_pacer (
             end
           end
           SENDING: begin
-            if (sending_leaves) begin
+            if (sending_leaves && requeue) begin
+              state <= QUEUED;
+            end else if (sending_leaves) begin
               state <= WRITEBACK;
             end
           end

@@ -42,6 +42,8 @@ module tgen_send_side (
 
   logic        candidate_valid;
   logic [9:0]  candidate_flow;
+  logic        candidate_blocked;
+  logic        ready_waiting;
   logic        pick;
   logic        query_match;
   logic [1:0]  query_entry;
@@ -72,6 +74,7 @@ module tgen_send_side (
   logic        received_c2_bypass;
   logic        received_c2_closed;
   logic        received_c3_valid;
+  logic        received_c3_to_memory;
   logic        received_c3_matched;
   logic [1:0]  received_c3_entry;
   logic [9:0]  received_c3_flow;
@@ -345,19 +348,26 @@ module tgen_send_side (
     .row         (row)
   );
 
+  // only a received grant that goes to the macro in c4 takes the bank from a pick
+  assign received_c3_to_memory = received_c3_valid && (!received_c3_matched || writeback_valid);
+
   tgen_pacer_picker u_picker (
     .clk                (clk),
     .core_reset         (core_reset),
     .group_any          (group_any),
     .row_group          (row_group),
     .row                (row),
+    .pick               (pick),
+    .done_clear_valid   (done_apply_valid),
+    .done_clear_flow    (done_apply_flow),
     .exclude_flow_valid (rx_grant_valid),
     .exclude_flow       (rx_grant_flow),
-    .exclude_bank_valid (received_c3_valid),
+    .exclude_bank_valid (received_c3_to_memory),
     .exclude_bank       (received_c3_flow[1:0]),
-    .pick               (pick),
     .candidate_valid    (candidate_valid),
-    .candidate_flow     (candidate_flow)
+    .candidate_flow     (candidate_flow),
+    .candidate_blocked  (candidate_blocked),
+    .ready_waiting      (ready_waiting)
   );
 
   tgen_pacer u_pacer (
@@ -367,6 +377,8 @@ module tgen_send_side (
     .slot_first            (first_cycle),
     .candidate_valid       (candidate_valid),
     .candidate_flow        (candidate_flow),
+    .candidate_blocked     (candidate_blocked),
+    .ready_waiting         (ready_waiting),
     .pick                  (pick),
     .load_word             (read_word),
     .query_flow            (received_c2_flow),

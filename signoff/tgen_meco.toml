@@ -112,7 +112,7 @@ reason = "the ring node holds the request level until it sees the acknowledge"
 scheme = "synchroniser"
 from = ["u_config.ring_acknowledge"]
 to = ["u_ring_node.u_acknowledge_sync.stage_first"]
-reason = "the configuration holds the acknowledge level until it sees the request fall"
+reason = "the configuration holds the acknowledge level until it sees the request fall, or until a core reset drops it, which the ring node may still see as an acknowledge and answer from the response word"
 
 [[crossing]]
 scheme = "qualified"
@@ -125,7 +125,7 @@ scheme = "qualified"
 from = ["u_config.ring_read_data", "u_config.ring_status"]
 to = ["u_ring_node.frame"]
 gated_by = ["u_core_reset_ring_sync.stage_last"]
-reason = "the read data and status hold still while the acknowledge is up, and the frame loads them only once the acknowledge synchronizer shows it; while the ring sees the core in reset the frame takes an error status instead"
+reason = "the read data and status are loaded as the acknowledge rises, no reset clears them, and they hold still until the next access, which waits for the request to fall and rise again; the frame loads them only once the acknowledge synchronizer shows the acknowledge, and while the ring sees the core in reset it takes an error status instead"
 
 # static drop from a flip-chip bump array: rows 50 um apart, each row alternating VDD and VSS bumps every 25 um, so
 # each rail has a bump every 50 um; a bump's 16 um pad feeds its rail's M9 straps at three points under the pad
