@@ -381,9 +381,10 @@ accept every order.
      - Waiting flows re-enter the set round-robin, so the grant order is
        approximate and free.
    * - Several ready flows at the sender
-     - They are served round-robin in bursts of up to 16 packets. The order
-       between flows is free for verification, and within a flow packets are
-       sent in ascending number.
+     - They are served round-robin in bursts of up to 16 packets, and each
+       ready flow is served within one round of the other ready flows. The
+       order between flows is free for verification, and within a flow
+       packets are sent in ascending number.
    * - A grant and a data packet both waiting for ``pe_tx``
      - The kind other than the one sent last goes first, so the two kinds
        alternate. Which goes first is free for verification.
@@ -690,7 +691,10 @@ when it needs the result.
 
 A ring access can get CORE_RESET for up to 3 ``ring_clk`` cycles after
 ``rst_n`` rises, because the ring node sees the core reset through its own
-synchronizer. No access reaches the core while it is in reset.
+synchronizer. No access reaches the core while it is in reset. An access that
+the core has taken before a core reset falls is answered with status OK and
+its value, or with CORE_RESET and data 0. A write answered OK took effect, and
+the reset then returns the register to its reset value.
 
 A frame that starts before the ring reset has ended loses its first bytes and
 is discarded as cut short.

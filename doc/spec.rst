@@ -524,19 +524,34 @@ end of the pick cycle. From a sending entry the pacer sends one data packet in
 each slot, with packet number ``sent``, and adds one to ``sent``. The turn ends
 when sent equals granted or 16 packets have been sent. When no other flow is
 loading or queued at the end of a turn, the same entry starts a new turn for the
-same flow without a write-back, so one long flow keeps every TX slot. Otherwise
-the entry writes its word back in a cycle with ``slot_first`` = 0 in a bank that
-the received grant's read does not use, and the write-back sets ``ready`` when
-granted exceeds sent and the flow is not closing. Because the next burst is
-loaded into another entry while one is sending, the pacer leaves no slot without
-a data packet between two bursts while a ready flow waits.
+same flow without a write-back, so one long flow keeps every TX slot. When
+another flow is loading or queued and no flow waits in the ``ready`` vector, the
+entry keeps its flow and queues it behind the other one, without a write-back.
+Otherwise the entry writes its word back in a cycle with ``slot_first`` = 0 in a
+bank that the received grant's read does not use, and the write-back sets
+``ready`` when granted exceeds sent and the flow is not closing. Because the
+next burst is loaded into another entry while one is sending, the pacer leaves
+no slot without a data packet between two bursts while a ready flow waits. The
+``ready`` vector is read for this through a register, one cycle late.
 
 The picker is a round-robin over 32 groups of 32 flows, in three registered
-stages. It masks the flow of a received grant in c1, the bank of a received
-grant in c3 and the flow it picked last, whose ``ready`` bit it may have read
-before the pick cleared it. The group search starts after the group in the
-second stage, so the candidate of the next slot comes from another group than
-the flow picked now whenever another group has a ready flow.
+stages: the group, its 32 ``ready`` bits, and the candidate, the flow after the
+group's last pick. The stages hold while the candidate waits, and move on when
+it is picked, when a completion clears its ``ready`` bit, or when there is no
+candidate. The group search starts after the group in the second stage, so the
+next two groups wait behind the candidate in round-robin order, and the
+candidate of the next slot comes from another group whenever another group has
+a ready flow. The ``ready`` bits in the second stage take every later pick and
+completion, a candidate of the group of the one ahead of it starts after that
+flow, and the third stage passes over a flow whose ``ready`` bit a completion
+clears in that cycle.
+
+A pick must not read the bank that a received grant writes to the macro in the
+pick's cycle (its c4), nor the flow of a received grant in c2. The third stage
+registers whether its candidate meets either in the next cycle, and a blocked
+candidate waits for a later slot. A grant for a flow that a burst entry holds
+takes no bank. Each ready flow is therefore picked within one round of the
+groups that hold ready flows and of its own group's ready flows.
 
 A grant-and-sent write of an open waits while a burst entry holds its flow or a
 live received grant of the flow is in c3.
@@ -579,8 +594,10 @@ rules that are seen at the ports are given in the interface specification.
 The access crosses to ``clk`` by a four-phase request and acknowledge
 handshake. The request level passes through a two-flop synchronizer in the core,
 and the acknowledge level through one in the ring node. The address, write bit
-and data are held while the request is high, and the read data and status are
-held while the acknowledge is high. The ring node raises a request only when it
+and data are held while the request is high. The read data and status are
+loaded as the acknowledge rises and are held until the next access, and no
+reset clears them, because the ring node can still see an acknowledge that a
+core reset has dropped and then loads them into its response. The ring node raises a request only when it
 sees neither a core reset nor an acknowledge. While it sees a core reset, it
 answers with status CORE_RESET and drops any request it holds.
 
