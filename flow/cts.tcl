@@ -409,8 +409,15 @@ proc split_slow_leaves {} {
     set sinks [lsort -integer -index $axis $sinks]
     set half [expr {[llength $sinks] / 2}]
     set buffer [$driver getInst]
-    set copy [odb::dbInst_create $::block [$buffer getMaster] [$buffer getName]_split]
-    set copy_net [odb::dbNet_create $::block [$net getName]_split]
+
+    # a leaf that a pass has split may be split again in the next, so a copy takes the first free name
+    set suffix _split
+    for {set count 2} {[$::block findInst [$buffer getName]$suffix] ne "NULL"
+                       || [$::block findNet [$net getName]$suffix] ne "NULL"} {incr count} {
+      set suffix _split$count
+    }
+    set copy [odb::dbInst_create $::block [$buffer getMaster] [$buffer getName]$suffix]
+    set copy_net [odb::dbNet_create $::block [$net getName]$suffix]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$buffer findITerm A] getNet]
     [$copy findITerm Y] connect $copy_net
