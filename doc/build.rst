@@ -178,7 +178,9 @@ Repository layout
        routes again in its fix pass (route_fix_pins.txt), the
        flavour swaps that mend hold misses found by sign-off (hold_swaps.txt),
        and the checksum of the patched netlist the ECO database was built from
-       (synth.sha256)
+       (synth.sha256). eco/release-1.2/ keeps the three lists of the release
+       1.2 ECO database, which the build no longer reads; they run at commit
+       d3d6c07.
    * - fast/
      - the 1 GHz grade as patches of the RTL and of design.json, applied after
        the two late changes' patches by ``make fast-src``
