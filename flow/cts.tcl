@@ -615,7 +615,11 @@ estimate_parasitics -placement
 # in the grade the port registers sit at their pins, and a scan link from one of them to a flop on its leaf can cross
 # the block on the register's functional output (QN drives both): in the first such tree, u_send.u_tx_port.total[23]
 # drove 33.7 fF with a 428 ps slew and pe_tx_data[71] missed by 210 ps; buffer what the new links left over the limits
+# the stand-ins, leaf copies and link buffers were created and removed in odb, so the timer's network is built
+# again first: in the grade's tree on the mended RTL, repair_design stopped on a pin of a removed cell (signal 11)
 if {$level eq "tgen_fast"} {
+  sta::network_changed
+  estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
   detailed_placement
   estimate_parasitics -placement
