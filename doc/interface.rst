@@ -382,9 +382,10 @@ accept every order.
        approximate and free.
    * - Several ready flows at the sender
      - They are served round-robin in bursts of up to 16 packets, and each
-       ready flow is served within one round of the other ready flows. The
-       order between flows is free for verification, and within a flow
-       packets are sent in ascending number.
+       ready flow is served within one round of the other ready flows, apart
+       from one more turn that a flow can take behind a burst of 3 packets or
+       fewer. The order between flows is free for verification, and within a
+       flow packets are sent in ascending number.
    * - A grant and a data packet both waiting for ``pe_tx``
      - The kind other than the one sent last goes first, so the two kinds
        alternate. Which goes first is free for verification.

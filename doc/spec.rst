@@ -525,8 +525,13 @@ each slot, with packet number ``sent``, and adds one to ``sent``. The turn ends
 when sent equals granted or 16 packets have been sent. When no other flow is
 loading or queued at the end of a turn, the same entry starts a new turn for the
 same flow without a write-back, so one long flow keeps every TX slot. When
-another flow is loading or queued and no flow waits in the ``ready`` vector, the
-entry keeps its flow and queues it behind the other one, without a write-back.
+another flow is loading or queued, the entry keeps its flow and queues it behind
+the other one, without a write-back, if no flow waits in the ``ready`` vector or
+the other one sends 3 packets or fewer in its turn. A loading flow counts as
+such, because its count is not known yet. A write-back and a new pick of the
+same flow take about 8 cycles, which a shorter burst does not cover, and a flow
+can therefore take one more turn behind each such burst before the flows that
+wait in the ``ready`` vector.
 Otherwise the entry writes its word back in a cycle with ``slot_first`` = 0 in a
 bank that the received grant's read does not use, and the write-back sets
 ``ready`` when granted exceeds sent and the flow is not closing. Because the

@@ -38,6 +38,7 @@ module tgen_pacer (
 
   localparam int ENTRIES = 3;
   localparam logic [4:0] TURN = 5'd16;
+  localparam logic [15:0] SHORT_BURST = 16'd3;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -54,6 +55,7 @@ module tgen_pacer (
   logic [23:0]  entry_total [ENTRIES];
   logic         entry_closing [ENTRIES];
   logic [ENTRIES-1:0] entry_more;
+  logic [ENTRIES-1:0] entry_few;
   logic [ENTRIES-1:0] entry_turn_left;
 
   logic [ENTRIES-1:0] is_idle;
@@ -101,6 +103,7 @@ module tgen_pacer (
   logic        sending_any;
   logic        restart;
   logic        requeue;
+  logic        ahead_short;
   logic        sending_leaves;
   logic        next_may_send;
 
@@ -132,10 +135,12 @@ module tgen_pacer (
   assign restart = send_more && !send_turn_left && !send_closing
                    && !(|is_loading) && !(|is_queued);
 
-  // with no flow waiting in the ready vector, a flow whose turn ends keeps its entry and queues behind the
-  // next one, because a write-back and a new pick would leave the slots after a short burst empty
+  // a flow whose turn ends keeps its entry and queues behind the one ahead when no flow waits in the ready
+  // vector, or when the one ahead sends 3 packets or fewer: a write-back and a new pick take about 8 cycles,
+  // which a short burst does not cover; a loading entry's count is not known yet and counts as short
+  assign ahead_short = (|is_loading) || (|(is_queued & entry_few));
   assign requeue = send_more && !send_turn_left && !send_closing
-                   && ((|is_loading) || (|is_queued)) && !ready_waiting;
+                   && ((|is_loading) || (|is_queued)) && (!ready_waiting || ahead_short);
   assign sending_leaves = sending_any && !data_valid && !restart;
   assign next_may_send = !sending_any || sending_leaves;
 
@@ -197,6 +202,8 @@ module tgen_pacer (
     logic [4:0]   turn;
     logic         closing;
     logic         more;
+    logic         few;
+    logic [15:0]  left_next;
     logic [15:0]  granted_next;
     logic [15:0]  sent_next;
     logic [15:0]  sent_after_take;
@@ -212,6 +219,7 @@ module tgen_pacer (
     // granted exceeds sent, kept as a flag so that a take does not wait for the compare
     assign sent_after_take = sent + 16'd1;
     assign sent_next = is_loading[e] ? load_word[31:16] : sent;
+    assign left_next = granted_next - (take ? sent_after_take : sent_next);
 
     always_comb begin
       granted_next = granted;
@@ -301,6 +309,7 @@ module tgen_pacer (
         granted <= update_granted;
       end
       more <= take ? sent_after_take != granted_next : sent_next != granted_next;
+      few <= left_next <= SHORT_BURST;
     end
 
     assign entry_state[e] = state;
@@ -309,6 +318,7 @@ module tgen_pacer (
     assign entry_sent[e] = sent;
     assign entry_total[e] = total;
     assign entry_more[e] = more;
+    assign entry_few[e] = few;
     assign entry_turn_left[e] = turn != TURN;
     assign entry_closing[e] = closing;
   end
