@@ -96,9 +96,10 @@ $(BUILD)/9_detail_place.odb: $(BUILD)/9_detail_place.inputs
 ROUTE_COMMON := $(STAGE_COMMON) flow/corners.tcl
 HOLD_MARGINS := flow/hold_margins.tcl flow/scan_reorder.tcl flow/scan_common.tcl
 
-$(BUILD)/10_cts.inputs: $(BUILD)/9_detail_place.odb flow/cts.tcl $(HOLD_MARGINS) $(ROUTE_COMMON)
+$(BUILD)/10_cts.inputs: $(BUILD)/9_detail_place.odb flow/cts.tcl flow/cts_repair.tcl $(HOLD_MARGINS) $(ROUTE_COMMON)
 $(BUILD)/10_cts.odb: $(BUILD)/10_cts.inputs
-	$(call run,10_cts,$(OPENROAD) flow/cts.tcl)
+	$(call run,10_cts_tree,$(OPENROAD) flow/cts.tcl)
+	$(call run,10_cts,$(OPENROAD) flow/cts_repair.tcl)
 
 $(BUILD)/11_global_route.inputs: $(BUILD)/10_cts.odb flow/global_route.tcl flow/port_hold.tcl $(HOLD_MARGINS) \
   $(ROUTE_COMMON)

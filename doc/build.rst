@@ -128,16 +128,19 @@ takes the netlist as written, as CI does. The tools ``flock`` and ``setarch``
 The variable ``LEVEL`` names the level that the stage scripts build, ``tgen``
 (the default) or ``tgen_fast``, and flow/common.tcl refuses any other. It sets
 the build folder (build/LEVEL) and the constraints (constraints/LEVEL_func.sdc,
-LEVEL_shift.sdc and LEVEL_flow.sdc), and flow/cts.tcl takes the tolerance of its
+LEVEL_shift.sdc and LEVEL_flow.sdc), and flow/cts_repair.tcl takes the tolerance of its
 gate-branch balance from it (40 ps for ``tgen``, 15 ps for ``tgen_fast``). The
+clock-tree stage runs in two sessions: flow/cts.tcl builds the tree and writes
+10_cts_tree.odb, and flow/cts_repair.tcl reads it and splits slow leaves,
+balances the gate branches, reorders the scan chains and repairs timing. The
 ``fast-*`` targets run the stage rules in a second make with ``LEVEL``,
 ``BUILD``, the copy's RTL and the grade's constraints set. Their synthesis runs
 in /tmp/tgen-synthesis-fast with a delay target of 1,000 ps, and its netlist is
 pinned in fast/synth.sha256 (``FAST_SYNTH_PIN``) as the others are
 (``FAST_SYNTH_PIN=`` takes the netlist as drawn, as CI does). In the grade,
 flow/cts.tcl also moves the registers at the ``pe_*`` pins to their pins, copies
-a clock gate whose registers lie far apart, moves the tree's buffers to the
-middle of their loads, and lifts a late gate of port registers, and
+a clock gate whose registers lie far apart and moves the tree's buffers to the
+middle of their loads, flow/cts_repair.tcl lifts a late gate of port registers, and
 flow/global_route.tcl gives the hold buffers behind the input ports the SLVT
 flavour and removes those that the margin can spare (flow/port_hold.tcl; doc/spec.rst,
 Speed grade tgen_fast). ``make signoff`` builds and signs off the grade after the
