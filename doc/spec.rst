@@ -528,7 +528,8 @@ same flow without a write-back, so one long flow keeps every TX slot. When
 another flow is loading or queued, the entry keeps its flow and queues it behind
 the other one, without a write-back, if no flow waits in the ``ready`` vector or
 the other one sends 3 packets or fewer in its turn. A loading flow counts as
-such, because its count is not known yet. A write-back and a new pick of the
+such, because its count is not known yet, and the count is taken from the low 9
+bits of granted and sent. A write-back and a new pick of the
 same flow take about 8 cycles, which a shorter burst does not cover, and a flow
 can therefore take one more turn behind each such burst before the flows that
 wait in the ``ready`` vector.

@@ -38,7 +38,7 @@ module tgen_pacer (
 
   localparam int ENTRIES = 3;
   localparam logic [4:0] TURN = 5'd16;
-  localparam logic [15:0] SHORT_BURST = 16'd3;
+  localparam logic [8:0] SHORT_BURST = 9'd3;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -55,7 +55,6 @@ module tgen_pacer (
   logic [23:0]  entry_total [ENTRIES];
   logic         entry_closing [ENTRIES];
   logic [ENTRIES-1:0] entry_more;
-  logic [ENTRIES-1:0] entry_few;
   logic [ENTRIES-1:0] entry_turn_left;
 
   logic [ENTRIES-1:0] is_idle;
@@ -103,6 +102,9 @@ module tgen_pacer (
   logic        sending_any;
   logic        restart;
   logic        requeue;
+  logic [8:0]  queued_granted;
+  logic [8:0]  queued_sent;
+  logic [8:0]  queued_left;
   logic        ahead_short;
   logic        sending_leaves;
   logic        next_may_send;
@@ -138,7 +140,19 @@ module tgen_pacer (
   // a flow whose turn ends keeps its entry and queues behind the one ahead when no flow waits in the ready
   // vector, or when the one ahead sends 3 packets or fewer: a write-back and a new pick take about 8 cycles,
   // which a short burst does not cover; a loading entry's count is not known yet and counts as short
-  assign ahead_short = (|is_loading) || (|(is_queued & entry_few));
+  // the low 9 bits of the two counts give the packets left below 512; a larger lead, which only a grant far
+  // beyond the receiver's window gives, can read as short and then only queues the flow once more
+  always_comb begin
+    queued_granted = '0;
+    queued_sent = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      queued_granted |= {9{is_queued[e]}} & entry_granted[e][8:0];
+      queued_sent |= {9{is_queued[e]}} & entry_sent[e][8:0];
+    end
+  end
+
+  assign queued_left = queued_granted - queued_sent;
+  assign ahead_short = (|is_loading) || ((|is_queued) && queued_left <= SHORT_BURST);
   assign requeue = send_more && !send_turn_left && !send_closing
                    && ((|is_loading) || (|is_queued)) && (!ready_waiting || ahead_short);
   assign sending_leaves = sending_any && !data_valid && !restart;
@@ -202,8 +216,6 @@ module tgen_pacer (
     logic [4:0]   turn;
     logic         closing;
     logic         more;
-    logic         few;
-    logic [15:0]  left_next;
     logic [15:0]  granted_next;
     logic [15:0]  sent_next;
     logic [15:0]  sent_after_take;
@@ -219,7 +231,6 @@ module tgen_pacer (
     // granted exceeds sent, kept as a flag so that a take does not wait for the compare
     assign sent_after_take = sent + 16'd1;
     assign sent_next = is_loading[e] ? load_word[31:16] : sent;
-    assign left_next = granted_next - (take ? sent_after_take : sent_next);
 
     always_comb begin
       granted_next = granted;
@@ -309,7 +320,6 @@ module tgen_pacer (
         granted <= update_granted;
       end
       more <= take ? sent_after_take != granted_next : sent_next != granted_next;
-      few <= left_next <= SHORT_BURST;
     end
 
     assign entry_state[e] = state;
@@ -318,7 +328,6 @@ module tgen_pacer (
     assign entry_sent[e] = sent;
     assign entry_total[e] = total;
     assign entry_more[e] = more;
-    assign entry_few[e] = few;
     assign entry_turn_left[e] = turn != TURN;
     assign entry_closing[e] = closing;
   end

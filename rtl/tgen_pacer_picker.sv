@@ -17,33 +17,35 @@ module tgen_pacer_picker (
   output logic        ready_waiting
 );
 
-  // lowest request, one-hot
-  function automatic logic [31:0] lowest_one(input logic [31:0] request);
+  // lowest request, by a prefix or
+  function automatic logic [4:0] first_set(input logic [31:0] request);
     logic [31:0] below;
+    logic [31:0] lowest;
+    logic [4:0]  index;
     below = request << 1;
     for (int shift = 1; shift < 32; shift = shift * 2) begin
       below = below | (below << shift);
     end
-    return request & ~below;
-  endfunction
-
-  function automatic logic [4:0] encode(input logic [31:0] one_hot);
-    logic [4:0] index;
+    lowest = request & ~below;
     for (int k = 0; k < 5; k++) begin
       logic [31:0] select;
       for (int i = 0; i < 32; i++) begin
         select[i] = ((i >> k) & 1) == 1;
       end
-      index[k] = |(one_hot & select);
+      index[k] = |(lowest & select);
     end
     return index;
   endfunction
 
   // first request above last, else the first request
-  function automatic logic [31:0] round_robin(input logic [31:0] request, input logic [4:0] last);
+  function automatic logic [5:0] round_robin(input logic [31:0] request, input logic [4:0] last);
     logic [31:0] upper;
+    logic [4:0]  upper_index;
+    logic [4:0]  any_index;
     upper = request & (32'hffff_fffe << last);
-    return (|upper) ? lowest_one(upper) : lowest_one(request);
+    upper_index = first_set(upper);
+    any_index = first_set(request);
+    return {|request, (|upper) ? upper_index : any_index};
   endfunction
 
   logic [4:0]  bit_pointer [32];
@@ -51,7 +53,7 @@ module tgen_pacer_picker (
   logic        candidate_cleared;
   logic        group_valid;
   logic [4:0]  group;
-  logic [31:0] group_choice;
+  logic [5:0]  group_choice;
   logic        row_valid;
   logic [4:0]  row_index;
   logic [31:0] row_flows;
@@ -63,8 +65,7 @@ module tgen_pacer_picker (
   logic [31:0] candidate_mask;
   logic [4:0]  start;
   logic [31:0] request;
-  logic [31:0] choice;
-  logic [31:0] exclude_mask;
+  logic [5:0]  choice;
   logic        choice_blocked;
   logic        held_blocked;
 
@@ -81,8 +82,8 @@ module tgen_pacer_picker (
       group_valid <= 1'b0;
       group <= 5'd31;
     end else if (advance) begin
-      group_valid <= |group_any;
-      group <= encode(group_choice);
+      group_valid <= group_choice[5];
+      group <= group_choice[4:0];
     end
   end
 
@@ -134,16 +135,8 @@ module tgen_pacer_picker (
 
   // a pick must not read the bank that a received grant writes in the pick's cycle, nor the flow of a grant
   // in c2 then, so a candidate that meets one waits for the next slot rather than losing its turn
-  always_comb begin
-    exclude_mask = '0;
-    for (int i = 0; i < 32; i++) begin
-      exclude_mask[i] = exclude_bank_valid && 2'(i) == exclude_bank;
-    end
-    exclude_mask[exclude_flow[4:0]] = exclude_mask[exclude_flow[4:0]]
-                                      || (exclude_flow_valid && exclude_flow[9:5] == row_index);
-  end
-
-  assign choice_blocked = |(choice & exclude_mask);
+  assign choice_blocked = (exclude_bank_valid && choice[1:0] == exclude_bank)
+                          || (exclude_flow_valid && exclude_flow == {row_index, choice[4:0]});
   assign held_blocked = (exclude_bank_valid && candidate_flow[1:0] == exclude_bank)
                         || (exclude_flow_valid && exclude_flow == candidate_flow);
 
@@ -151,10 +144,10 @@ module tgen_pacer_picker (
     if (core_reset) begin
       candidate_valid <= 1'b0;
     end else if (advance) begin
-      candidate_valid <= |request;
+      candidate_valid <= choice[5];
     end
     if (advance) begin
-      candidate_flow <= {row_index, encode(choice)};
+      candidate_flow <= {row_index, choice[4:0]};
       candidate_blocked <= choice_blocked;
     end else begin
       candidate_blocked <= held_blocked;
