@@ -461,7 +461,8 @@ set anchors [dict create \
 # the change as spare gates: function, roles (LVT first), group, inputs, output net. Inputs name a traced net, a
 # new net (meco_*), the flop's inverted output (hold_n) or the cluster's tie-high (high).
 #   hold next state = !reset & (write ? data[1] : hold), written as NOR(reset, write ? !data[1] : !hold)
-#   read data bit 1 = old next state | (pending & CONTROL & hold next state)
+#   read data bit 1 = old next state | (pending & CONTROL & (write ? data[1] : hold)), without the reset, because
+#   the response word keeps its value through a core reset
 #   window clear = reset | hold
 set plan {
   write_control_n {nand_l nand}         hold   {A write_a B write_b}                                  meco_write_control_n
@@ -470,7 +471,8 @@ set plan {
   hold_next       {nor_l nor}           hold   {A reset_config B meco_hold_next_n}                    meco_hold_next
   hold            {inverter_l inverter} hold   {A hold_n}                                             meco_hold
   control         {nor_l nor}           read   {A address_a B address_b}                              meco_control
-  read_hold_n     {nand_l nand}         read   {A meco_control B meco_hold_next}                      meco_read_hold_n
+  hold_value      {inverter_l inverter} read   {A meco_hold_next_n}                                   meco_hold_value
+  read_hold_n     {nand_l nand}         read   {A meco_control B meco_hold_value}                     meco_read_hold_n
   read_data_n     {inverter_l inverter} read   {A read_data_old}                                      meco_read_data_n
   read_data       {oai}                 read   {A1 pending_n A2 meco_read_hold_n B meco_read_data_n}  meco_read_data
   window_clear    {mux}                 window {A1 reset_window A2 high B1 meco_hold B2 high}         meco_window_clear
