@@ -143,11 +143,11 @@ clean-flow:
 
 # The README's test command: the locked limits, design.json, every bench run on the RTL, coverage and the mutants.
 .PHONY: test early check-floorplan-test ci
-test:
+test: frozen-src
 	signoff run signoff/tgen.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
 
 SIGNOFF_CONFIG ?= signoff/tgen.toml
-early: $(BUILD)/7_scan_stitch.odb
+early: frozen-src $(BUILD)/7_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_scan_stitch.odb -j $(THREADS)
 
 check-floorplan-test: $(BUILD)/7_scan_stitch.odb
@@ -239,6 +239,7 @@ signoff:
 	exit $$status
 
 signoff-850:
+	$(MAKE) frozen-src
 	$(MAKE) gds
 	$(MAKE) eco-gds
 	$(MAKE) meco-gds
@@ -275,7 +276,7 @@ spare-list: $(BUILD)/final.odb
 
 # Rewrites runs/signoff.csv from a whole run on the checkpoints as they stand. Run it only after a change that moves
 # the figures, and give the reason in a run record under runs/.
-record:
+record: frozen-src
 	signoff run signoff/tgen.toml --record -j $(THREADS) --out build/signoff/record
 	signoff run signoff/tgen_eco.toml --record -j $(THREADS) --out build/signoff/record_eco
 	signoff run signoff/tgen_meco.toml --record -j $(THREADS) --out build/signoff/record_meco
@@ -301,12 +302,28 @@ define copy_sources
 	cd $(2)/src && find . -type f ! -name "*.sha256" | sort | xargs sha256sum > sources.sha256
 endef
 
-# ECO: the functional change in eco/*.patch, applied in name order to a copy of the sources, synthesized with the
-# frozen synthesis script and taken into the frozen routed database by edits. The frozen checkpoints stay as they
-# are; each ECO step keeps its own checkpoint, log, time and peak memory under build/tgen_eco.
+# The frozen level's bench: tb/ stays locked as it is, and frozen/*.patch adds its cases to a copy of the sources in
+# build/tgen/src, which signoff/tgen.toml reads. The copy's RTL is rtl/ unchanged. The flow's stages read rtl/ itself.
+FROZEN := build/tgen
+FROZEN_PATCHES := $(sort $(wildcard frozen/*.patch))
+COPY_SOURCES := $(sort $(filter-out $(wildcard tb/*/.),$(wildcard rtl/* tb/*.* tb/*/* model/*))) design.json
+
+.PHONY: frozen-src
+frozen-src: $(FROZEN)/src/sources.sha256
+
+# both CI lanes make this copy, so the list is written under a name of the process's own
+$(FROZEN)/src.inputs: $(FROZEN_PATCHES) $(COPY_SOURCES) FORCE
+	@mkdir -p "$$(readlink -m build)" $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(FROZEN)/src/sources.sha256: $(FROZEN)/src.inputs
+	$(call copy_sources,frozen-src,$(FROZEN),$(FROZEN_PATCHES))
+
+# ECO: the functional change in eco/*.patch, applied in name order after frozen/*.patch to a copy of the sources,
+# synthesized with the frozen synthesis script and taken into the frozen routed database by edits. The frozen
+# checkpoints stay as they are; each ECO step keeps its own checkpoint, log, time and peak memory under build/tgen_eco.
 ECO := build/tgen_eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(sort $(filter-out $(wildcard tb/*/.),$(wildcard rtl/* tb/*.* tb/*/* model/*))) design.json
+ECO_PATCHES := $(FROZEN_PATCHES) $(sort $(wildcard eco/*.patch))
 ECO_COMMON := $(ROUTE_COMMON) flow/eco_common.tcl
 
 .PHONY: eco-src eco-synth eco eco-gds eco-test
@@ -324,7 +341,7 @@ $(ECO)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # a patch that does not apply exactly, without fuzz, stops the build
-$(ECO)/src.inputs: $(ECO_PATCHES) $(ECO_SOURCES)
+$(ECO)/src.inputs: $(ECO_PATCHES) $(COPY_SOURCES)
 $(ECO)/src/sources.sha256 $(ECO)/src/rtl.sha256 &: $(ECO)/src.inputs
 	$(call copy_sources,eco-src,$(ECO),$(ECO_PATCHES))
 
@@ -453,7 +470,8 @@ layout-picture-routed: $(PICTURE_DB)/final.odb
 
 # Metal-only change (grant hold): eco/meco/*.patch applied in name order on top of the late change's patches, to a copy
 # of the sources in build/tgen_meco/src, and synthesized with the frozen synthesis script. The copy is made from rtl/,
-# tb/, model/ and design.json with eco/*.patch and then eco/meco/*.patch, each applied exactly without fuzz.
+# tb/, model/ and design.json with frozen/*.patch, eco/*.patch and then eco/meco/*.patch, each applied exactly without
+# fuzz.
 MECO := build/tgen_meco
 MECO_PATCHES := $(sort $(wildcard eco/meco/*.patch))
 
@@ -468,7 +486,7 @@ $(MECO)/%.inputs: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(MECO)/src.inputs: $(ECO_PATCHES) $(MECO_PATCHES) $(ECO_SOURCES)
+$(MECO)/src.inputs: $(ECO_PATCHES) $(MECO_PATCHES) $(COPY_SOURCES)
 $(MECO)/src/sources.sha256 $(MECO)/src/rtl.sha256 &: $(MECO)/src.inputs
 	$(call copy_sources,meco-src,$(MECO),$(ECO_PATCHES) $(MECO_PATCHES))
 
@@ -593,7 +611,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) LEVEL=tgen_fast RTL=$(FAS
 fast-src: $(FAST)/src/sources.sha256
 
 # CI's two lanes both check this copy, so the list is written under a name of the process's own
-$(FAST)/src.inputs: $(ECO_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES) $(ECO_SOURCES) FORCE
+$(FAST)/src.inputs: $(ECO_PATCHES) $(MECO_PATCHES) $(FAST_PATCHES) $(COPY_SOURCES) FORCE
 	@mkdir -p "$$(readlink -m build)" $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 

@@ -16,7 +16,13 @@ Commands
      - What it does
    * - ``make test``
      - the test command: ``signoff run`` of the locked limits, design.json,
-       every bench run, coverage and the mutants
+       every bench run, coverage and the mutants, on the copy that
+       ``make frozen-src`` writes
+   * - ``make frozen-src``
+     - the frozen level's bench: ``frozen/*.patch`` applied to a copy of the
+       sources in build/tgen/src, whose design.json signoff/tgen.toml reads.
+       tb/ is locked, so the bench's later cases are patches, and the copies
+       of the late changes and the grade start from them as well.
    * - ``make place``
      - synthesis, scan, floorplan, taps, power grid, placement and scan
        stitching to ``build/tgen/9_detail_place.odb``
@@ -33,20 +39,20 @@ Commands
        default, output in ``build/signoff/full.log``, ``eco.log`` and
        ``meco.log``) while the checks and views run one after another
    * - ``make eco-src``, ``make eco``, ``make eco-gds``
-     - the late change: ``eco/*.patch`` applied to a copy of the sources in
-       build/tgen_eco/src, synthesized with the frozen script, and taken into
-       the frozen routed database by the ECO stages (scripts/eco_points.py,
-       ``flow/eco_*.tcl``)
+     - the late change: ``frozen/*.patch`` and then ``eco/*.patch`` applied to
+       a copy of the sources in build/tgen_eco/src, synthesized with the frozen
+       script, and taken into the frozen routed database by the ECO stages
+       (scripts/eco_points.py, ``flow/eco_*.tcl``)
    * - ``make eco-test``
      - the locked limits, design.json and every bench run on the patched copy,
        and the failing-input cases of the ECO and synthesis scripts (in CI)
    * - ``make eco-model``
      - the two Murphi models with eco/model.patch applied
    * - ``make meco-src``, ``make meco-synth``, ``make meco``, ``make meco-gds``
-     - the metal-only change (grant hold): ``eco/*.patch`` and then
-       ``eco/meco/*.patch`` applied to a copy of the sources in
-       build/tgen_meco/src, synthesized with the frozen script, and taken onto
-       the routed ECO database by spare cells and wiring alone
+     - the metal-only change (grant hold): ``frozen/*.patch``,
+       ``eco/*.patch`` and then ``eco/meco/*.patch`` applied to a copy of the
+       sources in build/tgen_meco/src, synthesized with the frozen script, and
+       taken onto the routed ECO database by spare cells and wiring alone
        (``flow/meco*.tcl``)
    * - ``make meco-test``, ``make meco-stage-test``
      - the locked limits, design.json and every bench run on the twice-patched
@@ -56,9 +62,9 @@ Commands
      - the two Murphi models with both model patches applied, and the
        pick-only hold variant that must fail
    * - ``make fast-src``
-     - the 1 GHz grade ``tgen_fast``: ``eco/*.patch``, ``eco/meco/*.patch``
-       and then ``fast/*.patch`` applied to a copy of the sources in
-       build/tgen_fast/src
+     - the 1 GHz grade ``tgen_fast``: ``frozen/*.patch``, ``eco/*.patch``,
+       ``eco/meco/*.patch`` and then ``fast/*.patch`` applied to a copy of the
+       sources in build/tgen_fast/src
    * - ``make fast-synth``, ``make fast-place``, ``make fast-cts``,
        ``make fast-global-route``, ``make fast-route``, ``make fast``,
        ``make fast-gds``
@@ -163,7 +169,10 @@ Repository layout
      - the SystemVerilog RTL, one module per file, top ``tgen``
    * - tb/
      - the testbench ``tgen_tb``, the reference model and own models of the
-       SRAM macros
+       SRAM macros, locked as they were at RTL freeze
+   * - frozen/
+     - the bench's cases added since, as a patch of tb/, applied to a copy by
+       ``make frozen-src`` and first in every later level's copy
    * - model/
      - Murphi models of the grant protocol and the update pipeline
    * - constraints/

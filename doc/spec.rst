@@ -701,7 +701,8 @@ Logic that changes
   chain, and the removed ``PREFIX`` flops leave theirs.
 
 Verification of the ECO database
-  The patched bench (patches in eco/, applied by ``make eco-src`` to a copy)
+  The patched bench (frozen/tb.patch and the patches in eco/, applied in that
+  order by ``make eco-src`` to a copy)
   keeps every run above. In ``+test=cases`` the ``PREFIX`` sweep across an open
   becomes a check that address 0x03 answers NO_REGISTER. Its reference model
   takes each flow's prefix from its open command. The sustained workload opens
@@ -794,9 +795,9 @@ Logic that changes
   not change.
 
 Verification of the metal-only database
-  ``make meco-src`` applies eco/meco/*.patch after eco/*.patch to a copy of the
-  sources, and the twice-patched RTL is the reference of the metal-only
-  database. The pipeline model checks that the hold loses no grant. The patched
+  ``make meco-src`` applies ``eco/meco/*.patch`` after ``frozen/*.patch`` and
+  ``eco/*.patch`` to a copy of the sources, and the twice-patched RTL is the
+  reference of the metal-only database. The pipeline model checks that the hold loses no grant. The patched
   bench must check the reset value and read-back of the bit, a write of bit 1
   alone that leaves ``enable`` as it was, the bound above, a hold longer than
   2 x ``IDLE_TIMEOUT`` after every granted packet has arrived with every flow
@@ -1367,6 +1368,11 @@ specification by someone other than the RTL's author.
        Six opens queued behind such descriptors must produce at least two
        guard slots, and in every run two slots with ``pe_rx_ready`` low while
        the completion queue has room must be at least 17 slots apart.
+       frozen/tb.patch adds a core reset in each nanosecond of a ring access,
+       ready flows at the sender across groups and within one group with
+       loopback delays from 2 to 20 cycles, and short bursts beside a burst of
+       16 and a long flow, which must leave no slot without a descriptor
+       (runs/rtl-faults-bench.rst).
 
 Two Murphi models are run by ``make model``. The protocol model holds the
 messages between the emulated senders, the packet engine and the emulated
@@ -1657,7 +1663,7 @@ Verification and sign-off
 -------------------------
 
 ``make fast-src`` writes the grade's copy of the RTL, the bench, the models and
-design.json into build/tgen_fast/src, with ``eco/*.patch``,
+design.json into build/tgen_fast/src, with ``frozen/*.patch``, ``eco/*.patch``,
 ``eco/meco/*.patch`` and ``fast/*.patch`` applied in that order.
 fast/design.patch sets the clock to 1.0 ns and runs every run of the
 twice-patched bench with ``+period_ns=1.0``. At that period the bench read 2.0

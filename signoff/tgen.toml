@@ -1,5 +1,6 @@
 include = "signoff/tgen.limits.toml"
-design = "design.json"
+# the copy that make frozen-src writes, since the bench's cases are patches on the locked tb/
+design = "build/tgen/src/design.json"
 
 # about 60,000 cells flat: equivalence, gate simulation and extraction need longer than the default time-outs
 patience = 3

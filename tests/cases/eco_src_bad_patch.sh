@@ -4,7 +4,7 @@
 set -u
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
-cp -r Makefile rtl tb model design.json eco flow "$work/"
+cp -r Makefile rtl tb model design.json frozen eco flow "$work/"
 sed -i '0,/^-  output logic \[7:0\]  cfg_prefix,$/s//-  output logic [7:0]  cfg_prefix_missing,/' "$work/eco/rtl.patch"
 if grep -q "cfg_prefix_missing" "$work/eco/rtl.patch"; then :; else
   echo "FAIL: the bad patch could not be made"
