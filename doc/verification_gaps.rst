@@ -74,6 +74,11 @@ Other gaps
 * The bound on an open's wait in the case ``open_wait`` takes its 17 cycles of
   uncontended latency from the bench, since the specification gives no figure
   for it. The waits of 16 slots and a guard slot come from the specification.
+* The bound of 64N + 50 cycles on the wait of a ready flow among N in the case
+  ``pacer_round`` is the bench's own, because the specification gives the
+  round-robin order in bursts of 16 but no figure for the wait. It allows N
+  bursts with a grant beside every packet, the flow's write-back with a guard
+  slot and 16 cycles of pick latency.
 * The bound of 12 + 2K cycles on the grant of a lost flow that is placed again
   is the bench's own allowance for contention at ``pe_tx``, because the
   specification gives only the uncontended grant latency of 8 cycles. The

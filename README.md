@@ -95,6 +95,10 @@ three databases of release 1.2, signed off, recorded and released, with own chec
 its own checks, views and spare list. signoff/pending is empty.
 
 Open:
+- Three faults of the frozen RTL, which every level carries: a ring access that a core reset meets is answered OK
+  with data 0, the sender pacer skips ready flows for thousands of cycles, and a short burst of another flow leaves
+  slots without a data packet. frozen/tb.patch adds their cases to `+test=cases` at every level, where they fail
+  until the RTL is mended, and so do `make test` and CI (runs/rtl-faults-bench.rst).
 - Release 1.3: the release run of the four databases (a fresh clone beside the locked limits, `make signoff`, then
   `signoff run --release` on each level) has not run; it needs a session of its own. `make record` has not run
   whole: its commands for the grade and the frozen database ran on this build (SIGNOFF PASS on both, the frozen
