@@ -252,7 +252,8 @@ release they were written for.
 Spare cells
 ===========
 
-From release 1.2 the base layers hold 49 clusters of spare cells, each with a
+From release 1.2 the base layers hold clusters of spare cells (49 in release
+1.2, one within 28 um of every standard cell), each with a
 scan flop, gates and a tie-high and tie-low cell, so that a later functional
 change can be made by metal alone (doc/spare_cells.rst). Such a change keeps
 the outline, the pins and their order, and every cell in place, so the LEF

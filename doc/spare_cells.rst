@@ -82,9 +82,15 @@ Placement
 The core is divided into tiles of 26 um. After global placement, every tile
 that holds at least 1 um2 of standard cells gets a cluster at the centroid of
 its cell area, and detailed placement legalizes the cluster's cells beside it.
-At this pitch the farthest standard cell of the global placement lies 25.5 um
-from a cluster's centre (a port buffer at the west edge), and the floorplan check holds every database to 28 um. The build has 49
-clusters, 735 cells and 75.7 um2, 1.0% of the standard-cell area.
+A tile under that bound gets a cluster too where one of its cells lies more
+than 25 um from every other cluster's centroid. Each macro's clock pin counts
+as such a cell, because the clock tree puts the macro's leaf buffer beside it.
+The floorplan check holds every database to 28 um. On the global placement of
+the mended RTL (the scan-stitch stage run on the 6_global_place checkpoints of
+commit 7ad7260), the frozen level gets 56 clusters, 840 cells and 86.6 um2 with
+its farthest cell 27.2 um from a centre, and the 1 GHz grade 54 clusters and
+83.5 um2 with 25.8 um. Without the rule the frozen placement left a port buffer
+54.8 um and two macro clock buffers 54.3 and 45.9 um from the nearest cluster.
 
 Connections
 ===========

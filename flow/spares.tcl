@@ -55,28 +55,47 @@ proc create_spare_cells {} {
 
   set tile_area [expr {[ord::microns_to_dbu 1.0] ** 2 * $::spare_tile_area}]
 
+  # each macro's clock pin gets a leaf buffer of its own beside it when the tree is built, so the pin counts as a
+  # point to reach, and as the cell of a tile that holds no other: in the 1 GHz grade on the mended RTL,
+  # clkbuf_macro_5 lay 29.6 um from the nearest cluster
+  set pin_tiles {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set key [expr {($x - [$core xMin]) / $pitch}],[expr {($y - [$core yMin]) / $pitch}]
+    lappend points [list $x $y $key]
+    if {![dict exists $tiles $key]} {
+      dict set pin_tiles $key [list 1.0 $x $y]
+    }
+  }
+
   # a tile under the area bound gets a cluster too where one of its cells lies more than 25 um from every other
   # cluster: in the 1 GHz grade's placement the buffer of ring_out_data[4] at the north-east corner lay 54.3 um from
-  # the nearest (the floorplan check allows 28 um); tgen keeps its plan
+  # the nearest, and in tgen's on the mended RTL the buffer output142 54.8 um (the floorplan check allows 28 um)
+  set centres {}
+  dict for {key value} $tiles {
+    lassign $value total sum_x sum_y
+    if {$total >= $tile_area} {
+      lappend centres [list [expr {$sum_x / $total}] [expr {$sum_y / $total}]]
+    }
+  }
+  set reach [ord::microns_to_dbu 25.0]
   set lone_tiles {}
-  if {$::level eq "tgen_fast"} {
-    set centres {}
-    dict for {key value} $tiles {
-      lassign $value total sum_x sum_y
-      if {$total >= $tile_area} {
-        lappend centres [list [expr {$sum_x / $total}] [expr {$sum_y / $total}]]
-      }
+  foreach point $points {
+    lassign $point x y key
+    set near [tcl::mathfunc::min {*}[lmap centre $centres {
+      expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}}]]
+    if {$near > $reach} {
+      dict set lone_tiles $key 1
     }
-    set reach [ord::microns_to_dbu 25.0]
-    foreach point $points {
-      lassign $point x y key
-      set near [tcl::mathfunc::min {*}[lmap centre $centres {
-        expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}}]]
-      if {$near > $reach} {
-        dict set lone_tiles $key 1
-      }
+  }
+  puts "spare tiles under the area bound taken for cells beyond 25 um: [lsort [dict keys $lone_tiles]]"
+  dict for {key value} $pin_tiles {
+    if {[dict exists $lone_tiles $key] && ![dict exists $tiles $key]} {
+      dict set tiles $key $value
     }
-    puts "spare tiles under the area bound taken for cells beyond 25 um: [lsort [dict keys $lone_tiles]]"
   }
   set scan_enable [$block findNet scan_en]
   set clock [$block findNet clk]
