@@ -529,16 +529,16 @@ another flow is loading or queued, the entry keeps its flow and queues it behind
 the other one, without a write-back, if no flow waits in the ``ready`` vector or
 the other one sends 3 packets or fewer in its turn. A loading flow counts as
 such, because its count is not known yet, and the count is taken from the low 9
-bits of granted and sent. A write-back and a new pick of the
-same flow take about 8 cycles, which a shorter burst does not cover, and a flow
-can therefore take one more turn behind each such burst before the flows that
-wait in the ``ready`` vector.
-Otherwise the entry writes its word back in a cycle with ``slot_first`` = 0 in a
-bank that the received grant's read does not use, and the write-back sets
-``ready`` when granted exceeds sent and the flow is not closing. Because the
-next burst is loaded into another entry while one is sending, the pacer leaves
-no slot without a data packet between two bursts while a ready flow waits. The
-``ready`` vector is read for this through a register, one cycle late.
+bits of granted and sent. A write-back and a new pick of the same flow take
+about 8 cycles, which a shorter burst does not cover, so a flow can take one
+more turn behind each such burst before the flows that wait in the ``ready``
+vector. The ``ready`` vector is read for this through a register, one cycle
+late. Otherwise the entry writes its word back in a cycle with ``slot_first`` =
+0 in a bank that the received grant's read does not use, and the write-back
+sets ``ready`` when granted exceeds sent and the flow is not closing. Because
+the next burst is loaded into another entry while one is sending, the pacer
+leaves no slot without a data packet between two bursts while a ready flow
+waits.
 
 The picker is a round-robin over 32 groups of 32 flows, in three registered
 stages: the group, its 32 ``ready`` bits, and the candidate, the flow after the
@@ -556,7 +556,7 @@ A pick must not read the bank that a received grant writes to the macro in the
 pick's cycle (its c4), nor the flow of a received grant in c2. The third stage
 registers whether its candidate meets either in the next cycle, and a blocked
 candidate waits for a later slot. A grant for a flow that a burst entry holds
-takes no bank. Each ready flow is therefore picked within one round of the
+takes no bank while no entry is writing back. Each ready flow is therefore picked within one round of the
 groups that hold ready flows and of its own group's ready flows.
 
 A grant-and-sent write of an open waits while a burst entry holds its flow or a

@@ -42,3 +42,8 @@ fast-round6-grt,2026-12-27,11_global_route,-30.0,-608.7,9.0,,,7834.9,,"1 GHz gra
 fast-round5-routed,2026-12-27,final,-15.2,,1.0,,0,7638.9,,"1 GHz grade round 5 database (flow of 78aca2e) routed in 6,276 s at 27.0 GB with 0 violations; signoff run: setup at SS -15.2 ps on pe_tx_ready to pe_tx_valid (flop at its output pin, 2 endpoints miss by 18.2 ps in all), hold met at both corners; clk spread 66.3 ps at SS after the routed repair, 950 hold buffers; own floorplan check fails on one cell 54.3 um from a spare cluster"
 fast-round7-grt,2026-12-27,11_global_route,-2.8,-8.0,9.0,0,,7841.4,53.3,"1 GHz grade round 7 through global route (commit 99b54c4, 8 threads, on round 6's clock tree rebuilt bit for bit): hold buffers behind the input ports to SLVT with an SLVT-only top-up, port registers judged at the port class's margin; the last misses are six pe_rx_data inputs into the receive port's flow and value registers (six SLVT hold buffers on the worst); clk spread 69.3 ps at SS; no overflow"
 fast-round7-routed,2026-12-27,final,0.9,0.0,2.9,0,0,7650.8,53.3,"1 GHz grade round 7 routed and signed off (commit 99b54c4, 8 threads): SIGNOFF PASS with 29 checks, setup +0.9 ps at SS on pe_rx_data[30] into value[14], hold +2.9 ps at FF in both modes; route 3,748 s, 26.9 GB, 439,003 um; seven flavour swaps after routing; 1,032 hold buffers, 360 of them SLVT; cell area by sign-off's count"
+mend1-frozen-grt,2026-12-27,11_global_route,5.1,0.0,9.0,,,7791.7,53.2,"frozen RTL with the first mend (3f395e7), 8 threads, netlist of 50,301 cells: the flow's cell area with 190.6 um2 of taps, 7,601.1 um2 without; stopped for the short-burst rule"
+mend2-frozen-grt,2026-12-27,11_global_route,5.0,0.0,9.0,,,7828.3,53.3,"frozen RTL with the per-entry short-burst count (cc9bb83), netlist of 50,822 cells: 7,637.7 um2 without taps, 36.6 um2 above the first mend; stopped for the smaller count"
+mend3-frozen-grt,2026-12-27,11_global_route,-16.7,-54.3,9.0,,,7809.5,53.3,"frozen RTL with the shared count and index-based picker (7ad7260), netlist a5fcdfc0 of 50,522 cells: 7,618.9 um2 without taps; worst path u_receive.u_open.flow[0] to the start-time macro's inputs; routed"
+mend3-fast-grt,2026-12-27,11_global_route,-23.2,-216.0,8.7,,,7998.0,53.8,"1 GHz grade on the mended RTL (7ad7260, netlist a8c6d2d7 of 50,659 cells): first estimate -45.8 ps; worst u_receive.u_port.flow[1] (clock 423.8 ps under the receive port's gate) to a free-tree register clocked at 354.0 ps at SS; routed"
+mend3-frozen-spares-grt,2026-12-28,11_global_route,-3.1,-3.1,9.2,0,,7833.7,53.3,"frozen RTL of 7ad7260 with the far-cell spare rule for both levels (2488491), restarted from 7_scan_stitch of the mend3 build: 56 spare clusters (86.6 um2), 7,643.1 um2 without taps against the goal of 7,650; the ECO's usual +38 um2 would miss it; not routed in this session"

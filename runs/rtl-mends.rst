@@ -1,0 +1,119 @@
+RTL mends: ring response word, picker turns, pacer queue
+========================================================
+
+Three faults of the frozen RTL reached every database: a ring access that a
+core reset met was answered OK with data 0, the sender pacer's picker passed
+over ready flows for tens of thousands of cycles, and a short burst of another
+flow left transmit slots empty. The bench cases that show them are in
+runs/rtl-faults-bench.rst. This record gives the mends, the rounds of RTL that
+were judged on those cases and at placement or global route, the flow faults
+that the new netlists met, and the databases built from the mended RTL.
+
+Causes and mends
+----------------
+
+Ring access across a core reset
+  ``tgen_config`` cleared ``ring_read_data`` and ``ring_status`` (to OK) at the
+  first edge of a core reset, while the ring node could still see the
+  acknowledge through ``u_ring_node.u_acknowledge_sync`` before
+  ``u_core_reset_ring_sync`` showed the reset, and then loaded the cleared word
+  with status OK. The two registers now have no reset and load only with an
+  access, as the frame of the ring node already did. The reasons of both
+  handshake waivers were corrected in all four configurations.
+
+Picker
+  Stage one searched after the group in stage two, so the group sequence ran
+  freely, one chain for each slot phase, and picks did not move it. Stage three
+  masked the bank of a received grant in c3 and the flow of one in c1 in the
+  cycle of the choice, so the bit pointer moved past a ready flow. The three
+  stages now hold while the candidate waits and move on when it is picked, when
+  a completion clears it, or when there is none. Stage three chooses without
+  the received-grant masks and registers whether the choice meets one of them
+  in the next cycle, and a blocked candidate waits for a later slot. Only a
+  received grant that goes to the macro in c4 takes the bank.
+
+Pacer
+  A flow whose turn ended while another was loaded ahead went through a
+  write-back, a ``ready`` set, the picker and a new read, about 8 cycles. It now
+  keeps its entry and queues behind the one ahead when no flow waits in the
+  ``ready`` vector or when the one ahead sends 3 packets or fewer.
+
+The refill picker of the receive side was read for the same pattern. Its
+pointer is kept per flow and stands one past the last flow issued or skipped,
+and the flow that it skips is one in c1 to c4 of the receiver, whose own
+operation reaches the active set. It was left as it is.
+
+RTL rounds
+----------
+
+Each round was run on the bench cases of the three faults (a Verilator build of
+the frozen bench with frozen/tb.patch and the round's RTL) and synthesized;
+the figures of the flow (``cell_area_um2`` of its stage reports, taps of 190.6
+um2 included) come from the build of that round. Generic gates are Yosys's count
+of the module alone, mapped to simple gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 18 18
+
+   * - Round
+     - Bench cases
+     - Pacer, picker (generic gates)
+     - Synthesized cells
+     - Flow's cell area
+   * - frozen RTL (d3d6c07)
+     - all three fail
+     - 2,221, 1,548
+     - 49,704
+     - 
+   * - first mend (3f395e7)
+     - reset and picker cases pass; one long flow with one-packet messages every
+       24 to 39 cycles leaves 2 to 6 of 134 to 143 slots empty (2.03 to 2.09
+       cycles per data descriptor)
+     - 2,231, 2,278
+     - 50,301
+     - 7,791.7 at global route
+   * - per-entry short-burst count (cc9bb83)
+     - all pass (2.000 cycles per data descriptor)
+     - 2,586, 2,278
+     - 50,822
+     - 7,828.3 at global route
+   * - one shared count, index-based round-robin (7ad7260)
+     - all pass
+     - 2,303, 2,027
+     - 50,522
+     - 7,377.7 at placement
+
+In the first mend the long flow wrote back whenever a second message waited in
+the ``ready`` vector at the end of its turn, and after the two short bursts its
+new pick came about 8 cycles late. The second round added the short-burst rule
+with a 16-bit count in each entry, which cost 36.6 um2 at global route against
+the first mend and brought the frozen database's area near the specification's
+goal of 7,650 um2 with the ECO still to come. The third round counts only the
+queued entry's packets left, from the low 9 bits of granted and sent, and takes
+up the frozen RTL's index-based round-robin in the picker, with the blocked
+check made on the chosen index.
+
+Flow faults met by the new netlists
+-----------------------------------
+
+The slow-leaf split of the clock-tree stage named each copy of a leaf buffer
+after the buffer, and in the grade's tree one leaf
+(``clknet_4_5__leaf_u_active_set.flag_clk``, 8 sinks, then 4) was split in two
+passes, so the second copy's name was taken and the stage stopped ("invalid
+command name NULL"). A copy now takes the first free name (72e689e).
+
+In the grade, repair_design after the scan reorder then stopped on a pin of a
+cell removed in odb earlier in the same session (signal 11 in
+``rsz::RepairDesign::repairDriver``; with ``sta::network_changed`` before it,
+ORD-2018 "Pin is not ITerm or BTerm or modITerm"). The same steps on the same
+tree read anew in a fresh session passed, so the clock-tree stage runs in two
+sessions: flow/cts.tcl builds the tree and writes 10_cts_tree.odb, and
+flow/cts_repair.tcl splits the slow leaves, balances the gate branches,
+reorders the chains and repairs (820524c).
+
+The metal-only change ORed the held ``grant_hold`` bit, after the core reset,
+into the next state of ``ring_read_data[1]``. With the response word out of
+the core reset, the twice-patched RTL reads back ``data[1]`` or the held bit in
+a reset cycle too, so the term now takes the value before the reset, with one
+more spare inverter (eee090e).

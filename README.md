@@ -14,6 +14,12 @@ macros outlined, the standard cells in the south band and the channels. doc/layo
 
 ## Targets and results
 
+The RTL was mended at commits 3f395e7 to 7ad7260 for three faults that every database below carries: a ring
+access that a core reset meets was answered OK with data 0, the sender pacer passed over ready flows for tens of
+thousands of cycles, and a short burst of another flow left transmit slots empty (runs/rtl-mends.rst, section RTL
+mends below). The tables give the signed-off databases of the RTL before the mends, which stay the hand-off until
+the four databases are built again from the mended RTL and signed off.
+
 The release 1.2 development build (runs/spares-and-fixes.rst, runs/metal-only-grant-hold.rst): the frozen database
 with 49 spare-cell clusters, signed off and recorded at commit 3ed90c7; the ECO on it and the metal-only change on
 the ECO, both built with the flow of commit c5e2b20 and signed off and recorded at c5e2b20 and 9026ab9; the
@@ -76,6 +82,24 @@ scripts/layout_picture.py):
 | Cell area, power, IR | at most 8,100 um2; 3% | 7,650.8 um2, 1,032 hold buffers; 99.4 mW (macros 87.5); 1.44% | 7,517.7 um2; 83.8 mW; 1.64% |
 | Own checks, views | floorplan with spares, scan, reset; LEF of the others | all pass (spares within 27.0 um); LEF byte-equal | all pass |
 
+## RTL mends
+
+The mends (runs/rtl-mends.rst): the ring's response word is kept out of the core reset, so an access that a reset
+meets answers OK with its value or CORE_RESET; the picker's stages hold while its candidate waits, so each group
+and each flow takes its turn in the order of picks, and a candidate that meets a received grant's bank waits for a
+later slot instead of losing its turn; and a pacer entry whose turn ends queues behind the flow ahead, without a
+write-back, when no flow waits or the flow ahead sends 3 packets or fewer. The bench cases of the three faults
+(frozen/tb.patch, runs/rtl-faults-bench.rst) run at every level. Figures from the builds of this work:
+
+| Figure | Frozen level | 1 GHz grade |
+|---|---|---|
+| Bench cases (reset, pacer, bursts) | BENCH_FROZEN | BENCH_FAST |
+| Coverage, mutants | COVER_FROZEN | COVER_FAST |
+| Synthesized cells | 50,522 (netlist a5fcdfc0; before the mends 49,704) | 50,659 (a8c6d2d7; 49,992) |
+| Global route, flow's figures | setup -3.1 ps at SS, hold +9.2 ps, 7,643.1 um2 without taps, 56 spare clusters | setup -23.2 ps, hold +8.7 ps, 7,807.4 um2 (before the spare rule) |
+
+None of the four databases has been built to GDS from the mended RTL and signed off yet.
+
 ## Releases
 
 Release 1.2 is commit 89dd2b0: `make signoff THREADS=8` in a fresh clone beside the locked limits, with empty
@@ -88,27 +112,26 @@ off the same way (runs/release-1.0.rst).
 
 ## Status
 
-Closed: the specification and models, the frozen RTL and its bench (12 runs, coverage and mutants in CI), the
-constraints of both modes, the flow to GDS, both late changes with their benches, models and documents, the
-three databases of release 1.2, signed off, recorded and released, with own checks and views
-(doc/integration.rst), and the 1 GHz grade's round 7 database, signed off and recorded (runs/signoff.csv) with
-its own checks, views and spare list. signoff/pending is empty.
+Closed: the specification and models, the RTL with the three mends and its bench (12 runs at each level, the
+cases of the three faults among them, coverage and mutants in CI), the constraints of both modes, the flow to GDS,
+both late changes with their benches, models and documents, and the three databases of release 1.2 and the 1 GHz
+grade's round 7 database, signed off, recorded, with own checks and views, all of the RTL before the mends.
+signoff/pending is empty.
 
 Open:
-- Three faults of the frozen RTL, which every level carries: a ring access that a core reset meets is answered OK
-  with data 0, the sender pacer skips ready flows for thousands of cycles, and a short burst of another flow leaves
-  slots without a data packet. frozen/tb.patch adds their cases to `+test=cases` at every level, where they fail
-  until the RTL is mended, and so do `make test` and CI (runs/rtl-faults-bench.rst).
-- Release 1.3: the release run of the four databases (a fresh clone beside the locked limits, `make signoff`, then
-  `signoff run --release` on each level) has not run; it needs a session of its own. `make record` has not run
-  whole: its commands for the grade and the frozen database ran on this build (SIGNOFF PASS on both, the frozen
-  row unchanged), and the ECO and metal-only databases were not rebuilt on this machine, so their rows stand from
-  release 1.2.
-- The grade's margins are thin: setup +0.9 ps at SS on a `pe_rx_data` input and hold +2.9 ps at FF. Its port
-  registers' hold fell 11.5 ps from the global route's estimate to the routed wires against a margin of 9 ps, which
-  the routed repair covers by flavour swaps; a build with the margins read from its routed database has not run.
-- Synthesis repeats itself only in its fixed environment; the frozen database rebuilt bit for bit on a new machine
-  on 2026-12-27 (netlist aa2e4f04, final DEF c8297354), and the grade's netlist e7a5f876 drew at the first attempt.
+- The four databases from the mended RTL: the frozen database (global route done, not yet routed), the ECO and
+  the metal-only change on it, and the 1 GHz grade, each to be routed, signed off and recorded with own checks,
+  views and spare lists, and then the release run. eco/release-1.2/ keeps the release 1.2 ECO's flavour swap and
+  route pins, which run at commit d3d6c07 and which the ECO on the new frozen database does not read.
+- Cell area: the mended frozen level reads 7,643.1 um2 at global route against the goal of 7,650 um2 (release 1.2:
+  7,517.7 um2 signed off), with 86.6 um2 of spares under the far-cell rule. The ECO has added about 38 um2 in each
+  release, so the ECO and metal-only databases are expected to miss the goal unless area is recovered.
+- The grade's global route on the mended RTL reads -23.2 ps at SS (round 7: -2.8 ps): the receive port's
+  ``flow[1]``, under the port's clock gate at 423.8 ps, feeds the open control's registers on the free tree at
+  354.0 ps. The routed database decides; a fix at the tree or in the grade's RTL patch may be needed.
+- The detailed route of the mended frozen placement took over two hours beside other work (release 1.2: 66
+  minutes), and was stopped for the spare rule before it ended.
+- Synthesis repeats itself only in its fixed environment; each netlist of the mended RTL drew the same twice there.
 
 Known weaknesses of the implementation:
 - Hold repair adds 1,436 buffers, 459 of them at macro inputs; the port-register margins rest on one endpoint of
