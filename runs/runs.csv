@@ -47,3 +47,4 @@ mend2-frozen-grt,2026-12-27,11_global_route,5.0,0.0,9.0,,,7828.3,53.3,"frozen RT
 mend3-frozen-grt,2026-12-27,11_global_route,-16.7,-54.3,9.0,,,7809.5,53.3,"frozen RTL with the shared count and index-based picker (7ad7260), netlist a5fcdfc0 of 50,522 cells: 7,618.9 um2 without taps; worst path u_receive.u_open.flow[0] to the start-time macro's inputs; routed"
 mend3-fast-grt,2026-12-27,11_global_route,-23.2,-216.0,8.7,,,7998.0,53.8,"1 GHz grade on the mended RTL (7ad7260, netlist a8c6d2d7 of 50,659 cells): first estimate -45.8 ps; worst u_receive.u_port.flow[1] (clock 423.8 ps under the receive port's gate) to a free-tree register clocked at 354.0 ps at SS; routed"
 mend3-frozen-spares-grt,2026-12-28,11_global_route,-3.1,-3.1,9.2,0,,7833.7,53.3,"frozen RTL of 7ad7260 with the far-cell spare rule for both levels (2488491), restarted from 7_scan_stitch of the mend3 build: 56 spare clusters (86.6 um2), 7,643.1 um2 without taps against the goal of 7,650; the ECO's usual +38 um2 would miss it; not routed in this session"
+mend3-frozen-routed,2026-12-28,12_repair,19.7,0.0,6.1,0,0,7809.5,53.3,"frozen RTL of 7ad7260 with the spare rule before 2488491 (50 clusters, a port buffer and two macro clock buffers beyond 28 um): detailed route 11,380 s at 26.5 GB beside other work, 0 violations; flow's extracted setup -5.4 ps before the routed repair's flavour swaps, +19.7 ps after, hold +6.1 ps at FF; 7,618.9 um2 without taps; superseded by the spare rule, not signed off"
