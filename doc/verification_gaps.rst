@@ -9,13 +9,18 @@ check and by reasoning.
 Surviving mutants
 =================
 
-Three mutants of the general draw survive. One holds bit 1 of entry 40's age at
-0 in the idle test. An idle removal names a flow among the first K and is
-applied only while that entry is still idle, and no entry moves from the first
-eight to position 40 in the few cycles between, so by reasoning no output can
-show this mutant. The other two only enable an idle SRAM, which no output can
-show. Four control-logic mutants survive as well, and the mutants report of
-``make test`` lists them.
+On the mended RTL five mutants of the general draw survive, one more than the
+check allows, and signoff/pending lists the miss. One holds a bit of an entry's
+age at 0 in the idle test. An idle removal names a flow among the first K and
+is applied only while that entry is still idle, and no entry moves from the
+first eight to that position in the few cycles between, so by reasoning no
+output can show this mutant. One only enables an idle SRAM, which no output can
+show. Three lie in the mended logic and are not caught by any case yet: the
+picker's compare of a completion with its candidate held at a constant bit,
+the picker's row-pointer bypass for a candidate of the group entering stage
+two, and the pacer's count of the queued entry's packets left with one entry's
+state held at 0. Four control-logic mutants survive as well, and the mutants
+report of ``make test`` lists them.
 
 Guard slots
 ===========

@@ -84,21 +84,18 @@ scripts/layout_picture.py):
 
 ## RTL mends
 
-The mends (runs/rtl-mends.rst): the ring's response word is kept out of the core reset, so an access that a reset
-meets answers OK with its value or CORE_RESET; the picker's stages hold while its candidate waits, so each group
-and each flow takes its turn in the order of picks, and a candidate that meets a received grant's bank waits for a
-later slot instead of losing its turn; and a pacer entry whose turn ends queues behind the flow ahead, without a
-write-back, when no flow waits or the flow ahead sends 3 packets or fewer. The bench cases of the three faults
-(frozen/tb.patch, runs/rtl-faults-bench.rst) run at every level. Figures from the builds of this work:
+The ring's response word is kept out of the core reset, the picker's stages hold while the candidate waits for
+its pick, and a pacer entry whose turn ends queues behind a short burst instead of writing back
+(runs/rtl-mends.rst). The cases of the three faults run in the bench of every level (frozen/tb.patch,
+runs/rtl-faults-bench.rst). Figures of this work's builds, none of them signed off:
 
 | Figure | Frozen level | 1 GHz grade |
 |---|---|---|
-| Bench cases (reset, pacer, bursts) | pass: 100 of 100 accesses answered right, longest wait 387 cycles (bound 498), every slot filled | see runs/rtl-faults-bench.rst |
+| Bench cases (reset, pacer, bursts) | pass: 100 of 100 accesses answered right, longest wait 387 cycles (bound 498), every slot filled | pass |
+| Bench, coverage, mutants (`make test`, `make fast-test`) | 16 of 16 runs, coverage pass, mutants 25 of 30 (open) | 15 of 16 runs, `long_flow` open; coverage and mutants not run |
 | Synthesized cells | 50,522 (netlist a5fcdfc0; before the mends 49,704) | 50,659 (a8c6d2d7; 49,992) |
 | Global route, flow's figures | setup -3.1 ps at SS, hold +9.2 ps, 7,643.1 um2 without taps, 56 spare clusters | setup -23.2 ps, hold +8.7 ps, 7,807.4 um2 (before the spare rule) |
 | Detailed route (spare rule before 2488491) | 0 violations in 11,380 s beside other work; setup +19.7 ps and hold +6.1 ps after the routed repair, 7,618.9 um2 | not run |
-
-None of the four databases has been built to GDS from the mended RTL and signed off yet.
 
 ## Releases
 
@@ -112,25 +109,23 @@ off the same way (runs/release-1.0.rst).
 
 ## Status
 
-Closed: the specification and models, the RTL with the three mends and its bench (12 runs at each level, the
-cases of the three faults among them, coverage and mutants in CI), the constraints of both modes, the flow to GDS,
-both late changes with their benches, models and documents, and the three databases of release 1.2 and the 1 GHz
-grade's round 7 database, signed off, recorded, with own checks and views, all of the RTL before the mends.
-signoff/pending is empty.
+Closed: the specification and models, the RTL with the three mends, the cases of the three faults in the bench of
+every level, the constraints of both modes, the flow to GDS, both late changes with their benches, models and
+documents, and the three databases of release 1.2 and the 1 GHz grade's round 7 database, signed off, recorded,
+with own checks and views, all of the RTL before the mends.
 
 Open:
-- The four databases from the mended RTL: the frozen database (global route done, not yet routed), the ECO and
-  the metal-only change on it, and the 1 GHz grade, each to be routed, signed off and recorded with own checks,
-  views and spare lists, and then the release run. eco/release-1.2/ keeps the release 1.2 ECO's flavour swap and
-  route pins, which run at commit d3d6c07 and which the ECO on the new frozen database does not read.
-- Cell area: the mended frozen level reads 7,643.1 um2 at global route against the goal of 7,650 um2 (release 1.2:
-  7,517.7 um2 signed off), with 86.6 um2 of spares under the far-cell rule. The ECO has added about 38 um2 in each
-  release, so the ECO and metal-only databases are expected to miss the goal unless area is recovered.
-- The grade's global route on the mended RTL reads -23.2 ps at SS (round 7: -2.8 ps): the receive port's
-  ``flow[1]``, under the port's clock gate at 423.8 ps, feeds the open control's registers on the free tree at
-  354.0 ps. The routed database decides; a fix at the tree or in the grade's RTL patch may be needed.
-- The detailed route of the mended frozen placement took over two hours beside other work (release 1.2: 66
-  minutes), and was stopped for the spare rule before it ended.
+- signoff/pending: 25 of 30 mutants caught at the frozen level (85% needed), the metal-only change's long-hold
+  case, whose premise that no flow completes through the hold fails for some interleavings, and at 1 GHz the locked
+  bench's drain of 100,000 cycles, which the slowest draw of two 1,000-packet flows exceeds, so the grade's coverage
+  and mutants do not run.
+- The four databases from the mended RTL are to be built, signed off and recorded with own checks, views and spare
+  lists, and then released. The frozen level is through global route with the far-cell spare rule. eco/release-1.2/
+  keeps the release 1.2 ECO's flavour swap and route pins, which run at commit d3d6c07.
+- Cell area: the mended frozen level reads 7,643.1 um2 at global route (goal 7,650 um2, release 1.2 7,517.7). The ECO
+  has added about 38 um2 in each release, so the ECO and metal-only levels will miss the goal unless area is recovered.
+- The grade's global route reads -23.2 ps at SS (round 7: -2.8 ps), from the receive port's `flow[1]` under the
+  port's gate at 423.8 ps into the open control's registers on the free tree at 354.0 ps.
 - Synthesis repeats itself only in its fixed environment; each netlist of the mended RTL drew the same twice there.
 
 Known weaknesses of the implementation:
@@ -142,8 +137,8 @@ Known weaknesses of the implementation:
   and its route reroutes 1,242 nets near the patch.
 - No flat chip-level timing was run.
 
-Known weaknesses of the verification (doc/verification_gaps.rst): three general and four control-logic mutants
-survive, the guard-slot bound is never reached exactly, the pipeline model leaves out three behaviours, three
+Known weaknesses of the verification (doc/verification_gaps.rst): on the mended RTL five of the frozen level's 30
+general mutants survive, the guard-slot bound is never reached exactly, the pipeline model leaves out three behaviours, three
 bench cases are simplified, and the grant-hold order after release is checked in full only for a window of one.
 The locked bench of the 850 MHz levels times its lost-packet cases from the wrong events and never makes the
 `findings` reopen immediate; the grade's bench mends both in fast/tb.patch (runs/fast-grade-bench.rst).
