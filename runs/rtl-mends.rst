@@ -117,3 +117,55 @@ into the next state of ``ring_read_data[1]``. With the response word out of
 the core reset, the twice-patched RTL reads back ``data[1]`` or the held bit in
 a reset cycle too, so the term now takes the value before the reset, with one
 more spare inverter (eee090e).
+
+Builds on the mended RTL
+------------------------
+
+All at 8 threads on one machine, several runs side by side. Figures are the
+flow's own (stage reports, ``cell_area_um2`` without the 190.6 um2 of taps); none
+of these databases is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 12 14 16
+
+   * - Run
+     - Stage
+     - Setup at SS
+     - Hold at FF
+     - Cell area
+     - Note
+   * - frozen, 7ad7260
+     - global route
+     - -16.7 ps
+     - +9.0 ps
+     - 7,618.9 um2
+     - worst ``u_receive.u_open.flow[0]`` to the start-time macro
+   * - the same, routed
+     - routed repair
+     - +19.7 ps
+     - +6.1 ps
+     - 7,618.9 um2
+     - 0 violations in 11,380 s at 26.5 GB; -5.4 ps before the swaps
+   * - frozen, spare fix (2488491)
+     - global route
+     - -3.1 ps
+     - +9.2 ps
+     - 7,643.1 um2
+     - 56 clusters, 86.6 um2 of spares
+   * - 1 GHz grade, 7ad7260
+     - global route
+     - -23.2 ps
+     - +8.7 ps
+     - 7,807.4 um2
+     - first estimate -45.8 ps
+
+The grade's worst path starts at the receive port's ``flow[1]``, clocked under
+the port's gate at 423.8 ps at SS, and ends at registers of the open control on
+the free tree at 354.0 ps, so 70 ps of the clock spread lies against it. The
+frozen level's area at global route leaves 6.9 um2 below the specification's
+goal of 7,650 um2 before the ECO, which added 38.5 um2 in release 1.2.
+
+Not run: the detailed route of the placements with the spare fix, the ECO and
+the metal-only change on the mended frozen database, and sign-off, own checks
+and views of any database of the mended RTL.
