@@ -9,18 +9,38 @@ check and by reasoning.
 Surviving mutants
 =================
 
-On the mended RTL five mutants of the general draw survive, one more than the
-check allows, and signoff/pending lists the miss. One holds a bit of an entry's
-age at 0 in the idle test. An idle removal names a flow among the first K and
-is applied only while that entry is still idle, and no entry moves from the
-first eight to that position in the few cycles between, so by reasoning no
-output can show this mutant. One only enables an idle SRAM, which no output can
-show. Three lie in the mended logic and are not caught by any case yet: the
-picker's compare of a completion with its candidate held at a constant bit,
-the picker's row-pointer bypass for a candidate of the group entering stage
-two, and the pacer's count of the queued entry's packets left with one entry's
-state held at 0. Four control-logic mutants survive as well, and the mutants
-report of ``make test`` lists them.
+On the mended RTL two mutants of the general draw survive, within the check's
+allowance, and four of the control-logic draw, which the mutants report of
+``make test`` lists. One holds a bit of an entry's age at 0 in the idle test.
+An idle removal names a flow among the first K and is applied only while that
+entry is still idle, and no entry moves from the first eight to that position
+in the few cycles between, so by reasoning no output can show this mutant. The
+other holds a window macro's enable at 1, so that the macro also reads while
+idle and can take a write-back in the first cycle of a core reset. The receiver
+uses the read data only in the cycle after its own read, and a word written
+then belongs to a flow that the reset closes, whose window the next open
+clears, so no output can show it either.
+
+Pacer turns
+===========
+
+The case ``group_round`` checks the turns of ready flows within each group, and
+leaves the following unchecked.
+
+* Across groups only the bound on the wait in ``pacer_round`` is checked. The
+  specification bounds a wait in rounds of the groups that hold ready flows, and
+  the order of the groups is not checked.
+* Every flow of the case sends from its prefix alone, so no received grant
+  blocks a pick or meets a burst entry while the turns are checked.
+* Which burst entry the queued flow of 10 packets takes depends on the slot
+  phase of the release, which the ports do not show. The case releases four times a
+  cycle apart, and a draw in which none of them puts the flow in the third entry
+  would leave the queued count of that entry unchecked.
+* A completion meets a waiting candidate only when the packet engine delivers
+  the flow's last packets itself, since the sender's own packets complete a flow
+  only after it has sent them all. The case completes the candidate while
+  ``pe_tx_ready`` is low, where the candidate surely waits, and not while
+  bursts are being sent.
 
 Guard slots
 ===========
