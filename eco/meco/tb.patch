@@ -6,9 +6,11 @@ Metal-only change, testbench: CONTROL bit 1 (grant_hold) in the reference model 
 - tgen_tb: +test=grant_hold holds the cases of the change: the reset value and read-back; writes that change bit 1
   alone with enable at 1 and at 0; holds set in mid-traffic at random phases, half of them with pe_tx_ready low
   across the write; a hold longer than twice IDLE_TIMEOUT after every granted packet has arrived, at K = 1 and 3,
-  after which the first grants follow the remaining packet counts at their accumulated offsets and every flow
-  completes; a completion and opens with and without a prefix inside a hold; a ring reset alone that keeps the
-  hold and a core reset that clears it; and the grant latency after the holds against the latency before them.
+  set while the network holds the flows' descriptors, with flows of 80 packets or more, so that none is granted to
+  its end before the hold, after which the first grants follow the remaining packet counts at their accumulated
+  offsets and every flow completes; a completion and opens with and without a prefix inside a hold, once the opens
+  have transferred; a ring reset alone that keeps the hold and a core reset that clears it; and the grant latency
+  after the holds against the latency before them.
 Applied by make meco-src to the copy in build/tgen_meco/src with patch -p1, after eco/*.patch and eco/meco/rtl.patch.
 
 diff -ruN a/tb/tgen_model.sv b/tb/tgen_model.sv
@@ -86,7 +88,7 @@ diff -ruN a/tb/tgen_model.sv b/tb/tgen_model.sv
 diff -ruN a/tb/tgen_tb.sv b/tb/tgen_tb.sv
 --- a/tb/tgen_tb.sv
 +++ b/tb/tgen_tb.sv
-@@ -264,6 +264,12 @@
+@@ -270,6 +270,12 @@
    int latency_offset [$];
    longint latency_time [$];
  
@@ -99,7 +101,7 @@ diff -ruN a/tb/tgen_tb.sv b/tb/tgen_tb.sv
    function automatic void fail(input string message);
      errors++;
      if (errors <= 30)
-@@ -349,6 +355,7 @@
+@@ -355,6 +361,7 @@
        fair_member[f] = 0;
        fair_others[f] = 0;
        rx_at[f] = 0;
@@ -107,7 +109,7 @@ diff -ruN a/tb/tgen_tb.sv b/tb/tgen_tb.sv
      end
    end
  
-@@ -610,6 +617,13 @@
+@@ -621,6 +628,13 @@
          fail($sformatf("first data packet of flow %0d (prefix %0d) left %0d cycles after its open; the open latency is %0d", f,
                         u_model.prefix_at_open[f], latency, OPEN_LATENCY));
      end
@@ -121,7 +123,7 @@ diff -ruN a/tb/tgen_tb.sv b/tb/tgen_tb.sv
      if (data === watch_tx)
        watch_tx_at = t;
      network_send(t, data);
-@@ -981,8 +995,14 @@
+@@ -1006,8 +1020,14 @@
        u_model.rank_after = cycle + 100000;
      if (address == REUSE_DELAY && longint'(data) < u_model.cfg_reuse_delay)
        u_model.reuse_delay_written(longint'(data));
@@ -136,7 +138,7 @@ diff -ruN a/tb/tgen_tb.sv b/tb/tgen_tb.sv
      if (address == GRANT_WINDOW)
        u_model.window_pending = 0;
      if (address == OVERCOMMIT)
-@@ -3677,6 +3697,353 @@
+@@ -4020,6 +4040,388 @@
      check_counters("prefix");
    endtask
  
@@ -294,19 +296,51 @@ diff -ruN a/tb/tgen_tb.sv b/tb/tgen_tb.sv
 +    int checked = 0;
 +    longint quiet;
 +    longint start;
++    int closest;
 +    configure(k, 4, 4, 64);
 +    reg_write(IDLE_TIMEOUT, timeout);
++    net_min = 8;
++    net_max = 40;
++
++    // a flow's offset is min(P, base + W) with W = 4, and each W packets past the prefix of 4 take a round trip of
++    // at least 24 cycles (the grant latency of 8 and at least net_min = 8 in the network each way), so by the network
++    // hold, at most 300 + 100 cycles after the opens (the two waits below), a flow has at most 4 + 16 x 4 = 68
++    // packets received and an offset of at most 72, below the smallest flow's 80 packets
++    start = cycle;
 +    for (int i = 0; i < 6; i++) begin
 +      int f;
 +      f = pick_free_flow(-1);
 +      flows.push_back(f);
-+      open_flow(f, (20 + 9 * i) * 256 - random_range(0, 255));
++      open_flow(f, (80 + 9 * i) * 256 - random_range(0, 255));
 +    end
-+    start = cycle;
-+    while (!all_received(flows) && cycle - start < 3000)
++    wait_opens(300);
++    while (!all_received(flows) && cycle - start < 300)
 +      cycles(1);
++    if (!all_received(flows))
++      fail($sformatf("bench: k = %0d, long hold: first packets of the flows not all received within 300 cycles of their opens", k));
 +    cycles(random_range(0, 100));
++
++    // the network holds the flows' descriptors across the write, in which grants still leave, so that no offset
++    // reaches a flow's size before the hold has taken effect
++    foreach (flows[i])
++      flow_hold[flows[i]] = 1;
++    while (rx_presenting)
++      cycles(1);
++    closest = flows[0];
++    foreach (flows[i]) begin
++      int f;
++      f = flows[i];
++      if (u_model.offset[f] >= u_model.packets[f])
++        fail($sformatf("bench: k = %0d, long hold: flow %0d has offset %0d of its %0d packets %0d cycles after the opens, so it can be granted to its end before the hold",
++                       k, f, u_model.offset[f], u_model.packets[f], cycle - start));
++      if (u_model.packets[f] - u_model.offset[f] < u_model.packets[closest] - u_model.offset[closest])
++        closest = f;
++    end
++    $display("grant_hold: k = %0d, flows held in the network %0d cycles after their opens, flow %0d closest to its end at offset %0d of %0d packets",
++             k, cycle - start, closest, u_model.offset[closest], u_model.packets[closest]);
 +    reg_write(CONTROL, 32'h3);
++    foreach (flows[i])
++      flow_hold[flows[i]] = 0;
 +    wait_granted_arrived(3000, $sformatf("k = %0d, long hold", k));
 +    quiet = cycle;
 +    wait_until(quiet + 2 * timeout + timeout / 2);
@@ -375,6 +409,9 @@ diff -ruN a/tb/tgen_tb.sv b/tb/tgen_tb.sv
 +    open_flow(done_flow, 12 * 256);
 +    long_flow = pick_free_flow(-1);
 +    open_flow(long_flow, 60 * 256);
++
++    // the model shows a flow id's earlier use until its open transfers
++    wait_opens(2000);
 +    start = cycle;
 +    while (u_model.max_grant[done_flow] < 12 && cycle - start < 2000)
 +      cycles(1);
@@ -490,7 +527,7 @@ diff -ruN a/tb/tgen_tb.sv b/tb/tgen_tb.sv
    initial begin
      string names [$];
      if (!$value$plusargs("test=%s", test_name))
-@@ -3710,6 +4077,7 @@
+@@ -4053,6 +4455,7 @@
          "directed": run_directed();
          "cases": run_cases();
          "prefix": run_prefix();
