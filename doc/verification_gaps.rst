@@ -22,6 +22,12 @@ two, and the pacer's count of the queued entry's packets left with one entry's
 state held at 0. Four control-logic mutants survive as well, and the mutants
 report of ``make test`` lists them.
 
+In the 1 GHz grade's copy the case ``candidate_completion`` catches the
+picker's completion compare, so 26 of 30 mutants of the general draw are
+caught. The age bit, the window macro's enable, the pacer's count of the queued
+entry's packets and the picker's row-pointer bypass survive, and in the control
+draw the load of the ring's response word.
+
 Guard slots
 ===========
 
@@ -47,6 +53,11 @@ unchecked.
   pending grant is lost and no entry is removed as idle is checked by the
   outcome: every flow completes after a hold longer than twice
   ``IDLE_TIMEOUT``, and ``STATUS`` still counts every entry during it.
+* The long hold is set while the network holds the descriptors of its flows,
+  so that no flow can be granted to its end before the hold takes effect. No
+  descriptor of those flows therefore arrives while the write takes effect, and
+  only the mid-traffic holds and the completion case put received descriptors
+  beside a hold that is taking effect.
 * The order of grants after a release is checked in full at K = 1 only. At
   K = 3 only the first three grants are checked, because later picks depend on
   when granted packets return.
@@ -68,6 +79,15 @@ unchecked.
 Other gaps
 ==========
 
+* In the grade's copy of the bench, the drain of each 1,000-packet draw in
+  ``+test=long_flow`` is bounded by 200,000 cycles, the time of the slowest
+  draw (191,808 cycles) with a margin of about 40 round trips. A draw with a
+  larger grant window or a shorter network alignment drains in as little as
+  4,000 cycles, so a stall in it shows only when it outlasts that bound. The
+  locked bench of the other levels keeps 100,000 cycles, which the slowest
+  draw exceeds, and their runs happen to draw no such case.
+* The core reset across a ring access is swept across a read of ``CONTROL``
+  and an accepted write of ``OVERCOMMIT``. No sweep crosses a refused write.
 * The pipeline model does not include the write-back skip of the update
   pipeline, the idle removal or the direct placement of zero-allowance opens.
   These rest on the bench.

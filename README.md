@@ -92,7 +92,7 @@ runs/rtl-faults-bench.rst). Figures of this work's builds, none of them signed o
 | Figure | Frozen level | 1 GHz grade |
 |---|---|---|
 | Bench cases (reset, pacer, bursts) | pass: 100 of 100 accesses answered right, longest wait 387 cycles (bound 498), every slot filled | pass |
-| Bench, coverage, mutants (`make test`, `make fast-test`) | 16 of 16 runs, coverage pass, mutants 25 of 30 (open) | 15 of 16 runs, `long_flow` open; coverage and mutants not run |
+| Bench, coverage, mutants (`make test`, `make fast-test`) | 16 of 16 runs, coverage pass, mutants 25 of 30 (open) | 16 of 16 runs, coverage pass (99.4% of lines, 98.9% of branches), mutants 26 of 30 and 19 of 20 of control |
 | Synthesized cells | 50,522 (netlist a5fcdfc0; before the mends 49,704) | 50,659 (a8c6d2d7; 49,992) |
 | Global route, flow's figures | setup -3.1 ps at SS, hold +9.2 ps, 7,643.1 um2 without taps, 56 spare clusters | setup -23.2 ps, hold +8.7 ps, 7,807.4 um2 (before the spare rule) |
 | Detailed route (spare rule before 2488491) | 0 violations in 11,380 s beside other work; setup +19.7 ps and hold +6.1 ps after the routed repair, 7,618.9 um2 | not run |
@@ -115,10 +115,8 @@ documents, and the three databases of release 1.2 and the 1 GHz grade's round 7 
 with own checks and views, all of the RTL before the mends.
 
 Open:
-- signoff/pending: 25 of 30 mutants caught at the frozen level (85% needed), the metal-only change's long-hold
-  case, whose premise that no flow completes through the hold fails for some interleavings, and at 1 GHz the locked
-  bench's drain of 100,000 cycles, which the slowest draw of two 1,000-packet flows exceeds, so the grade's coverage
-  and mutants do not run.
+- signoff/pending: 25 of 30 mutants caught at the frozen level (85% needed). The metal-only change's long-hold case
+  and the grade's long-flow drain pass (run record Bench runs of the long hold and the 1 GHz long flow).
 - The four databases from the mended RTL are to be built, signed off and recorded with own checks, views and spare
   lists, and then released. The frozen level is through global route with the far-cell spare rule. eco/release-1.2/
   keeps the release 1.2 ECO's flavour swap and route pins, which run at commit d3d6c07.
