@@ -42,11 +42,11 @@ leaves the following unchecked.
   ``pe_tx_ready`` is low, where the candidate surely waits, and not while
   bursts are being sent.
 
-In the 1 GHz grade's copy the case ``candidate_completion`` catches the
-picker's completion compare, so 26 of 30 mutants of the general draw are
-caught. The age bit, the window macro's enable, the pacer's count of the queued
-entry's packets and the picker's row-pointer bypass survive, and in the control
-draw the load of the ring's response word.
+In the 1 GHz grade's copy the cases ``group_round`` and
+``candidate_completion`` catch the picker's and the pacer's mutants, so 28 of
+30 mutants of the general draw are caught. The age bit and the window macro's
+enable survive there too, and in the control draw the load of the ring's
+response word.
 
 Guard slots
 ===========

@@ -116,6 +116,13 @@ Results
      - 26 of 30 caught (86.7%), control 19 of 20 (95%), SIGNOFF PARTIAL with
        every check passing, 1,274 s
 
+With the frozen level's case ``group_round`` (runs/bench-group-turns.rst) in
+the same copies, at commit 5f8dac9 in a clone of its own, ``make eco-test`` and
+``make meco-test`` passed their benches, and ``make fast-test`` passed bench,
+coverage (99.41% and 98.91%) and mutants (28 of 30, control 19 of 20) in
+1,041 s. The survivors at 1 GHz are then the active set's age bit, the window
+macro's enable and, in the control draw, the load of the ring's response word.
+
 Not run: coverage and mutants of the metal-only copy, which ``make meco-test``
 leaves out, and the benches of the frozen and ECO levels, whose patches did not
 change.

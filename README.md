@@ -92,7 +92,7 @@ runs/rtl-faults-bench.rst). Figures of this work's builds, none of them signed o
 | Figure | Frozen level | 1 GHz grade |
 |---|---|---|
 | Bench cases (reset, pacer, bursts) | pass: 100 of 100 accesses answered right, longest wait 387 cycles (bound 498), every slot filled | pass |
-| Bench, coverage, mutants (`make test`, `make fast-test`) | 16 of 16 runs, coverage pass, mutants 28 of 30 and 16 of 20 | 16 of 16 runs, coverage pass (99.4% of lines, 98.9% of branches), mutants 26 of 30 and 19 of 20 |
+| Bench, coverage, mutants (`make test`, `make fast-test`) | 16 of 16 runs, coverage pass, mutants 28 of 30 and 16 of 20 | 16 of 16 runs, coverage pass (99.4% of lines, 98.9% of branches), mutants 28 of 30 and 19 of 20 |
 | Synthesized cells | 50,522 (netlist a5fcdfc0; before the mends 49,704) | 50,659 (a8c6d2d7; 49,992) |
 | Global route, flow's figures | setup -3.1 ps at SS, hold +9.2 ps, 7,643.1 um2 without taps, 56 spare clusters | setup -23.2 ps, hold +8.7 ps, 7,807.4 um2 (before the spare rule) |
 | Detailed route (spare rule before 2488491) | 0 violations in 11,380 s beside other work; setup +19.7 ps and hold +6.1 ps after the routed repair, 7,618.9 um2 | not run |
