@@ -153,12 +153,24 @@ of these databases is signed off.
      - +9.2 ps
      - 7,643.1 um2
      - 56 clusters, 86.6 um2 of spares
+   * - the same, routed
+     - routed repair
+     - +14.6 ps
+     - +6.3 ps
+     - 7,643.1 um2
+     - 0 violations in 10,694 s at 26.3 GB; -2.5 ps before 10 flavour swaps
    * - 1 GHz grade, 7ad7260
      - global route
      - -23.2 ps
      - +8.7 ps
      - 7,807.4 um2
      - first estimate -45.8 ps
+   * - 1 GHz grade, spare fix (2488491)
+     - global route
+     - -13.1 ps
+     - +9.0 ps
+     - 7,809.3 um2
+     - first estimate -192.3 ps; ``clk`` spread 116.3 ps at SS
 
 The grade's worst path starts at the receive port's ``flow[1]``, clocked under
 the port's gate at 423.8 ps at SS, and ends at registers of the open control on
@@ -166,6 +178,66 @@ the free tree at 354.0 ps, so 70 ps of the clock spread lies against it. The
 frozen level's area at global route leaves 6.9 um2 below the specification's
 goal of 7,650 um2 before the ECO, which added 38.5 um2 in release 1.2.
 
-Not run: the detailed route of the placements with the spare fix, the ECO and
-the metal-only change on the mended frozen database, and sign-off, own checks
-and views of any database of the mended RTL.
+ECO cell area on the mended base
+--------------------------------
+
+The ECO's patch and placement steps ran on the routed frozen database without
+the spare fix (in a scratch clone, at 2 threads) to see what the late change
+adds to the mended RTL. The change finder took 2,230 s instead of about 145,
+since six unnamed registers of one group gave 720 pairings to simulate. Cell
+area by the prefix of the cells' names, from the checkpoints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Checkpoint
+     - Cell area
+     - Change
+   * - frozen, routed
+     - 7,618.9 um2
+     -
+   * - ``eco_1_patch``
+     - 7,634.5 um2
+     - 411 cells added and 272 removed (8 registers), 790 nets changed
+       (the patch's 387 logic cells +37.3 um2, removed cells -21.7 um2)
+   * - ``eco_2_place``
+     - 7,648.0 um2
+     - repair on placement parasitics: 38 hold buffers (+2.7), 37 buffers of
+       repair_design on 14 nets (+4.2), upsizing and clones (+6.6)
+
+The ECO adds 29.1 um2, so on the spare-fixed base (7,643.1 um2) it should
+land near 7,672 um2, above the goal of 7,650. Area recovery by
+``repair_timing -recover_power 100`` on the spare-fixed global route (placement
+parasitics, 2 threads, 30 minutes) resized 3,836 cells, most of them by
+flavour, and saved 21.4 um2, mostly in placement buffers (256.6 to 238.3 um2),
+while the worst setup estimate fell from +10.9 to +5.5 ps. That alone would not
+bring the ECO under the goal, and it was not taken into the flow.
+
+The grade's clock spread at global route
+----------------------------------------
+
+The grade's spare-fixed tree spread 71.1 ps at SS after the clock-tree stage
+and 116.3 ps at global route, above sign-off's 100 ps at 1 GHz. The latest
+registers are the open vector's groups 14 (486 ps) and 3 (452 ps), the earliest
+the receive pipeline's c3 and c4 registers (374 ps). Group 3's gate sat at x
+199.4 um and its first buffer 43 um away at x 156.2 um among its loads, so the
+gate's x1 output drove the span with 196 ps of slew. The grade's step that
+moves each tree buffer to the middle of its loads and driver had pulled the
+buffer off its gate, since the driver counts as one load of five. A gated
+branch's first buffer should stay beside its gate. The rule (five lines in
+flow/cts.tcl, acting in the grade only) is not yet committed, because
+flow/cts.tcl is an input of the frozen clock-tree stage and would send the
+frozen, ECO and metal-only databases back to that stage.
+
+With that rule the grade's stages from the clock tree ran again at 4 threads
+in a scratch clone, beside the frozen route: 208 buffers moved in the first
+round instead of 229, and at global route the spread was 70.2 ps at SS, the
+first estimate -62.8 ps (before: -192.3 ps) and the repaired setup -10.9 ps
+(TNS -110.0 ps), hold +9.1 ps, 7,808.0 um2. The worst path is still a
+``pe_rx_data`` input into the receive port's ``grant`` register through hold
+buffers.
+
+Not run: the grade's stages at the flow's 8 threads with that rule, the
+grade's detailed route, and sign-off, own checks and views of the ECO,
+metal-only and grade databases of the mended RTL.

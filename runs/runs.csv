@@ -48,3 +48,8 @@ mend3-frozen-grt,2026-12-27,11_global_route,-16.7,-54.3,9.0,,,7809.5,53.3,"froze
 mend3-fast-grt,2026-12-27,11_global_route,-23.2,-216.0,8.7,,,7998.0,53.8,"1 GHz grade on the mended RTL (7ad7260, netlist a8c6d2d7 of 50,659 cells): first estimate -45.8 ps; worst u_receive.u_port.flow[1] (clock 423.8 ps under the receive port's gate) to a free-tree register clocked at 354.0 ps at SS; routed"
 mend3-frozen-spares-grt,2026-12-28,11_global_route,-3.1,-3.1,9.2,0,,7833.7,53.3,"frozen RTL of 7ad7260 with the far-cell spare rule for both levels (2488491), restarted from 7_scan_stitch of the mend3 build: 56 spare clusters (86.6 um2), 7,643.1 um2 without taps against the goal of 7,650; the ECO's usual +38 um2 would miss it; not routed in this session"
 mend3-frozen-routed,2026-12-28,12_repair,19.7,0.0,6.1,0,0,7809.5,53.3,"frozen RTL of 7ad7260 with the spare rule before 2488491 (50 clusters, a port buffer and two macro clock buffers beyond 28 um): detailed route 11,380 s at 26.5 GB beside other work, 0 violations; flow's extracted setup -5.4 ps before the routed repair's flavour swaps, +19.7 ps after, hold +6.1 ps at FF; 7,618.9 um2 without taps; superseded by the spare rule, not signed off"
+mend3-frozen-spares-routed,2026-12-28,final,14.6,0.0,6.3,0,0,7643.0,53.3,"frozen RTL of 7ad7260 with the far-cell spare rule (flow of 2488491), routed at 8 threads in 10,694 s at 26.3 GB with 0 violations, -2.5 ps before 10 flavour swaps of the routed repair; signoff run --record at 0af11a9: SIGNOFF PASS with 28 checks, setup +14.6 ps at SS, hold +6.3 ps at FF, 50,506 synthesized cells, 83.5 mW, IR 1.18%"
+eco-mended-probe,2026-12-28,eco_2_place,32.9,0.0,10.0,,,7648.0,,"scratch: the ECO's change finder (2,230 s, 720 pairings of six unnamed registers) and patch on the routed frozen database without the spare fix (7,618.9 um2): 411 cells added, 272 removed, +29.1 um2 in all, so the spare-fixed base should land near 7,672 um2"
+recover-power-probe,2026-12-28,11_global_route,5.5,0.0,10.0,,,7812.3,,"scratch: repair_timing -recover_power 100 on the spare-fixed frozen global route with placement parasitics (2 threads, 30 min): 3,836 cells resized, 21.4 um2 saved (7,643.1 to 7,621.7 without taps), setup estimate +10.9 to +5.5 ps; not taken into the flow"
+eco-mended,2026-12-28,eco_2_place,28.0,0.0,2.1,,,7671.2,,"ECO on the signed-off mended frozen database (make eco-gds, 8 threads): change finder and patch as in the probe, 239 cells added or resized by repair on placement parasitics, 7,671.2 um2 against the goal of 7,650"
+fast-gate-buffer-trial,2026-12-28,11_global_route,-10.9,-110.0,9.1,,,7998.6,53.8,"1 GHz grade of 7ad7260 with the spare fix, stages from the clock tree again at 4 threads in a scratch clone with a gated branch's first buffer kept beside its gate: clk spread 70.2 ps at SS at global route (116.3 before), first estimate -62.8 ps (-192.3 before); the rule is not committed"

@@ -8,17 +8,19 @@ about 50,000 cells and 16 SRAM macros, and the chip places four instances.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed frozen database of the release 1.2 development build (commit ceea04d, `make
-layout-picture-routed PICTURE_DB=build/tgen`): signal wires on M7 in orange, supply straps on M6 in cyan, the 16
-macros outlined, the standard cells in the south band and the channels. doc/layout_placed.png is the placed view.
+The picture shows the routed frozen database of the mended RTL (built with the flow of commit 2488491, signed
+off at commit 0af11a9, `make layout-picture-routed PICTURE_DB=build/tgen`): signal wires on M7 in orange, supply
+straps on M6 in cyan, the 16 macros outlined, the standard cells in the south band and the channels.
+doc/layout_placed.png is the placed view.
 
 ## Targets and results
 
 The RTL was mended at commits 3f395e7 to 7ad7260 for three faults that every database below carries: a ring
 access that a core reset meets was answered OK with data 0, the sender pacer passed over ready flows for tens of
 thousands of cycles, and a short burst of another flow left transmit slots empty (runs/rtl-mends.rst, section RTL
-mends below). The tables give the signed-off databases of the RTL before the mends, which stay the hand-off until
-the four databases are built again from the mended RTL and signed off.
+mends below). The frozen database has been built again from the mended RTL and signed off (section RTL mends). The
+tables below give the release 1.2 databases of the RTL before the mends, which stay the hand-off of the ECO and
+metal-only levels and of the grade until those are built again from the mended RTL and signed off.
 
 The release 1.2 development build (runs/spares-and-fixes.rst, runs/metal-only-grant-hold.rst): the frozen database
 with 49 spare-cell clusters, signed off and recorded at commit 3ed90c7; the ECO on it and the metal-only change on
@@ -87,15 +89,21 @@ scripts/layout_picture.py):
 The ring's response word is kept out of the core reset, the picker's stages hold while the candidate waits for
 its pick, and a pacer entry whose turn ends queues behind a short burst instead of writing back
 (runs/rtl-mends.rst). The cases of the three faults run in the bench of every level (frozen/tb.patch,
-runs/rtl-faults-bench.rst). Figures of this work's builds, none of them signed off:
+runs/rtl-faults-bench.rst), with cases of the picker's turns within a group (runs/bench-group-turns.rst). The
+frozen database of the mended RTL, built with the flow of commit 2488491, read SIGNOFF PASS with 28 checks and is
+recorded in runs/signoff.csv at commit 0af11a9; its own checks and views passed:
 
-| Figure | Frozen level | 1 GHz grade |
+| Figure | Frozen level, mended RTL (signed off) | 1 GHz grade, mended RTL (not signed off) |
 |---|---|---|
-| Bench cases (reset, pacer, bursts) | pass: 100 of 100 accesses answered right, longest wait 387 cycles (bound 498), every slot filled | pass |
-| Bench, coverage, mutants (`make test`, `make fast-test`) | 16 of 16 runs, coverage pass, mutants 28 of 30 and 16 of 20 | 16 of 16 runs, coverage pass (99.4% of lines, 98.9% of branches), mutants 28 of 30 and 19 of 20 |
-| Synthesized cells | 50,522 (netlist a5fcdfc0; before the mends 49,704) | 50,659 (a8c6d2d7; 49,992) |
-| Global route, flow's figures | setup -3.1 ps at SS, hold +9.2 ps, 7,643.1 um2 without taps, 56 spare clusters | setup -23.2 ps, hold +8.7 ps, 7,807.4 um2 (before the spare rule) |
-| Detailed route (spare rule before 2488491) | 0 violations in 11,380 s beside other work; setup +19.7 ps and hold +6.1 ps after the routed repair, 7,618.9 um2 | not run |
+| Sign-off | PASS, 28 passed; setup at SS +14.6 ps, hold at FF +6.3 ps, both modes | global route only |
+| Bench, coverage, mutants | 16 of 16 runs; 99.41% lines, 98.92% branches; 28 of 30, 16 of 20 | `make fast-test`: 16 of 16; 99.41%, 98.91%; 28 of 30, 19 of 20 |
+| Cells | 50,506 synthesized (netlist a5fcdfc0), 52,397 placed, 9.49% SLVT | 50,659 synthesized (a8c6d2d7) |
+| Cell area | 7,643.0 um2 (goal 7,650): 56 spare clusters 86.5 um2, 1,737 hold buffers 126.6 um2 | 7,808.0 um2 at global route (limit 8,100) |
+| Clock | clock-pin slew 34.8 ps at TT; `clk` register skew 76.1 ps at SS; port registers 26.8 ps | `clk` spread 70.2 ps at SS at global route in a trial with gated-branch buffers beside their gates (116.3 before) |
+| Power, IR drop | 83.5 mW (macros 74.7), 1.18% | not run |
+| Route | 10,694 s at 26.3 GB, 0 violations, 436,363 um; 10 flavour swaps in the routed repair | not run; setup -10.9 ps at global route |
+
+## Releases
 
 ## Releases
 
@@ -109,25 +117,29 @@ off the same way (runs/release-1.0.rst).
 
 ## Status
 
-Closed: the specification and models, the RTL with the three mends, the cases of the three faults in the bench of
-every level, the constraints of both modes, the flow to GDS, both late changes with their benches, models and
-documents, and the three databases of release 1.2 and the 1 GHz grade's round 7 database, signed off, recorded,
-with own checks and views, all of the RTL before the mends.
+Closed: the specification and models, the RTL with the three mends, the cases of the three faults and of the
+picker's turns in the bench of every level, whose benches, coverage and mutants pass (signoff/pending is empty), the
+constraints of both modes, the flow to GDS, both late changes with their benches, models and documents, the frozen
+database of the mended RTL (signed off, recorded, own checks, views and spare list), and the three databases of
+release 1.2 and the 1 GHz grade's round 7 database, signed off and recorded, of the RTL before the mends.
 
 Open:
-- signoff/pending is empty: the bench, coverage and mutants of every level pass on the mended RTL (runs/bench-group-turns.rst,
-  runs/bench-hold-drain.rst).
-- The four databases from the mended RTL are to be built, signed off and recorded with own checks, views and spare
-  lists, and then released. The frozen level is through global route with the far-cell spare rule. eco/release-1.2/
-  keeps the release 1.2 ECO's flavour swap and route pins, which run at commit d3d6c07.
-- Cell area: the mended frozen level reads 7,643.1 um2 at global route (goal 7,650 um2, release 1.2 7,517.7). The ECO
-  has added about 38 um2 in each release, so the ECO and metal-only levels will miss the goal unless area is recovered.
-- The grade's global route reads -23.2 ps at SS (round 7: -2.8 ps), from the receive port's `flow[1]` under the
-  port's gate at 423.8 ps into the open control's registers on the free tree at 354.0 ps.
+- The ECO, metal-only and grade databases of the mended RTL are to be built, signed off and recorded with own
+  checks and views, and then released. The ECO's patch and placement on the mended frozen database ran at this
+  commit, and its detailed route had not ended. eco/release-1.2/ keeps the release 1.2 ECO's flavour swap and route
+  pins, which run at commit d3d6c07.
+- Cell area: the ECO's patch and repair bring the mended level to 7,671.2 um2 at placement (goal 7,650 um2; frozen
+  7,643.0), so the ECO and metal-only levels will miss the goal. Area recovery by repair_timing on the frozen global
+  route saved only 21.4 um2 (runs/rtl-mends.rst, section ECO cell area on the mended base). The mends added 818
+  synthesized cells, so a smaller `ACTIVE_ENTRIES` (43 or 42 instead of 44) would bring both the cell count and the
+  area nearer the estimate, at the cost of a rebuild of every level.
+- The grade's global route reads -10.9 ps at SS with a gated branch's first buffer kept beside its gate, in a 4-thread
+  trial whose flow change is not yet committed (runs/rtl-mends.rst,
+  section The grade's clock spread at global route); its stages at 8 threads and its route did not run.
 - Synthesis repeats itself only in its fixed environment; each netlist of the mended RTL drew the same twice there.
 
 Known weaknesses of the implementation:
-- Hold repair adds 1,436 buffers, 459 of them at macro inputs; the port-register margins rest on one endpoint of
+- Hold repair adds 1,737 buffers on the mended frozen level (release 1.2: 1,436, 459 of them at macro inputs); the port-register margins rest on one endpoint of
   the ring clock (runs/hold-margins.rst).
 - The ECO's hold of +0.6 ps is the thinnest yet, and one flop took a flavour swap after routing for a port path
   that sign-off's budget reads 5 ps worse than the flow's (runs/spares-and-fixes.rst).
