@@ -86,11 +86,12 @@ figure = "die_area_um2"
 min = 40139.0
 max = 40140.0
 
-# standard-cell area with the hold buffers on scan links recovered (release 1.1: 7,423.9 um2, ECO 7,458.8 um2) and
-# at most 100 um2 of spare cells in the base, with room for the fixes that the spares and the ECO bring
+# standard-cell area with the hold buffers on scan links recovered (release 1.1: 7,423.9 um2, ECO 7,458.8 um2),
+# at most 100 um2 of spare cells in the base and the RTL repairs after release 1.2 (frozen level 7,643.0 um2), with
+# room for the fixes that the spares and the ECO bring; the 1 GHz grade holds 8,100 um2 in the same outline
 [[goal]]
 figure = "cell_area_um2"
-max = 7650.0
+max = 7750.0
 
 # a metal-only change: the ECO database's cells stay where they are, and only wires and vias change
 [frozen]
