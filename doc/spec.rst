@@ -542,12 +542,14 @@ waits.
 
 The picker is a round-robin over 32 groups of 32 flows, in three registered
 stages: the group, its 32 ``ready`` bits, and the candidate, the flow after the
-group's last pick. The stages hold while the candidate waits, and move on when
-it is picked, when a completion clears its ``ready`` bit, or when there is no
-candidate. The group search starts after the group in the second stage, so the
-next two groups wait behind the candidate in round-robin order, and the
-candidate of the next slot comes from another group whenever another group has
-a ready flow. The ``ready`` bits in the second stage take every later pick and
+group's last pick. The candidate stays until it is picked or a completion
+clears its ``ready`` bit, and the third stage then takes the next flow from the
+second. While the candidate waits, the first two stages hold as long as the
+second offers a flow besides the candidate, and search on while it offers none,
+so that a flow made ready in a later group meanwhile is in the second stage by
+the time of the pick. The group search starts after the group in the second
+stage, so groups come up in round-robin order, and the candidate of the next
+slot comes from another group whenever another group has a ready flow. The ``ready`` bits in the second stage take every later pick and
 completion, a candidate of the group of the one ahead of it starts after that
 flow, and the third stage passes over a flow whose ``ready`` bit a completion
 clears in that cycle.

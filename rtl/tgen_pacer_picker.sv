@@ -50,6 +50,7 @@ module tgen_pacer_picker (
 
   logic [4:0]  bit_pointer [32];
   logic        advance;
+  logic        row_advance;
   logic        candidate_cleared;
   logic        group_valid;
   logic [4:0]  group;
@@ -69,10 +70,12 @@ module tgen_pacer_picker (
   logic        choice_blocked;
   logic        held_blocked;
 
-  // the pipeline moves only when its candidate is picked, cleared or empty, so that the candidate stays until a
-  // pick takes it and the next two groups wait behind it in round-robin order
+  // the candidate stays until a pick or a completion takes it, and the next two groups wait behind it in
+  // round-robin order; while stage two offers no flow besides the candidate, stages one and two search on, so that
+  // flows made ready meanwhile in later groups are found by the time of the pick
   assign candidate_cleared = pick || (done_clear_valid && done_clear_flow == candidate_flow);
   assign advance = !candidate_valid || candidate_cleared;
+  assign row_advance = advance || !choice[5];
 
   // stage one: the next group after the one in stage two
   assign group_choice = round_robin(group_any, group);
@@ -81,7 +84,7 @@ module tgen_pacer_picker (
     if (core_reset) begin
       group_valid <= 1'b0;
       group <= 5'd31;
-    end else if (advance) begin
+    end else if (row_advance) begin
       group_valid <= group_choice[5];
       group <= group_choice[4:0];
     end
@@ -102,10 +105,10 @@ module tgen_pacer_picker (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       row_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (row_advance) begin
       row_valid <= group_valid;
     end
-    if (advance) begin
+    if (row_advance) begin
       row_index <= group;
       row_flows <= row & ~row_cleared;
       if (candidate_cleared && candidate_flow[9:5] == group) begin
