@@ -303,8 +303,9 @@ dict for {name stand_in} $stand_ins {
 # clkbuf_4_7__f_clk_regs
 # sat 87 um from the middle of its 15 loads, and the registers and grant macros below it came 88 ps after the mean at
 # SS; so in the grade, each buffer of the tree that lies more than 10 um from the middle of its loads and its driver
-# (the driver counted as one load) moves there, leaves first, in three rounds (the macros' own leaf buffers stay
-# beside their macros)
+# (the driver counted as one load) moves there, leaves first, in three rounds; the macros' own leaf buffers stay
+# beside their macros, and the first buffer of a gated branch beside its gate: moved 43 um toward its loads, such a
+# buffer took the gate's whole output wire onto the branch and spread the clock's arrivals to 116 ps at SS
 proc clock_buffer_depth {inst} {
   set depth 0
   while {$depth < 40} {
@@ -341,6 +342,9 @@ if {$level eq "tgen_fast"} {
       }
       set input_net [[$inst findITerm A] getNet]
       if {![llength $xs] || $input_net eq "NULL" || [$input_net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      if {[string match ICG* [[[[$input_net getFirstOutput] getInst] getMaster] getName]]} {
         continue
       }
       lassign [[$input_net getFirstOutput] getAvgXY] found x y
