@@ -1630,7 +1630,9 @@ about 47 ps at SS (their common clock path earns no credit):
   at SS and 29 ps after the reference at FF.
 - Each buffer of the tree that lies more than 10 um from the middle of its loads
   and its driver moves there, leaves first. The builder had left buffers up to
-  87 um from their loads, where legalization pushed them off a macro.
+  87 um from their loads, where legalization pushed them off a macro. The first
+  buffer of a gate branch stays beside its gate, since moving it puts the gate's
+  output wire ahead of the whole branch.
 - The gate branches are balanced to within 15 ps of the free registers' mean
   arrival at SS, where ``tgen`` allows 40 ps.
 - A gate of port registers that is late by more than twice that and beyond the

@@ -52,4 +52,4 @@ mend3-frozen-spares-routed,2026-12-28,final,14.6,0.0,6.3,0,0,7643.0,53.3,"frozen
 eco-mended-probe,2026-12-28,eco_2_place,32.9,0.0,10.0,,,7648.0,,"scratch: the ECO's change finder (2,230 s, 720 pairings of six unnamed registers) and patch on the routed frozen database without the spare fix (7,618.9 um2): 411 cells added, 272 removed, +29.1 um2 in all, so the spare-fixed base should land near 7,672 um2"
 recover-power-probe,2026-12-28,11_global_route,5.5,0.0,10.0,,,7812.3,,"scratch: repair_timing -recover_power 100 on the spare-fixed frozen global route with placement parasitics (2 threads, 30 min): 3,836 cells resized, 21.4 um2 saved (7,643.1 to 7,621.7 without taps), setup estimate +10.9 to +5.5 ps; not taken into the flow"
 eco-mended,2026-12-28,eco_2_place,28.0,0.0,2.1,,,7671.2,,"ECO on the signed-off mended frozen database (make eco-gds, 8 threads): change finder and patch as in the probe, 239 cells added or resized by repair on placement parasitics, 7,671.2 um2 against the goal of 7,650"
-fast-gate-buffer-trial,2026-12-28,11_global_route,-10.9,-110.0,9.1,,,7998.6,53.8,"1 GHz grade of 7ad7260 with the spare fix, stages from the clock tree again at 4 threads in a scratch clone with a gated branch's first buffer kept beside its gate: clk spread 70.2 ps at SS at global route (116.3 before), first estimate -62.8 ps (-192.3 before); the rule is not committed"
+fast-gate-buffer-trial,2026-12-28,11_global_route,-10.9,-110.0,9.1,,,7998.6,53.8,"1 GHz grade of 7ad7260 with the spare fix, stages from the clock tree again at 4 threads in a scratch clone with a gated branch's first buffer kept beside its gate: clk spread 70.2 ps at SS at global route (116.3 before), first estimate -62.8 ps (-192.3 before); the rule was taken into flow/cts.tcl later (a083433)"
