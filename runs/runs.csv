@@ -53,3 +53,5 @@ eco-mended-probe,2026-12-28,eco_2_place,32.9,0.0,10.0,,,7648.0,,"scratch: the EC
 recover-power-probe,2026-12-28,11_global_route,5.5,0.0,10.0,,,7812.3,,"scratch: repair_timing -recover_power 100 on the spare-fixed frozen global route with placement parasitics (2 threads, 30 min): 3,836 cells resized, 21.4 um2 saved (7,643.1 to 7,621.7 without taps), setup estimate +10.9 to +5.5 ps; not taken into the flow"
 eco-mended,2026-12-28,eco_2_place,28.0,0.0,2.1,,,7671.2,,"ECO on the signed-off mended frozen database (make eco-gds, 8 threads): change finder and patch as in the probe, 239 cells added or resized by repair on placement parasitics, 7,671.2 um2 against the goal of 7,650"
 fast-gate-buffer-trial,2026-12-28,11_global_route,-10.9,-110.0,9.1,,,7998.6,53.8,"1 GHz grade of 7ad7260 with the spare fix, stages from the clock tree again at 4 threads in a scratch clone with a gated branch's first buffer kept beside its gate: clk spread 70.2 ps at SS at global route (116.3 before), first estimate -62.8 ps (-192.3 before); the rule was taken into flow/cts.tcl later (a083433)"
+frozen-picker-search-on,2026-12-28,11_global_route,6.7,0.0,9.5,0,,7769.1,53.2,"frozen RTL with the picker that searches on (381d0d6, netlist f09a1900, 49,977 cells by Yosys's count), 8 threads: clk spread 101.8 ps at SS at global route (118.4 after the tree), detailed route started from this database"
+fast-picker-search-on,2026-12-28,11_global_route,-12.9,-12.9,9.0,0,,7993.6,53.7,"1 GHz grade of a083433 (picker that searches on, a gated branch's first buffer beside its gate), 4 threads: clk spread 75.0 ps at SS, one endpoint below zero; its detailed route waits for the frozen one"
