@@ -67,3 +67,65 @@ passes lock, design, bench (16 of 16), coverage (99.41% of lines, 98.92% of
 branches) and mutants (28 of 30, 16 of 20, the same survivors as before the
 mend); ``make fast-test`` passes with 99.41%, 98.91%, 28 of 30 and 19 of 20;
 ``make eco-test`` and ``make meco-test`` pass their benches, 16 of 16 each.
+
+Databases
+---------
+
+The frozen level was built again from this RTL with the flow of a083433 (8
+threads, netlist f09a1900, drawn the same in a fresh clone), and the grade ran
+to global route at 4 threads beside it with the gate-branch buffers of
+a083433. Figures are the flow's own stage reports (cell area with the taps),
+and sign-off's where named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - Setup at SS
+     - Hold at FF
+     - Cell area
+     - ``clk`` spread at SS
+   * - frozen, clock tree
+     - +17.6 ps
+     - 
+     - 7,758.7 um2
+     - 118.4 ps
+   * - frozen, global route
+     - +6.7 ps
+     - +9.5 ps
+     - 7,769.1 um2
+     - 101.8 ps
+   * - frozen, routed (9,351 s, 26.0 GB, 0 violations)
+     - +29.0 ps
+     - +7.5 ps
+     - 7,769.1 um2
+     - 88.9 ps
+   * - frozen, sign-off (f0c2bff)
+     - +29.0 ps
+     - +6.0 ps
+     - 7,578.4 um2 (without taps)
+     - register skew 78.5 ps
+   * - grade, clock tree
+     - -17.0 ps
+     - +10.0 ps
+     - 7,974.5 um2
+     - 66.6 ps
+   * - grade, global route
+     - -12.9 ps (one endpoint)
+     - +9.0 ps
+     - 7,993.6 um2
+     - 75.0 ps
+
+The routed repair changed one tie cell's flavour and nothing else. Own checks
+of the frozen database: floorplan (53 spare clusters, 81.9 um2, every cell
+within 23.0 um of one), SLVT 9.12% of 51,650 cells, clocks (``clk`` register
+skew 72.3 ps, limit 117.6), scan shift, reset and views all pass. The grade's
+route and the ECO and metal-only levels on the new frozen database did not run.
+
+The ECO was started on the new frozen database (``make
+build/tgen_eco/eco_2_place.odb``, 4 threads). Its change finder took 2,898 s,
+and the patch stage then stopped in its setup repair with GRT-0703 ("No
+segment was found in the routing that connects to the pin position"), after
+legalizing 382 new cells and with a worst slack of -51.3 ps at SS on the
+patch's endpoints before the repair. The cause was not looked into yet.

@@ -55,3 +55,5 @@ eco-mended,2026-12-28,eco_2_place,28.0,0.0,2.1,,,7671.2,,"ECO on the signed-off 
 fast-gate-buffer-trial,2026-12-28,11_global_route,-10.9,-110.0,9.1,,,7998.6,53.8,"1 GHz grade of 7ad7260 with the spare fix, stages from the clock tree again at 4 threads in a scratch clone with a gated branch's first buffer kept beside its gate: clk spread 70.2 ps at SS at global route (116.3 before), first estimate -62.8 ps (-192.3 before); the rule was taken into flow/cts.tcl later (a083433)"
 frozen-picker-search-on,2026-12-28,11_global_route,6.7,0.0,9.5,0,,7769.1,53.2,"frozen RTL with the picker that searches on (381d0d6, netlist f09a1900, 49,977 cells by Yosys's count), 8 threads: clk spread 101.8 ps at SS at global route (118.4 after the tree), detailed route started from this database"
 fast-picker-search-on,2026-12-28,11_global_route,-12.9,-12.9,9.0,0,,7993.6,53.7,"1 GHz grade of a083433 (picker that searches on, a gated branch's first buffer beside its gate), 4 threads: clk spread 75.0 ps at SS, one endpoint below zero; its detailed route waits for the frozen one"
+frozen-picker-search-on-routed,2026-12-28,13_finish,29.0,0.0,7.5,0,0,7769.1,53.2,"frozen RTL with the picker that searches on, flow of a083433, 8 threads: detailed route 9,351 s at 26.0 GB with 0 violations, one tie-cell flavour swap in the routed repair; SIGNOFF PASS with 28 checks at f0c2bff (setup +29.0 ps at SS, hold +6.0 ps at FF, 7,578.4 um2 without taps)"
+eco-picker-search-on,2026-12-28,eco_1_patch,-51.3,,,,,,,"ECO on the frozen database above, 4 threads: change finder 2,898 s; the patch stage stopped in repair_timing with GRT-0703 after legalizing 382 new cells; worst slack at SS on the patch's endpoints before repair"

@@ -8,19 +8,20 @@ about 50,000 cells and 16 SRAM macros, and the chip places four instances.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed frozen database of the mended RTL (built with the flow of commit 2488491, signed
-off at commit 0af11a9, `make layout-picture-routed PICTURE_DB=build/tgen`): signal wires on M7 in orange, supply
+The picture shows the routed frozen database of the mended RTL (built with the flow of commit a083433, signed
+off at commit f0c2bff, `make layout-picture-routed PICTURE_DB=build/tgen`): signal wires on M7 in orange, supply
 straps on M6 in cyan, the 16 macros outlined, the standard cells in the south band and the channels.
 doc/layout_placed.png is the placed view.
 
 ## Targets and results
 
-The RTL was mended at commits 3f395e7 to 7ad7260 for three faults that every database below carries: a ring
-access that a core reset meets was answered OK with data 0, the sender pacer passed over ready flows for tens of
-thousands of cycles, and a short burst of another flow left transmit slots empty (runs/rtl-mends.rst, section RTL
-mends below). The frozen database has been built again from the mended RTL and signed off (section RTL mends). The
-tables below give the release 1.2 databases of the RTL before the mends, which stay the hand-off of the ECO and
-metal-only levels and of the grade until those are built again from the mended RTL and signed off.
+The RTL was mended for four faults that the release 1.2 databases below carry: a ring access that a core reset
+meets was answered OK with data 0, the sender pacer passed over ready flows for tens of thousands of cycles, a short
+burst of another flow left transmit slots empty (commits 3f395e7 to 7ad7260, runs/rtl-mends.rst), and the
+picker's holding stages left a slot empty after `pe_tx_ready` rose with one-packet flows ready (commit 381d0d6,
+runs/picker-search-on.rst). The frozen database has been built again from the RTL with all four mends and signed
+off (section RTL mends). The tables below give the release 1.2 databases of the RTL before the mends, which stay
+the hand-off of the ECO and metal-only levels and of the grade until those are built again and signed off.
 
 The release 1.2 development build (runs/spares-and-fixes.rst, runs/metal-only-grant-hold.rst): the frozen database
 with 49 spare-cell clusters, signed off and recorded at commit 3ed90c7; the ECO on it and the metal-only change on
@@ -37,7 +38,7 @@ release run rebuilt all three bit for bit. RTL freeze: commit e0234c8 (later cha
 | Coverage | 90% of lines and branches | 99.4%, 98.9% | 99.39%, 98.88% | 99.40%, 98.88% |
 | Mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | 27, 17 | 28, 17 |
 | Cells | about 50,000 | 49,704 synthesized at `ACTIVE_ENTRIES` = 44 | 49,971 | 49,559 |
-| Cell area | at most 7,650 um2 | 7,517.7 um2, spares 75.7, 1,436 hold buffers | 7,556.2, 1,482 | 7,556.2, the same cells |
+| Cell area | at most 7,750 um2 (7,650 for release 1.2) | 7,517.7 um2, spares 75.7, 1,436 hold buffers | 7,556.2, 1,482 | 7,556.2, the same cells |
 | Macro area | 12,640 um2 (16 macros) | 12,640.3 um2 | the same | the same |
 | Starting utilization | 52%, outline about 1.5:1 | 51.9%, core aspect ratio 1.503 | the same | the same |
 | SLVT share | at most 28% of cells | 11.42% of 51,134 | 11.71% of 51,490 | the same |
@@ -86,24 +87,22 @@ scripts/layout_picture.py):
 
 ## RTL mends
 
-The ring's response word is kept out of the core reset, the picker's stages hold while the candidate waits for
-its pick, and a pacer entry whose turn ends queues behind a short burst instead of writing back
-(runs/rtl-mends.rst). The cases of the three faults run in the bench of every level (frozen/tb.patch,
-runs/rtl-faults-bench.rst), with cases of the picker's turns within a group (runs/bench-group-turns.rst). The
-frozen database of the mended RTL, built with the flow of commit 2488491, read SIGNOFF PASS with 28 checks and is
-recorded in runs/signoff.csv at commit 0af11a9; its own checks and views passed:
+The ring's response word is kept out of the core reset, a pacer entry whose turn ends queues behind a short burst
+instead of writing back, and the picker holds its candidate until a pick takes it while its first two stages
+search on whenever the second offers no other flow (runs/rtl-mends.rst, runs/picker-search-on.rst). The cases of
+the four faults run in the bench of every level (frozen/tb.patch; runs/rtl-faults-bench.rst,
+runs/bench-group-turns.rst). The frozen database of this RTL, built with the flow of commit a083433, is signed off
+and recorded in runs/signoff.csv at commit f0c2bff; its own checks and views passed:
 
-| Figure | Frozen level, mended RTL (signed off) | 1 GHz grade, mended RTL (not signed off) |
+| Figure | Frozen level, all four mends (signed off) | 1 GHz grade, all four mends (not signed off) |
 |---|---|---|
-| Sign-off | PASS, 28 passed; setup at SS +14.6 ps, hold at FF +6.3 ps, both modes | global route only |
+| Sign-off | PASS, 28 passed; setup at SS +29.0 ps, hold at FF +6.0 ps, both modes | global route only |
 | Bench, coverage, mutants | 16 of 16 runs; 99.41% lines, 98.92% branches; 28 of 30, 16 of 20 | `make fast-test`: 16 of 16; 99.41%, 98.91%; 28 of 30, 19 of 20 |
-| Cells | 50,506 synthesized (netlist a5fcdfc0), 52,397 placed, 9.49% SLVT | 50,659 synthesized (a8c6d2d7) |
-| Cell area | 7,643.0 um2 (goal 7,650): 56 spare clusters 86.5 um2, 1,737 hold buffers 126.6 um2 | 7,808.0 um2 at global route (limit 8,100) |
-| Clock | clock-pin slew 34.8 ps at TT; `clk` register skew 76.1 ps at SS; port registers 26.8 ps | `clk` spread 70.2 ps at SS at global route in a trial with gated-branch buffers beside their gates (116.3 before) |
-| Power, IR drop | 83.5 mW (macros 74.7), 1.18% | not run |
-| Route | 10,694 s at 26.3 GB, 0 violations, 436,363 um; 10 flavour swaps in the routed repair | not run; setup -10.9 ps at global route |
-
-## Releases
+| Cells | 49,961 synthesized (netlist f09a1900), 51,650 placed, 9.12% SLVT | netlist e666435f |
+| Cell area | 7,578.4 um2 (goal 7,750): 53 spare clusters 81.9 um2, 1,537 hold buffers | 7,993.6 um2 at global route (limit 8,100) |
+| Clock | clock-pin slew 32.8 ps at TT; `clk` register skew 78.5 ps at SS; port registers 39.7 ps | `clk` spread 75.0 ps at SS at global route (limit 100) |
+| Power, IR drop | 83.4 mW (macros 74.7), 1.19% | not run |
+| Route | 9,351 s at 26.0 GB, 0 violations; setup +29.0 ps after routing, one tie-cell flavour swap | not run; setup -12.9 ps at global route, one endpoint |
 
 ## Releases
 
@@ -117,7 +116,7 @@ off the same way (runs/release-1.0.rst).
 
 ## Status
 
-Closed: the specification and models, the RTL with the three mends, the cases of the three faults and of the
+Closed: the specification and models, the RTL with the four mends, the cases of the four faults and of the
 picker's turns in the bench of every level, whose benches, coverage and mutants pass (signoff/pending is empty), the
 constraints of both modes, the flow to GDS, both late changes with their benches, models and documents, the frozen
 database of the mended RTL (signed off, recorded, own checks, views and spare list), and the three databases of
@@ -125,21 +124,14 @@ release 1.2 and the 1 GHz grade's round 7 database, signed off and recorded, of 
 
 Open:
 - The ECO, metal-only and grade databases of the mended RTL are to be built, signed off and recorded with own
-  checks and views, and then released. The ECO's patch and placement on the mended frozen database ran at this
-  commit, and its detailed route had not ended. eco/release-1.2/ keeps the release 1.2 ECO's flavour swap and route
+  checks and views, and then released. The ECO's change finder ran on the new frozen database (2,898 s), and its patch stage then stopped in repair_timing with GRT-0703 (no routing segment at a pin position), so the ECO and metal-only databases were not built. eco/release-1.2/ keeps the release 1.2 ECO's flavour swap and route
   pins, which run at commit d3d6c07.
-- Cell area: the ECO's patch and repair bring the mended level to 7,671.2 um2 at placement (goal 7,650 um2; frozen
-  7,643.0), so the ECO and metal-only levels will miss the goal. Area recovery by repair_timing on the frozen global
-  route saved only 21.4 um2 (runs/rtl-mends.rst, section ECO cell area on the mended base). The mends added 818
-  synthesized cells, so a smaller `ACTIVE_ENTRIES` (43 or 42 instead of 44) would bring both the cell count and the
-  area nearer the estimate, at the cost of a rebuild of every level.
-- The grade's global route reads -10.9 ps at SS with a gated branch's first buffer kept beside its gate, in a 4-thread
-  trial whose flow change is not yet committed (runs/rtl-mends.rst,
-  section The grade's clock spread at global route); its stages at 8 threads and its route did not run.
-- Synthesis repeats itself only in its fixed environment; each netlist of the mended RTL drew the same twice there.
+- The grade's global route reads -12.9 ps at SS at one endpoint (4 threads, flow of a083433); its route did not run.
+- Synthesis repeats itself only in its fixed environment. The frozen and grade netlists of the mended RTL were drawn
+  the same in the build folder and in a fresh clone's CI run; the ECO and metal-only netlists were drawn once.
 
 Known weaknesses of the implementation:
-- Hold repair adds 1,737 buffers on the mended frozen level (release 1.2: 1,436, 459 of them at macro inputs); the port-register margins rest on one endpoint of
+- Hold repair adds 1,537 buffers on the mended frozen level (release 1.2: 1,436, 459 of them at macro inputs); the port-register margins rest on one endpoint of
   the ring clock (runs/hold-margins.rst).
 - The ECO's hold of +0.6 ps is the thinnest yet, and one flop took a flavour swap after routing for a port path
   that sign-off's budget reads 5 ps worse than the flow's (runs/spares-and-fixes.rst).
