@@ -151,10 +151,17 @@ whose flow is closed.
 
 The grant-and-sent memory follows the same pattern. A received grant is read at
 the end of its c1, a cycle with ``slot_first`` = 0, and written back at the end
-of its c4. The pacer reads a flow's word only in cycles with ``slot_first`` = 1,
-at the start of a burst. The pacer's write-back at the end of a burst and the
-open's write use cycles with ``slot_first`` = 0 in a bank that the received
-grant's read does not use, and they take turns when both wait.
+of its c4. A grant whose c1 meets a grant of the same flow in c3 neither reads
+the word nor lets that grant write it: it takes the word through the bypass in
+c2 and carries the write on, so a run of grants of one flow in consecutive
+slots reads its bank once and writes it once. The pacer reads a flow's word
+only in cycles with ``slot_first`` = 1, at the start of a burst. The pacer's
+write-back at the end of a burst and the open's write use cycles with
+``slot_first`` = 0 in a bank that the received grant's read does not use, and
+they take turns when both wait. A write-back can also use a cycle with
+``slot_first`` = 1 in which no received grant writes the memory or sets
+``ready``, the picker's candidate is of another bank, and no received grant in
+c2 or c4 uses the write-back's burst entry.
 
 An access that cannot find a free bank-cycle is counted in slots. The receive
 side keeps one count for its waiting open and one for its waiting refill. Each
@@ -499,27 +506,30 @@ A received grant passes through four cycles on the send side.
    * - Cycle
      - Work
    * - c1
-     - read of the grant-and-sent word, which always takes its bank in this
-       cycle with ``slot_first`` = 0
+     - read of the grant-and-sent word in this cycle with ``slot_first`` = 0,
+       unless a grant of the same flow is in c3, which then writes nothing and
+       hands its word on through the bypass
    * - c2
      - dropped when ``rx_grant_open`` is 0 or a completion of the flow is seen
-       in c1 or c2. The word is taken from the burst entry that holds the flow,
-       from the grant two cycles ahead when it is of the same flow (the bypass),
-       or from the macro.
+       in c1 or c2, except that a grant that continues the one two cycles ahead
+       goes on with that grant's word and raises nothing. The word is taken
+       from the burst entry that holds the flow, from the grant two cycles
+       ahead when it is of the same flow (the bypass), or from the macro.
    * - c3
      - granted is raised to max(granted, min(g, P)). A completion of the flow
        in c3 drops the grant. The target is the macro unless a burst entry
        holds the flow and is not written back in this cycle.
    * - c4
-     - write at the end of c4, and ``ready`` set one cycle later when granted
-       exceeds sent, unless a completion clears ``ready`` for the flow in the
-       write's cycle. For a flow in a burst entry only the entry's granted
+     - write at the end of c4 unless the next grant continues the run, and
+       ``ready`` set one cycle later when granted exceeds sent, unless a
+       completion clears ``ready`` for the flow in this cycle or the grant was
+       dropped in c2. For a flow in a burst entry only the entry's granted
        count is updated.
 
 The pacer has three burst entries. Each is idle, loading, queued, sending or
 writing back. The pacer picks a ready flow only in a cycle with ``slot_first`` =
-1, into the lowest idle entry, with at most one flow loaded ahead of the one
-being sent. The pick clears the flow's ``ready`` bit, and the word is read at the
+1, into the lowest free entry, which is one that is idle or writes back in the
+pick's cycle, with at most one flow loaded ahead of the one being sent. The pick clears the flow's ``ready`` bit, and the word is read at the
 end of the pick cycle. From a sending entry the pacer sends one data packet in
 each slot, with packet number ``sent``, and adds one to ``sent``. The turn ends
 when sent equals granted or 16 packets have been sent. When no other flow is
@@ -533,9 +543,9 @@ bits of granted and sent. A write-back and a new pick of the same flow take
 about 8 cycles, which a shorter burst does not cover, so a flow can take one
 more turn behind each such burst before the flows that wait in the ``ready``
 vector. The ``ready`` vector is read for this through a register, one cycle
-late. Otherwise the entry writes its word back in a cycle with ``slot_first`` =
-0 in a bank that the received grant's read does not use, and the write-back
-sets ``ready`` when granted exceeds sent and the flow is not closing. Because
+late. Otherwise the entry writes its word back in the first cycle that the
+memory schedule leaves it (see `Memory schedule`_), and the write-back sets
+``ready`` when granted exceeds sent and the flow is not closing. Because
 the next burst is loaded into another entry while one is sending, the pacer
 leaves no slot without a data packet between two bursts while a ready flow
 waits.
@@ -558,7 +568,8 @@ A pick must not read the bank that a received grant writes to the macro in the
 pick's cycle (its c4), nor the flow of a received grant in c2. The third stage
 registers whether its candidate meets either in the next cycle, and a blocked
 candidate waits for a later slot. A grant for a flow that a burst entry holds
-takes no bank while no entry is writing back. Each ready flow is therefore picked within one round of the
+takes no bank unless that entry is the one that can write back in the grant's
+c3, and a grant that the next grant of its flow continues takes none. Each ready flow is therefore picked within one round of the
 groups that hold ready flows and of its own group's ready flows.
 
 A grant-and-sent write of an open waits while a burst entry holds its flow or a
@@ -1372,9 +1383,12 @@ specification by someone other than the RTL's author.
        the completion queue has room must be at least 17 slots apart.
        frozen/tb.patch adds a core reset in each nanosecond of a ring access,
        ready flows at the sender across groups and within one group with
-       loopback delays from 2 to 20 cycles, and short bursts beside a burst of
-       16 and a long flow, which must leave no slot without a descriptor
-       (runs/rtl-faults-bench.rst).
+       loopback delays from 2 to 20 cycles, short bursts beside a burst of
+       16 and a long flow, one-packet flows released together as
+       ``pe_tx_ready`` rises, and flows of one bank that send to a remote
+       receiver that returns a grant for each packet, which must leave no slot
+       without a data descriptor while a flow with packets allowed waits
+       (runs/rtl-faults-bench.rst, runs/pacer-bank-slots.rst).
 
 Two Murphi models are run by ``make model``. The protocol model holds the
 messages between the emulated senders, the packet engine and the emulated

@@ -9,17 +9,28 @@ check and by reasoning.
 Surviving mutants
 =================
 
-On the mended RTL two mutants of the general draw survive, within the check's
-allowance, and four of the control-logic draw, which the mutants report of
-``make test`` lists. One holds a bit of an entry's age at 0 in the idle test.
-An idle removal names a flow among the first K and is applied only while that
-entry is still idle, and no entry moves from the first eight to that position
-in the few cycles between, so by reasoning no output can show this mutant. The
-other holds a window macro's enable at 1, so that the macro also reads while
-idle and can take a write-back in the first cycle of a core reset. The receiver
-uses the read data only in the cycle after its own read, and a word written
-then belongs to a flow that the reset closes, whose window the next open
-clears, so no output can show it either.
+On the RTL with the pacer's bank mend (runs/pacer-bank-slots.rst) four
+mutants of the general draw survive, within the check's allowance, and four of
+the control-logic draw, which the mutants report of ``make test`` lists. One
+holds a bit of an entry's age at 0 in the idle test. An idle removal names a
+flow among the first K and is applied only while that entry is still idle, and
+no entry moves from the first eight to that position in the few cycles
+between, so by reasoning no output can show this mutant. The second holds a
+window macro's enable at 1, so that the macro also reads while idle and can
+take a write-back in the first cycle of a core reset. The receiver uses the
+read data only in the cycle after its own read, and a word written then
+belongs to a flow that the reset closes, whose window the next open clears, so
+no output can show it either. The third holds the open's turn and starvation
+term at 0, so that an open never goes ahead of a waiting write-back in a
+second cycle. Write-backs now also take first cycles, so such an open waits
+only while write-backs keep missing first cycles, and no bench traffic keeps
+them from first cycles long enough to show the longer open latency; a case
+for it is not written yet. The fourth holds the third entry's queued flag at 0
+in the queued count, which is the draw that the third item under `Pacer
+turns`_ describes. The four survivors of the control draw (a start-time
+write-back enable of one bank, the write-back's closing flag, the receive
+pipeline's c3 query compare and the ring's pending access) have not been
+examined.
 
 Pacer turns
 ===========

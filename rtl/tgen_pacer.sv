@@ -64,6 +64,8 @@ module tgen_pacer (
   logic [ENTRIES-1:0] is_writeback;
   logic [ENTRIES-1:0] picked;
   logic [ENTRIES-1:0] held;
+  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] writeback_chosen;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -76,16 +78,22 @@ module tgen_pacer (
     end
   end
 
-  // pick into the lowest idle entry, one flow ahead at most
+  // pick into the lowest free entry, one flow ahead at most; an entry that writes back in the pick's cycle is free
   logic hungry;
 
-  assign hungry = |is_idle && !(|is_loading) && !(|is_queued);
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      free[e] = is_idle[e] || (writeback_chosen[e] && writeback_write);
+    end
+  end
+
+  assign hungry = |free && !(|is_loading) && !(|is_queued);
   assign pick = slot_first && candidate_valid && !candidate_blocked && hungry;
 
   always_comb begin
     picked = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (is_idle[e]) begin
+      if (free[e]) begin
         picked = '0;
         picked[e] = pick;
       end
@@ -159,7 +167,6 @@ module tgen_pacer (
   assign next_may_send = !sending_any || sending_leaves;
 
   // write-back, lowest entry first
-  logic [ENTRIES-1:0] writeback_chosen;
   logic               writeback_more;
   logic               writeback_closing;
 
@@ -272,7 +279,9 @@ module tgen_pacer (
             end
           end
           WRITEBACK: begin
-            if (writeback_write && writeback_chosen[e]) begin
+            if (picked[e]) begin
+              state <= LOADING;
+            end else if (writeback_write && writeback_chosen[e]) begin
               state <= IDLE;
             end
           end

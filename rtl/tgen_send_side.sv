@@ -73,6 +73,8 @@ module tgen_send_side (
   logic [15:0] received_c2_offset;
   logic        received_c2_bypass;
   logic        received_c2_closed;
+  logic        received_c2_continues;
+  logic        continues_now;
   logic        received_c3_valid;
   logic        received_c3_to_memory;
   logic        received_c3_matched;
@@ -80,25 +82,36 @@ module tgen_send_side (
   logic [9:0]  received_c3_flow;
   logic [15:0] received_c3_offset;
   logic [55:0] received_c3_word;
+  logic        received_c3_carry;
   logic        received_c4_valid;
   logic        received_c4_write;
   logic [1:0]  received_c4_entry;
   logic [9:0]  received_c4_flow;
   logic [55:0] received_c4_word;
   logic        received_c4_to_memory;
+  logic        received_c4_written;
+  logic        received_c4_continued;
+  logic        received_c4_carry;
   logic [55:0] read_word;
+
+  // a grant of the flow of the grant in c3 continues that grant's run: it neither reads the word nor lets
+  // that grant write it, takes the word through the bypass in c2 and carries the write on
+  assign continues_now = received_c3_valid && rx_grant_valid && rx_grant_flow == received_c3_flow;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       received_c2_valid <= 1'b0;
+      received_c2_continues <= 1'b0;
     end else begin
       received_c2_valid <= rx_grant_valid;
+      received_c2_continues <= continues_now;
     end
     received_c2_flow <= rx_grant_flow;
     received_c2_offset <= rx_grant_offset;
   end
 
-  assign received_c4_to_memory = received_c4_valid && received_c4_write;
+  assign received_c4_written = received_c4_valid && received_c4_write;
+  assign received_c4_to_memory = received_c4_written && !received_c4_continued;
   assign received_c2_bypass = received_c4_valid && received_c4_flow == received_c2_flow;
 
   // a completion since c1 drops the grant, so that it cannot set ready again
@@ -109,8 +122,11 @@ module tgen_send_side (
     if (core_reset) begin
       received_c3_valid <= 1'b0;
     end else begin
-      received_c3_valid <= received_c2_valid && rx_grant_open && !received_c2_closed;
+      // a grant that would be dropped still carries the write of the run it continues, and raises nothing
+      received_c3_valid <= received_c2_valid && ((rx_grant_open && !received_c2_closed)
+                                                 || (received_c2_continues && received_c2_bypass));
     end
+    received_c3_carry <= !(rx_grant_open && !received_c2_closed);
     received_c3_matched <= query_match;
     received_c3_entry <= query_entry;
     received_c3_flow <= received_c2_flow;
@@ -147,7 +163,7 @@ module tgen_send_side (
   assign offset_below_packets = partial ? received_c3_offset <= total_high : received_c3_offset < total_high;
   assign offset_above_granted = received_c3_offset > source_granted;
   assign packets_above_granted = partial ? total_high >= source_granted : total_high > source_granted;
-  assign raise = offset_below_packets ? offset_above_granted : packets_above_granted;
+  assign raise = !received_c3_carry && (offset_below_packets ? offset_above_granted : packets_above_granted);
 
   always_comb begin
     raised = source_granted;
@@ -164,17 +180,21 @@ module tgen_send_side (
       received_c4_valid <= received_c3_valid && !(done_valid && done_flow == received_c3_flow);
     end
     received_c4_write <= !received_c3_matched || (writeback_write && writeback_entry == received_c3_entry);
+    received_c4_continued <= continues_now;
+    received_c4_carry <= received_c3_carry;
     received_c4_entry <= received_c3_entry;
     received_c4_flow <= received_c3_flow;
     received_c4_word <= {source_total, source_sent, raised};
   end
 
-  // opens and write-backs use the second cycle of a slot, where the received grant's read keeps its bank
+  // opens and write-backs use the second cycle of a slot, where the received grant's read keeps its bank;
+  // a write-back can also take a first cycle that no received grant's write, pick read or burst entry use needs
   logic       open_pending;
   logic       open_ready;
   logic       open_first;
   logic       open_selected;
   logic       writeback_selected;
+  logic       writeback_first_free;
   logic       open_write;
   logic       open_turn;
   logic [4:0] open_wait;
@@ -193,9 +213,15 @@ module tgen_send_side (
   assign open_selected = !first_cycle && open_first;
   assign writeback_selected = !first_cycle && writeback_valid && !open_first;
   assign second_flow = open_first ? open_request_flow : writeback_flow;
-  assign second_blocked = rx_grant_valid && rx_grant_flow[1:0] == second_flow[1:0];
+  assign second_blocked = rx_grant_valid && !continues_now && rx_grant_flow[1:0] == second_flow[1:0];
   assign open_write = open_selected && !second_blocked;
-  assign writeback_write = writeback_selected && !second_blocked;
+  // in a first cycle the write-back must not meet the candidate's bank, an update of its entry by a grant in
+  // c4, or a grant in c2 that found the flow in its entry
+  assign writeback_first_free = first_cycle && writeback_valid && !received_c4_written
+                                && !(candidate_valid && candidate_flow[1:0] == writeback_flow[1:0])
+                                && !(received_c4_valid && !received_c4_write && received_c4_entry == writeback_entry)
+                                && !(received_c2_valid && query_match && query_entry == writeback_entry);
+  assign writeback_write = (writeback_selected && !second_blocked) || writeback_first_free;
 
   // every guard slot restarts both counts at its end, after a starved open had its priority in it
   assign guard_cleared = guard_slot && !first_cycle;
@@ -237,15 +263,16 @@ module tgen_send_side (
   logic        written;
   logic        written_set_ready;
 
-  assign read_valid = first_cycle ? pick : rx_grant_valid;
+  assign read_valid = first_cycle ? pick : rx_grant_valid && !continues_now;
   assign read_flow = first_cycle ? candidate_flow : rx_grant_flow;
 
-  // grant write-backs come only in first cycles, so their flag selects without the slot phase
+  // grant writes come only in first cycles, so their flag selects without the slot phase; a grant whose run
+  // goes on keeps the write's flow for its ready bit and writes nothing
   always_comb begin
-    write_valid = received_c4_to_memory || open_selected || writeback_selected;
-    write_flow = second_flow;
-    write_word = open_first ? {open_request_total_bytes, 16'd0, open_request_allowance} : writeback_word;
-    if (received_c4_to_memory) begin
+    write_valid = received_c4_to_memory || open_selected || writeback_selected || writeback_first_free;
+    write_flow = open_selected ? open_request_flow : writeback_flow;
+    write_word = open_selected ? {open_request_total_bytes, 16'd0, open_request_allowance} : writeback_word;
+    if (received_c4_written) begin
       write_flow = received_c4_flow;
       write_word = received_c4_word;
     end
@@ -316,12 +343,12 @@ module tgen_send_side (
   logic       set_valid;
   logic [9:0] set_flow;
 
-  assign written = received_c4_to_memory || open_write || writeback_write;
+  assign written = received_c4_written || open_write || writeback_write;
 
   always_comb begin
-    written_set_ready = open_first ? open_request_allowance != 16'd0 : writeback_set_ready;
-    if (received_c4_to_memory) begin
-      written_set_ready = received_c4_word[15:0] > received_c4_word[31:16];
+    written_set_ready = open_selected ? open_request_allowance != 16'd0 : writeback_set_ready;
+    if (received_c4_written) begin
+      written_set_ready = !received_c4_carry && received_c4_word[15:0] > received_c4_word[31:16];
     end
   end
 
@@ -349,7 +376,8 @@ module tgen_send_side (
   );
 
   // only a received grant that goes to the macro in c4 takes the bank from a pick
-  assign received_c3_to_memory = received_c3_valid && (!received_c3_matched || writeback_valid);
+  assign received_c3_to_memory = received_c3_valid && !continues_now
+                                 && (!received_c3_matched || (writeback_valid && writeback_entry == received_c3_entry));
 
   tgen_pacer_picker u_picker (
     .clk                (clk),

@@ -1,0 +1,91 @@
+Pacer: received grants and write-backs that hold the pacer's bank
+=================================================================
+
+With the flows of one bank sending to a remote receiver that returns a grant
+for each data descriptor, the RTL of a083433 (and that of d3d6c07 before the
+earlier mends) sent one data descriptor about every 3 cycles. Each received
+grant read its bank of the grant-and-sent memory in its c1 and, for a flow
+outside the burst entries, wrote it in its c4, which is the pick cycle. With
+the grants coming back at the data rate, mostly for flows whose turn had ended,
+that bank was busy in both cycles of nearly every slot: the picker's candidate
+of that bank was blocked in each pick cycle (``exclude_bank``), and the pacer's
+write-back waited while a received grant read its bank (``second_blocked``),
+so no entry held a flow that could send once the sending entry's turn ended.
+Separately, the open's write and the pacer's write-back shared the one write
+cycle of a slot and took turns, so between one-packet bursts the entry that had
+just sent waited a slot to write back, and no entry was free at the next pick.
+
+Mend
+----
+
+In ``tgen_send_side``:
+
+- A grant whose c1 meets a grant of the same flow in c3 continues that grant's
+  run (``continues_now``). It reads nothing; the grant ahead writes nothing in
+  its c4 and neither takes the bank from the pick (``received_c3_to_memory``)
+  nor blocks the second cycle's write (``second_blocked``). The continuing
+  grant takes the word through the existing c2 bypass and carries the write
+  on. A grant that would be dropped in c2 (``rx_grant_open`` low or a
+  completion) still carries the run's write when it continues one, and raises
+  nothing and sets no ``ready`` (``received_c3_carry``). A run of grants of one
+  flow in consecutive slots thus reads its bank once and writes it once.
+- A grant for a flow in a burst entry takes the bank from the pick only when
+  that entry is the one that can write back in the grant's c3, in place of
+  whenever any entry writes back.
+- The pacer's write-back can also use a first cycle (``writeback_first_free``)
+  in which no received grant writes the memory or sets ``ready``, the picker's
+  candidate is of another bank, and no received grant in c2 or c4 uses the
+  write-back's burst entry. The write port's flow and word are selected by the
+  open's second-cycle selection, so a first-cycle write-back never takes the
+  open's word.
+
+In ``tgen_pacer``, an entry that writes back in the pick's cycle counts as free
+(``free``), so the pick can load it in the same cycle and the entry goes from
+writing back straight to loading.
+
+The mend is in rtl/, which every level's copy takes; fast/rtl.patch met the
+new declaration in ``tgen_send_side`` and was written again with the same
+changes.
+
+Bench
+-----
+
+The case ``bank_grants`` (frozen/tb.patch, so in every level's bench) opens
+4 to 8 flows of one bank with 60,000 packets each, ``REUSE_DELAY`` 2000, a
+prefix of 16 and ``pe_tx_ready`` high. The packet engine returns the data
+descriptor of packet n as a grant of offset n + L after D cycles and loops
+nothing back. From 1,000 cycles after the opens it counts, over 2,000 cycles,
+the 2-cycle slots without a data descriptor while a flow has packets allowed.
+Points: flows 45, 281, 533 and 801 of bank 1 with L = 9, D = 16; six flows of
+bank 3 with L = 13, D = 27; then k = 0 to 8: 4 + (k mod 5) flows of a random
+bank with L = 9 + k and D = 12 + 3k. Verilator builds of the frozen copy at
+850 MHz, ``+test=cases +case=bank_grants``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point (seed 1)
+     - RTL of a083433: data, empty slots
+     - Mended RTL: data, empty slots
+   * - bank 1, flows 45, 281, 533, 801, n + 9 after 16 cycles
+     - 664, 336 (one every 3.0 cycles)
+     - 1,000, 0
+   * - bank 3, six flows, n + 13 after 27 cycles
+     - 816, 184
+     - 1,000, 0
+   * - sweep, k = 0 to 8
+     - 856, 900, 832, 895, 816, 846, 874, 907, 914
+     - 1,000 and 0 at every point
+
+Seeds 1 to 5: every point of all five seeds fails on the RTL of a083433 and
+passes on the mended RTL (each run of the case takes about 1 s). The whole
+``+test=cases`` run on the mended RTL with the existing cases and
+``bank_grants`` passes, as do the other eleven runs of the frozen bench
+(``signoff run --only bench``: 16 of 16 items before the case was added).
+
+``make test`` with the case (lock, design.json, the twelve bench runs,
+coverage and the mutants; ``-j 6``): 16 of 16 bench items, coverage 3 of 3,
+and 26 of 30 drawn mutants caught (86.7%) with 16 of 20 in control logic
+(80.0%), against bars of 26 and 14. The survivors are discussed in
+doc/verification_gaps.rst.
