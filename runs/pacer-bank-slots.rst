@@ -89,3 +89,20 @@ coverage and the mutants; ``-j 6``): 16 of 16 bench items, coverage 3 of 3,
 and 26 of 30 drawn mutants caught (86.7%) with 16 of 20 in control logic
 (80.0%), against bars of 26 and 14. The survivors are discussed in
 doc/verification_gaps.rst.
+
+Frozen database
+---------------
+
+The frozen database of this RTL was built from the netlist 1da303df (50,057
+cells by Yosys's count) with the flow of a8027e1 at 8 threads (runs/runs.csv,
+rows frozen-pacer-bank). Global route: no overflow, setup +5.9 ps at SS, hold
++9.5 ps, ``clk`` spread 112.5 ps at SS. The detailed route took 4,451 s at
+26.7 GB and ended with 0 violations. The routed repair took hold from -0.4 to
++4.0 ps by swapping two scan flops from LVT to RVT and a tie cell's flavour.
+``signoff run signoff/tgen.toml --record`` at 6727cf7 read SIGNOFF PASS with 28
+checks: setup +24.1 ps at SS, hold +4.0 ps at FF in both modes, 7,614.6 um2 of
+cell area (goal 7,750), 83.6 mW, IR drop 1.75%, clock-pin slew 38.1 ps, lines
+99.41% and branches 98.92%, mutants 26 of 30 and 16 of 20. The own checks
+(floorplan with 50 spare clusters of 77.3 um2, SLVT 9.52% of 51,761 cells,
+``clk`` register skew 86.0 ps at SS and 75.6 ps at FF, scan shift, reset) and
+the views passed.

@@ -57,3 +57,6 @@ frozen-picker-search-on,2026-12-28,11_global_route,6.7,0.0,9.5,0,,7769.1,53.2,"f
 fast-picker-search-on,2026-12-28,11_global_route,-12.9,-12.9,9.0,0,,7993.6,53.7,"1 GHz grade of a083433 (picker that searches on, a gated branch's first buffer beside its gate), 4 threads: clk spread 75.0 ps at SS, one endpoint below zero; its detailed route waits for the frozen one"
 frozen-picker-search-on-routed,2026-12-28,13_finish,29.0,0.0,7.5,0,0,7769.1,53.2,"frozen RTL with the picker that searches on, flow of a083433, 8 threads: detailed route 9,351 s at 26.0 GB with 0 violations, one tie-cell flavour swap in the routed repair; SIGNOFF PASS with 28 checks at f0c2bff (setup +29.0 ps at SS, hold +6.0 ps at FF, 7,578.4 um2 without taps)"
 eco-picker-search-on,2026-12-28,eco_1_patch,-51.3,,,,,,,"ECO on the frozen database above, 4 threads: change finder 2,898 s; the patch stage stopped in repair_timing with GRT-0703 after legalizing 382 new cells; worst slack at SS on the patch's endpoints before repair"
+frozen-pacer-bank,2026-12-30,11_global_route,5.9,0.0,9.5,0,,7805.2,53.3,"frozen RTL of 6727cf7 (pacer bank mend, netlist 1da303df, 50,057 cells by Yosys's count), flow of a8027e1, 8 threads: clk spread 112.5 ps at SS at global route; detailed route started from this database"
+frozen-pacer-bank-routed,2026-12-30,13_finish,24.1,0.0,4.0,0,0,7805.2,53.3,"frozen RTL of 6727cf7, 8 threads: detailed route 4,451 s at 26.7 GB with 0 violations; the routed repair took hold from -0.4 to +4.0 ps by two flop and one tie-cell flavour swaps; SIGNOFF PASS with 28 checks at 6727cf7 (setup +24.1 ps at SS, hold +4.0 ps at FF, 7,614.6 um2 without taps)"
+fast-pacer-bank,2026-12-30,11_global_route,-15.5,-55.5,9.2,0,,7986.6,53.7,"1 GHz grade of 6727cf7 (netlist e3cf2c3d), 6 threads: clk spread 65.6 ps at SS; the misses are the receive port's registers from pe_rx_data and pe_rx_valid (-15.5, -15.1, -10.4 ps); its detailed route followed the frozen one"
