@@ -157,8 +157,11 @@ c2 and carries the write on, so a run of grants of one flow in consecutive
 slots reads its bank once and writes it once. The pacer reads a flow's word
 only in cycles with ``slot_first`` = 1, at the start of a burst. The pacer's
 write-back at the end of a burst and the open's write use cycles with
-``slot_first`` = 0 in a bank that the received grant's read does not use, and
-they take turns when both wait. A write-back can also use a cycle with
+``slot_first`` = 0 in a bank that the received grant's read does not use. When
+both wait, the write-back goes first if the next cycle with ``slot_first`` = 1
+may not take it (the picker's candidate is of its bank or is being chosen, a
+received grant is in c3, or one of its flow is in c1) and the open has not
+waited 16 slots; otherwise they take turns. A write-back can also use a cycle with
 ``slot_first`` = 1 in which no received grant writes the memory or sets
 ``ready``, the picker's candidate is of another bank, and no received grant in
 c2 or c4 uses the write-back's burst entry.
@@ -558,7 +561,9 @@ second. While the candidate waits, the first two stages hold as long as the
 second offers a flow besides the candidate, and search on while it offers none,
 so that a flow made ready in a later group meanwhile is in the second stage by
 the time of the pick. The group search starts after the group in the second
-stage, so groups come up in round-robin order, and the candidate of the next
+stage, so groups come up in round-robin order, and it passes over the
+candidate's group while another group has a ready flow, since the candidate's
+``ready`` bit stays in its group's summary until the pick clears it, and the candidate of the next
 slot comes from another group whenever another group has a ready flow. The ``ready`` bits in the second stage take every later pick and
 completion, a candidate of the group of the one ahead of it starts after that
 flow, and the third stage passes over a flow whose ``ready`` bit a completion
@@ -1384,7 +1389,7 @@ specification by someone other than the RTL's author.
        frozen/tb.patch adds a core reset in each nanosecond of a ring access,
        ready flows at the sender across groups and within one group with
        loopback delays from 2 to 20 cycles, short bursts beside a burst of
-       16 and a long flow, one-packet flows released together as
+       16 and a long flow, one-packet flows released together or opened as
        ``pe_tx_ready`` rises, and flows of one bank that send to a remote
        receiver that returns a grant for each packet, which must leave no slot
        without a data descriptor while a flow with packets allowed waits

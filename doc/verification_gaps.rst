@@ -9,28 +9,36 @@ check and by reasoning.
 Surviving mutants
 =================
 
-On the RTL with the pacer's bank mend (runs/pacer-bank-slots.rst) four
-mutants of the general draw survive, within the check's allowance, and four of
-the control-logic draw, which the mutants report of ``make test`` lists. One
+On the RTL of the open's write order (runs/pacer-bank-slots.rst) two mutants
+of the general draw survive, within the check's allowance, and four of the
+control-logic draw, which the mutants report of ``make test`` lists. One
 holds a bit of an entry's age at 0 in the idle test. An idle removal names a
 flow among the first K and is applied only while that entry is still idle, and
 no entry moves from the first eight to that position in the few cycles
-between, so by reasoning no output can show this mutant. The second holds a
+between, so by reasoning no output can show this mutant. The other holds a
 window macro's enable at 1, so that the macro also reads while idle and can
 take a write-back in the first cycle of a core reset. The receiver uses the
 read data only in the cycle after its own read, and a word written then
 belongs to a flow that the reset closes, whose window the next open clears, so
-no output can show it either. The third holds the open's turn and starvation
-term at 0, so that an open never goes ahead of a waiting write-back in a
-second cycle. Write-backs now also take first cycles, so such an open waits
-only while write-backs keep missing first cycles, and no bench traffic keeps
-them from first cycles long enough to show the longer open latency; a case
-for it is not written yet. The fourth holds the third entry's queued flag at 0
-in the queued count, which is the draw that the third item under `Pacer
-turns`_ describes. The four survivors of the control draw (a start-time
-write-back enable of one bank, the write-back's closing flag, the receive
-pipeline's c3 query compare and the ring's pending access) have not been
-examined.
+no output can show it either. The four survivors of the control draw (a
+start-time write-back enable of one bank, the write-back's closing flag, the
+receive pipeline's c3 query compare and the ring's pending access) have not
+been examined.
+
+Empty slots between one-packet bursts
+=====================================
+
+``open_slots`` runs at one seed in ``+test=cases``, where it passes. Run alone
+at seeds 1 to 40 (520 rounds) it fails 3 rounds on the RTL of this
+specification, each with one slot empty (runs/pacer-bank-slots.rst). In the
+trace of one of them the open's grant-and-sent write waits three slots behind
+write-backs that the next first cycle could not take, its flow is made ready
+as the first batch runs out, and the picker takes it 4 cycles after its
+``ready`` bit is set, its shortest path. The case counts a flow as waiting
+from 16 cycles after its open is taken, which a flow whose open write waits
+behind write-backs cannot meet; the specification bounds neither that wait
+below 16 slots nor the open latency of a busy block. Whether the other two
+rounds fail the same way has not been traced.
 
 Pacer turns
 ===========

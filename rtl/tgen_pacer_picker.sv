@@ -77,8 +77,19 @@ module tgen_pacer_picker (
   assign advance = !candidate_valid || candidate_cleared;
   assign row_advance = advance || !choice[5];
 
-  // stage one: the next group after the one in stage two
-  assign group_choice = round_robin(group_any, group);
+  // stage one: the next group after the one in stage two. The candidate's ready bit stays in its group's summary
+  // bit until its pick has cleared it, so the search passes over the candidate's group while another group has a
+  // ready flow; that group has just had its turn, and its other flows come up in the next round
+  logic [31:0] candidate_group;
+  logic [31:0] group_others;
+
+  always_comb begin
+    candidate_group = '0;
+    candidate_group[candidate_flow[9:5]] = candidate_valid;
+  end
+
+  assign group_others = group_any & ~candidate_group;
+  assign group_choice = (|group_others) ? round_robin(group_others, group) : round_robin(group_any, group);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

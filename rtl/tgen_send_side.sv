@@ -195,6 +195,7 @@ module tgen_send_side (
   logic       open_selected;
   logic       writeback_selected;
   logic       writeback_first_free;
+  logic       writeback_needs_second;
   logic       open_write;
   logic       open_turn;
   logic [4:0] open_wait;
@@ -209,7 +210,12 @@ module tgen_send_side (
   assign open_starved = open_wait == STARVED;
   assign writeback_starved = writeback_wait == STARVED;
   assign open_ready = open_pending && !holds_open_flow && !(received_c3_valid && received_c3_flow == open_request_flow);
-  assign open_first = open_ready && (open_turn || open_starved || !writeback_valid);
+  // a write-back that the next first cycle may not take goes ahead of the open unless the open is starved: the
+  // candidate is of its bank, or a new candidate is being chosen, or a received grant is in c3, or one of its flow
+  // in c1
+  assign writeback_needs_second = received_c3_valid || (rx_grant_valid && rx_grant_flow == writeback_flow)
+                                  || !candidate_valid || candidate_flow[1:0] == writeback_flow[1:0];
+  assign open_first = open_ready && (open_starved || !writeback_valid || (open_turn && !writeback_needs_second));
   assign open_selected = !first_cycle && open_first;
   assign writeback_selected = !first_cycle && writeback_valid && !open_first;
   assign second_flow = open_first ? open_request_flow : writeback_flow;

@@ -106,3 +106,73 @@ cell area (goal 7,750), 83.6 mW, IR drop 1.75%, clock-pin slew 38.1 ps, lines
 (floorplan with 50 spare clusters of 77.3 um2, SLVT 9.52% of 51,761 cells,
 ``clk`` register skew 86.0 ps at SS and 75.6 ps at FF, scan shift, reset) and
 the views passed.
+
+One-packet bursts and an open's write
+-------------------------------------
+
+The case ``open_slots`` (frozen/tb.patch) opens 4 to 16 one-packet flows with
+``REUSE_DELAY`` 300 and a prefix of 1 while ``pe_tx_ready`` is low, and 100
+to 300 cycles later queues 10 to 30 more for opening as ``pe_tx_ready`` rises,
+each open presented once the one before it is taken. From the first data
+descriptor to the last, no slot may be empty while an opened flow has its
+packet to send; a flow counts as waiting from 16 cycles after its open is
+taken. Points: 11 and 16 flows of group 21 with a pause of 200 cycles, then 12
+rounds of random ids and random groups in turn. Verilator builds of the frozen
+copy at 850 MHz, ``+test=cases +case=open_slots``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - Result
+   * - a083433
+     - seeds 1 to 5: 8, 11, 8, 5 and 6 of 13 rounds fail; the group 21 point
+       fails at every seed
+   * - 6727cf7 (write-back in a first cycle)
+     - seeds 1 to 20: 7 of 260 rounds fail; the group 21 point passes; the
+       whole ``+test=cases`` at the bench's seed fails in one round
+   * - 6727cf7 and the picker's group mask below
+     - seeds 1 to 20: 3 of 260 rounds fail
+   * - this RTL (the mask and the write-back's order below)
+     - seeds 1 to 40: 3 of 520 rounds fail, one slot each; ``+test=cases``
+       and the other eleven runs pass
+
+Traces of the failing rounds on 6727cf7 showed two causes. (1) The open took
+the second cycle while a write-back waited, and in the next first cycle the
+picker's candidate was of the write-back's bank, so the write-back waited
+again and no entry was free at the pick (seed 16, group 30, 10 + 10 flows:
+write-back of flow 980 against candidate 960; seed 19: flow 152 against
+candidates 400 and 536). (2) The picker's first stage loaded the group of the
+flow then being picked, whose only ready flow was that candidate, because the
+candidate's ``ready`` bit stays in its group's summary until the pick clears
+it; the group of a flow made ready meanwhile reached the third stage one slot
+late (seed 1, 9 + 27 flows, flow 731).
+
+Mends: the write-back goes ahead of a waiting open when the next first cycle
+may not take it, that is when the candidate is of its bank or a new candidate
+is being chosen, a received grant is in c3, or one of its flow is in c1, and
+the open has not waited 16 slots (``writeback_needs_second`` in
+``tgen_send_side``); otherwise they still take turns. The picker's group search
+passes over the candidate's group while another group has a ready flow
+(``group_others`` in ``tgen_pacer_picker``); that group has just had its turn,
+and the round-robin order of the groups is kept. A first form of the
+write-back's order that left out a candidate being chosen failed 1 of 390
+rounds at seeds 1 to 30 (seed 1, where the candidate was empty for a cycle
+after a pick), as this form does at the same seeds. A
+second-stage row that also takes ``ready`` bits set after it was loaded was
+tried and dropped: ``pacer_round`` then failed (flow 789 of group 24 waited
+371 cycles while four flows of its group took turns).
+
+In the trace of the seed-1 round that still fails, the open's write waits three
+slots behind write-backs that the next first cycle could not take, its flow is
+made ready as the first batch runs out, and the picker takes it 4 cycles
+later, its shortest path, so one slot is empty while the case counts that flow
+as waiting (doc/verification_gaps.rst). The rounds of seeds 23 and 36 were not
+traced.
+
+``make test`` on this RTL (``-j 4``, in a copy without the locked limits
+beside it, so lock read N/A): bench 16 of 16, lines 99.22% and branches
+98.71%, and 28 of 30 drawn mutants caught (93.3%) with 16 of 20 in control
+logic (80.0%); the open's turn and the third entry's queued count, which
+survived on 6727cf7, are now caught.
