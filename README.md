@@ -98,9 +98,10 @@ Open:
   after `pe_tx_ready` rises with one-packet flows, and with flows of one bank sending to a remote receiver (one data
   descriptor every 3 cycles). The ECO's patch stage stopped in repair_timing with GRT-0703 on the previous frozen
   database (runs/runs.csv, eco-picker-search-on); its cause has not been looked into.
-- Between one-packet bursts an open's write can still hold a write-back past the next pick, and a flow made ready as
-  the flows ahead of it run out can be picked a slot late, so a slot can stay empty while more one-packet flows
-  are opened as `pe_tx_ready` rises; no bench case checks this yet.
+- Between one-packet bursts a slot can stay empty while more one-packet flows are opened as `pe_tx_ready` rises.
+  Commit 3b6b74e orders the open's write and the write-backs and mends the picker's group search; the case
+  `open_slots` then fails 3 of 520 rounds over 40 seeds (doc/verification_gaps.rst). The frozen database above is of
+  the RTL before that commit, on which the case fails 7 of 260 rounds and in `+test=cases`.
 - Synthesis repeats itself only in its fixed environment; the ECO netlist of this RTL was drawn once.
 
 Known weaknesses of the implementation:
