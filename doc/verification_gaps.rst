@@ -28,9 +28,12 @@ been examined.
 Empty slots between one-packet bursts
 =====================================
 
-``open_slots`` runs at one seed in ``+test=cases``, where it passes. Run alone
-at seeds 1 to 40 (520 rounds) it fails 3 rounds on the RTL of this
-specification, each with one slot empty (runs/pacer-bank-slots.rst). In the
+``open_slots`` runs at one seed in ``+test=cases``. At 850 MHz it passes
+there, and run alone at seeds 1 to 40 (520 rounds) it fails 3 rounds, each with
+one slot empty (runs/pacer-bank-slots.rst). In the 1 GHz grade's bench it fails
+one round of the ``+test=cases`` run itself (7 + 27 flows: data descriptors at
+cycles 569181, 569183 and 569191), so that run and the grade's mutants stand in
+signoff/pending. In the
 trace of one of them the open's grant-and-sent write waits three slots behind
 write-backs that the next first cycle could not take, its flow is made ready
 as the first batch runs out, and the picker takes it 4 cycles after its
