@@ -171,6 +171,46 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# the 1 GHz grade's input ports: a scan flop that captures an input port's path within 2 ps of a miss at SS moves
+# to a faster flavour, whose setup time is shorter, and moves back unless every path through its output and into its
+# data pin keeps 10 ps of hold at FF; the paths' hold buffers and port budgets stay as they are
+if {$level eq "tgen_fast"} {
+  set port_flops {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 100 \
+                  -endpoint_path_count 1] {
+    if {![get_property [get_property $path startpoint] is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {[regexp {^SDF} [get_name [get_property $cell liberty_cell]]]} {
+      dict set port_flops [get_full_name $cell] $cell
+    }
+  }
+  dict for {name cell} $port_flops {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    set before [$inst getMaster]
+    if {![swap_flavour $name {R L SL}]} {
+      continue
+    }
+    set worst_hold 1e9
+    set checked {}
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq "output" || [get_property $pin lib_pin_name] eq "D"} {
+        lappend checked $pin
+      }
+    }
+    foreach pin $checked {
+      foreach hold_path [find_timing_paths -path_delay min -corner fast -through $pin] {
+        set worst_hold [expr {min($worst_hold, [get_property $hold_path slack])}]
+      }
+    }
+    if {$worst_hold < $hold_floor} {
+      puts [format "repair: %s back to %s, hold %.1f ps at FF" $name [$before getName] $worst_hold]
+      $inst swapMaster $before
+    }
+  }
+}
+
 # hold: the start of each path within 3 ps of a miss at FF moves to a slower flavour when its setup slack at
 # SS is above 50 ps
 set hold_margin 3.0
