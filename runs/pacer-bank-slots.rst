@@ -176,3 +176,18 @@ beside it, so lock read N/A): bench 16 of 16, lines 99.22% and branches
 98.71%, and 28 of 30 drawn mutants caught (93.3%) with 16 of 20 in control
 logic (80.0%); the open's turn and the third entry's queued count, which
 survived on 6727cf7, are now caught.
+
+Frozen database of the open's write order
+-----------------------------------------
+
+The frozen database was built again from the RTL of 3b6b74e (netlist dfc61c13)
+with the flow of that commit (rows frozen-open-order of runs/runs.csv): global
+route with no overflow, setup +5.1 ps, hold +9.1 ps, ``clk`` spread 100.9 ps
+at SS; detailed route 5,613 s at 27.4 GB with 0 violations. ``signoff run
+signoff/tgen.toml --record`` at afa6ffc read SIGNOFF PASS with 28 checks:
+setup +15.8 ps at SS, hold +8.9 ps at FF, 7,716.9 um2 (goal 7,750), 50,772
+cells, 83.4 mW, IR drop 1.18%, clock-pin slew 31.1 ps, lines 99.22% and
+branches 98.71%, mutants 28 of 30 and 16 of 20. The own checks (floorplan with
+55 spare clusters of 85.0 um2, SLVT 11.33% of 52,527 cells, ``clk`` register
+skew 86.9 ps at SS and 66.2 ps at FF, scan shift, reset) and the views passed.
+It replaces the database of 6727cf7 above.

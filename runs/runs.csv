@@ -61,3 +61,5 @@ frozen-pacer-bank,2026-12-30,11_global_route,5.9,0.0,9.5,0,,7805.2,53.3,"frozen 
 frozen-pacer-bank-routed,2026-12-30,13_finish,24.1,0.0,4.0,0,0,7805.2,53.3,"frozen RTL of 6727cf7, 8 threads: detailed route 4,451 s at 26.7 GB with 0 violations; the routed repair took hold from -0.4 to +4.0 ps by two flop and one tie-cell flavour swaps; SIGNOFF PASS with 28 checks at 6727cf7 (setup +24.1 ps at SS, hold +4.0 ps at FF, 7,614.6 um2 without taps)"
 fast-pacer-bank,2026-12-30,11_global_route,-15.5,-55.5,9.2,0,,7986.6,53.7,"1 GHz grade of 6727cf7 (netlist e3cf2c3d), 6 threads: clk spread 65.6 ps at SS; the misses are the receive port's registers from pe_rx_data and pe_rx_valid (-15.5, -15.1, -10.4 ps); its detailed route followed the frozen one"
 fast-pacer-bank-routed,2026-12-30,13_finish,0.3,0.0,1.8,0,0,7986.6,53.7,"1 GHz grade of 6727cf7, 7 threads: detailed route 5,171 s at 27.5 GB, 0 violations; routed repair -4.0 ps at SS (pe_rx_data[0] to u_receive.u_port.flow[0]) until the port-capture flops moved to SLVT; SIGNOFF PASS with 29 checks from a checkout of afd7648 (setup +0.7 ps at SS, hold +1.4 ps at FF, 7,796.0 um2)"
+frozen-open-order,2026-12-30,11_global_route,5.1,0.0,9.1,0,,7907.5,53.5,"frozen RTL of 3b6b74e (the open's write order and the picker's group mask, netlist dfc61c13, 50,788 cells by Yosys's count), 6 threads: clk spread 100.9 ps at SS"
+frozen-open-order-routed,2026-12-30,13_finish,15.8,0.0,8.7,0,0,7907.5,53.5,"frozen RTL of 3b6b74e, 8 threads: detailed route 5,613 s at 27.4 GB, 0 violations, one tie-cell flavour swap in the routed repair; SIGNOFF PASS with 28 checks at afa6ffc (setup +15.8 ps at SS, hold +8.9 ps at FF, 7,716.9 um2)"

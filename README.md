@@ -8,40 +8,41 @@ about 50,000 cells and 16 SRAM macros, and the chip places four instances.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed frozen database of the RTL of commit 6727cf7 (`make layout-picture-routed
+The picture shows the routed frozen database of the RTL of commit 3b6b74e (`make layout-picture-routed
 PICTURE_DB=build/tgen`): signal wires on M7 in orange, supply straps on M6 in cyan, the 16 macros outlined, the
 standard cells in the south band and the channels. doc/layout_placed.png is an earlier placed view.
 
 ## Targets and results
 
-The frozen database of the RTL of commit 6727cf7, which carries every RTL mend listed below, was built with the
-flow of a8027e1 and signed off at 6727cf7: `signoff run signoff/tgen.toml --record` read SIGNOFF PASS with 28
-checks, recorded in runs/signoff.csv (runs/pacer-bank-slots.rst). The ECO, metal-only and 1 GHz databases that are
-handed over are still those of release 1.2 and of the grade's round 7, built from the RTL before the mends, and
-carry the faults listed under Status.
+The frozen database of the RTL of commit 3b6b74e (every RTL mend below; the RTL is unchanged since) was built with
+the flow of that commit and signed off at afa6ffc: `signoff run signoff/tgen.toml --record` read SIGNOFF PASS with
+28 checks, recorded in runs/signoff.csv (runs/pacer-bank-slots.rst). The 1 GHz database is that of the RTL of
+6727cf7 (section The 1 GHz grade). The ECO and metal-only databases that are handed over are still those of release
+1.2, built from the RTL before the mends, and carry the faults listed under Status.
 
-| Target | Specification | Frozen, RTL of 6727cf7 | ECO, release 1.2 | Metal-only, release 1.2 |
+| Target | Specification | Frozen, RTL of 3b6b74e | ECO, release 1.2 | Metal-only, release 1.2 |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | PASS, 29 passed |
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup +24.1 ps | +6.3 ps | +6.3 ps |
-| Hold | no violation at any corner | +4.0 ps at FF, both modes | +0.6 ps | +0.6 ps |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup +15.8 ps | +6.3 ps | +6.3 ps |
+| Hold | no violation at any corner | +8.9 ps at FF, both modes | +0.6 ps | +0.6 ps |
 | Descriptors received, sent | one every 2 cycles each | 2.000 and 2.000 cycles | the same | the same |
 | Grant latency | at most 10 cycles | 8 cycles | 8 | 8 (grant hold at 0) |
-| Coverage | 90% of lines and branches | 99.41%, 98.92% | 99.39%, 98.88% | 99.40%, 98.88% |
-| Mutants | 26 of 30 drawn, 14 of 20 in control logic | 26 of 30, 16 of 20 | 27, 17 | 28, 17 |
-| Cells | about 50,000 | 50,041 synthesized at `ACTIVE_ENTRIES` = 44 | 49,971 | 49,559 |
-| Cell area | at most 7,750 um2 (7,650 for release 1.2) | 7,614.6 um2, 50 spare clusters of 77.3 um2 | 7,556.2 | 7,556.2 |
+| Coverage | 90% of lines and branches | 99.22%, 98.71% | 99.39%, 98.88% | 99.40%, 98.88% |
+| Mutants | 26 of 30 drawn, 14 of 20 in control logic | 28 of 30, 16 of 20 | 27, 17 | 28, 17 |
+| Cells | about 50,000 | 50,772 synthesized at `ACTIVE_ENTRIES` = 44 | 49,971 | 49,559 |
+| Cell area | at most 7,750 um2 (7,650 for release 1.2) | 7,716.9 um2, 55 spare clusters of 85.0 um2 | 7,556.2 | 7,556.2 |
 | Macro area | 12,640 um2 (16 macros) | 12,640.3 um2 | the same | the same |
-| Starting utilization | 52%, outline about 1.5:1 | 52.0%, core aspect ratio 1.503 | the same | the same |
-| SLVT share | at most 28% of cells | 9.52% of 51,761 | 11.71% of 51,490 | the same |
-| Clock-pin slew, skew | at most 60 ps at TT | 38.1 ps; `clk` register skew 86.0 ps at SS, 75.6 at FF (limit 117.6) | 45.4; 82.8, 61.7 | the same |
-| Port registers | within 5% of the period of the mean clock arrival | 46.9 ps at SS (limit 58.8) | 41.4 ps | 41.4 ps |
-| Power, static IR drop | at most 3% per rail | 83.6 mW, 1.75% | 84.1 mW, 1.69% | the same |
-| Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, DRC 0, LVS clean; route 4,451 s | the same | the same |
+| Starting utilization | 52%, outline about 1.5:1 | 52.35%, core aspect ratio 1.503 | the same | the same |
+| SLVT share | at most 28% of cells | 11.33% of 52,527 | 11.71% of 51,490 | the same |
+| Clock-pin slew, skew | at most 60 ps at TT | 31.1 ps; `clk` register skew 86.9 ps at SS, 66.2 at FF (limit 117.6) | 45.4; 82.8, 61.7 | the same |
+| Port registers | within 5% of the period of the mean clock arrival | 31.9 ps (limit 58.8) | 41.4 ps | 41.4 ps |
+| Power, static IR drop | at most 3% per rail | 83.4 mW, 1.18% | 84.1 mW, 1.69% | the same |
+| Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, DRC 0, LVS clean; route 5,613 s | the same | the same |
 | Scan and reset | every chain shifts, no control output unknown after reset | 8 chains, all control outputs known | the same, patched RTL | the same, twice-patched RTL |
 
 The own checks (floorplan with spares, SLVT, clocks, scan shift, reset) and the views of the frozen database passed;
-doc/spare_cells.csv lists its spare cells.
+doc/spare_cells.csv lists its spare cells. The frozen database of 6727cf7, signed off at that commit (setup +24.1 ps,
+hold +4.0 ps), is replaced by this one.
 
 ## The late changes
 
@@ -59,11 +60,12 @@ d3d6c07.
 `tgen_fast` runs `clk` at 1 GHz in the outline, pins, pin order and LEF of the 850 MHz block, with the function of
 the metal-only database and fast/rtl.patch (the receive port's kind bit and handshake registered at their pins,
 macro enables without the open lookup, the active set's broadcast in four copies, the open's compare a cycle early).
-The grade's database that is handed over is round 7 (flow of 99b54c4, RTL before the mends), signed off and recorded:
-setup +0.9 ps at SS, hold +2.9 ps at FF, 7,650.8 um2, 49,992 cells, 16.10% SLVT, `clk` spread 59.5 ps routed
-(runs/fast-grade-database.rst; doc/layout_fast_routed.png). The grade of the RTL of 6727cf7 reached global route
-with -15.5 ps at SS on the receive port's registers from `pe_rx_data` and `pe_rx_valid`, a `clk` spread of 65.6 ps
-and 7,986.6 um2 (runs/runs.csv, fast-pacer-bank); its detailed route had not finished at this commit.
+Its database of the RTL of 6727cf7, routed with 0 violations and repaired by the routed repair of afa6ffc, was signed
+off from a checkout of afd7648: SIGNOFF PASS with 29 checks, setup +0.7 ps at SS, hold +1.4 ps at FF, 7,796.0 um2
+(limit 8,100), 50,706 cells, 10.05% SLVT, `clk` register skew 51.7 ps, 99.4 mW, IR drop 1.38%, mutants 26 of 30 and
+19 of 20; fast checks and views passed (runs/fast-grade-pacer-bank.rst, doc/layout_fast_routed.png). It does not
+carry the open's write order and the picker's group mask of 3b6b74e. At the RTL of HEAD the grade's bench fails one
+round of `open_slots` in its cases run, which stands in signoff/pending with the grade's mutants.
 
 ## RTL mends
 
@@ -74,6 +76,8 @@ Each mend's cases run in the bench of every level (frozen/tb.patch):
 - Received grants of one flow in consecutive slots read and write the grant-and-sent memory once, a grant for a
   burst entry takes the pick's bank only for the entry that writes back, and the pacer's write-back can use a first
   cycle, so flows of one bank that send to a remote receiver fill every slot (6727cf7, runs/pacer-bank-slots.rst).
+- A write-back that the next first cycle may not take goes ahead of a waiting open, and the picker's group search
+  passes over the candidate's group while another group has a ready flow (3b6b74e, runs/pacer-bank-slots.rst).
 
 ## Releases
 
@@ -84,24 +88,24 @@ for bit and signed them off, the own checks and views passed, and `signoff run -
 
 ## Status
 
-Figures above are from commit 6727cf7 unless a column says otherwise.
+Figures above are from commit afa6ffc (frozen) and afd7648 (1 GHz) unless a column says otherwise.
 
 Closed: the specification and models, the RTL with the mends above, their cases in the bench of every level, whose
-benches, coverage and mutants pass (signoff/pending is empty), the constraints of both modes, the flow to GDS, both
-late changes with their benches, models and documents, and the frozen database of the RTL of 6727cf7 (signed off,
-recorded, own checks, views and spare list).
+benches, coverage and mutants pass at 850 MHz, the constraints of both modes, the flow to GDS, both late changes
+with their benches, models and documents, the frozen database of the RTL of 3b6b74e and the 1 GHz database of the
+RTL of 6727cf7 (each signed off, recorded, own checks, views and spare list).
 
 Open:
-- The ECO, metal-only and 1 GHz databases of the mended RTL are to be built, signed off and recorded. The handed-over
-  ones (release 1.2, round 7) carry the faults that the mends correct: a ring access met by a core reset answered OK
-  with data 0, ready flows passed over for tens of thousands of cycles, empty transmit slots beside a short burst,
-  after `pe_tx_ready` rises with one-packet flows, and with flows of one bank sending to a remote receiver (one data
-  descriptor every 3 cycles). The ECO's patch stage stopped in repair_timing with GRT-0703 on the previous frozen
+- The ECO and metal-only databases of the mended RTL are to be built, signed off and recorded. The handed-over ones
+  (release 1.2) carry the faults that the mends correct: a ring access met by a core reset answered OK with data 0,
+  ready flows passed over for tens of thousands of cycles, empty transmit slots beside a short burst, after
+  `pe_tx_ready` rises with one-packet flows, and with flows of one bank sending to a remote receiver (one data
+  descriptor every 3 cycles). The ECO's patch stage stopped in repair_timing with GRT-0703 on an earlier frozen
   database (runs/runs.csv, eco-picker-search-on); its cause has not been looked into.
-- Between one-packet bursts a slot can stay empty while more one-packet flows are opened as `pe_tx_ready` rises.
-  Commit 3b6b74e orders the open's write and the write-backs and mends the picker's group search; the case
-  `open_slots` then fails 3 of 520 rounds over 40 seeds (doc/verification_gaps.rst). The frozen database above is of
-  the RTL before that commit, on which the case fails 7 of 260 rounds and in `+test=cases`.
+- Between one-packet bursts a slot can still stay empty while more one-packet flows are opened as `pe_tx_ready`
+  rises: `open_slots` fails 3 of 520 rounds over 40 seeds at 850 MHz and one round of the 1 GHz cases run
+  (signoff/pending, doc/verification_gaps.rst). The 1 GHz database lacks the mends of 3b6b74e, on which the case
+  fails 7 of 260 rounds at 850 MHz.
 - Synthesis repeats itself only in its fixed environment; the ECO netlist of this RTL was drawn once.
 
 Known weaknesses of the implementation:
@@ -110,7 +114,7 @@ Known weaknesses of the implementation:
 - The ECO's change finder copies whole changed cones, 458 logic cells for a small change (runs/eco-prefix.rst).
 - No flat chip-level timing was run.
 
-Known weaknesses of the verification (doc/verification_gaps.rst): four of the 30 general mutants and four of the 20
+Known weaknesses of the verification (doc/verification_gaps.rst): two of the 30 general mutants and four of the 20
 control mutants survive on this RTL, the guard-slot bound is never reached exactly, the pipeline model leaves out
 three behaviours, three bench cases are simplified, and the grant-hold order after release is checked in full only
 for a window of one. The locked bench of the 850 MHz levels times its lost-packet cases from the wrong events and
