@@ -144,7 +144,9 @@ if {$left} {
   }
   global_route -start_incremental
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+  # no buffer removal, as in the patch stage: the merge of a removed buffer's nets joins their stored global routes
+  # at its pins and stops with GRT-0703 where a route is stale, and this stage reroutes only added and resized cells
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
   repair_timing -hold -hold_margin 0 -max_utilization 70
 
   # cells that repair added or resized, legalized with the rest locked
