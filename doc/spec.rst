@@ -164,7 +164,11 @@ received grant is in c3, or one of its flow is in c1) and the open has not
 waited 16 slots; otherwise they take turns. A write-back can also use a cycle with
 ``slot_first`` = 1 in which no received grant writes the memory or sets
 ``ready``, the picker's candidate is of another bank, and no received grant in
-c2 or c4 uses the write-back's burst entry.
+c2 or c4 uses the write-back's burst entry. Of several entries that wait to
+write back, the lowest goes first, and an entry once chosen stays chosen until
+it has written, so that the order of an open and a write-back, decided in a
+cycle with ``slot_first`` = 0, holds for the entry that may write in the next
+cycle with ``slot_first`` = 1.
 
 An access that cannot find a free bank-cycle is counted in slots. The receive
 side keeps one count for its waiting open and one for its waiting refill. Each

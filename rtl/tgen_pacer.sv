@@ -166,15 +166,21 @@ module tgen_pacer (
   assign sending_leaves = sending_any && !data_valid && !restart;
   assign next_may_send = !sending_any || sending_leaves;
 
-  // write-back, lowest entry first
+  // write-back, lowest entry first; an entry chosen and not written stays chosen while it writes back, so
+  // that the send side's order of an open and a write-back, decided on the chosen entry in a second cycle, holds
+  // for the entry that writes back in the next first cycle
   logic               writeback_more;
   logic               writeback_closing;
+  logic [ENTRIES-1:0] writeback_kept;
+  logic [ENTRIES-1:0] writeback_keep;
+
+  assign writeback_keep = writeback_kept & is_writeback;
 
   always_comb begin
     writeback_chosen = '0;
     writeback_entry = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (is_writeback[e]) begin
+      if (writeback_keep == '0 ? is_writeback[e] : writeback_keep[e]) begin
         writeback_chosen = '0;
         writeback_chosen[e] = 1'b1;
         writeback_entry = 2'(e);
@@ -193,6 +199,14 @@ module tgen_pacer (
   end
 
   assign writeback_valid = |is_writeback;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      writeback_kept <= '0;
+    end else begin
+      writeback_kept <= writeback_write ? '0 : writeback_chosen;
+    end
+  end
   assign writeback_set_ready = writeback_more && !writeback_closing;
 
   // received grants
