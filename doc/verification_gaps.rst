@@ -9,18 +9,23 @@ check and by reasoning.
 Surviving mutants
 =================
 
-On the RTL of the open's write order (runs/pacer-bank-slots.rst) two mutants
-of the general draw survive, within the check's allowance, and four of the
-control-logic draw, which the mutants report of ``make test`` lists. One
-holds a bit of an entry's age at 0 in the idle test. An idle removal names a
+On the RTL of the write-back choice (runs/pacer-writeback-choice.rst; ``make
+test`` at e61d2bb) three mutants of the general draw survive (27 of 30 caught
+or hung), within the check's allowance, and four of the control-logic draw (16
+of 20), which the mutants report of ``make test`` lists. One holds a bit of an
+entry's age at 0 in the idle test. An idle removal names a
 flow among the first K and is applied only while that entry is still idle, and
 no entry moves from the first eight to that position in the few cycles
-between, so by reasoning no output can show this mutant. The other holds a
+between, so by reasoning no output can show this mutant. Another holds a
 window macro's enable at 1, so that the macro also reads while idle and can
 take a write-back in the first cycle of a core reset. The receiver uses the
 read data only in the cycle after its own read, and a word written then
 belongs to a flow that the reset closes, whose window the next open clears, so
-no output can show it either. The four survivors of the control draw (a
+no output can show it either. The third, new in this draw, holds the queued
+flag of the third burst entry at 0 in the pacer's count of the queued flow's
+packets (``queued_granted``); it is the gap of the queued count of that entry
+that Pacer turns lists, and no case yet puts a flow of more than 3 packets in
+that entry with a ready flow waiting. The four survivors of the control draw (a
 start-time write-back enable of one bank, the write-back's closing flag, the
 receive pipeline's c3 query compare and the ring's pending access) have not
 been examined.
@@ -28,20 +33,28 @@ been examined.
 Empty slots between one-packet bursts
 =====================================
 
-``open_slots`` runs at one seed in ``+test=cases``. At 850 MHz it passes
-there, and run alone at seeds 1 to 40 (520 rounds) it fails 3 rounds, each with
-one slot empty (runs/pacer-bank-slots.rst). In the 1 GHz grade's bench it fails
-one round of the ``+test=cases`` run itself (7 + 27 flows: data descriptors at
-cycles 569181, 569183 and 569191), so that run and the grade's mutants stand in
-signoff/pending. In the
-trace of one of them the open's grant-and-sent write waits three slots behind
-write-backs that the next first cycle could not take, its flow is made ready
-as the first batch runs out, and the picker takes it 4 cycles after its
-``ready`` bit is set, its shortest path. The case counts a flow as waiting
-from 16 cycles after its open is taken, which a flow whose open write waits
-behind write-backs cannot meet; the specification bounds neither that wait
-below 16 slots nor the open latency of a busy block. Whether the other two
-rounds fail the same way has not been traced.
+Two cases check the slots while one-packet flows are opened as ``pe_tx_ready``
+rises. ``open_batches`` judges a slot only while a flow opened at least 100
+cycles before it waits; it passes at every level on the mended pacer (0 of
+8,000 rounds over seeds 1 to 20 at 850 MHz, 0 of 3,000 at 1 GHz). Its 150
+rounds are what the watchdog of ``+test=cases`` leaves room for: on the RTL
+before the mend the bench seed met the fault only in round 148, and 6 of 20
+seeds met it in none, so a change of the case's draws could lose the failing
+round at the bench seed. It leaves unjudged the slots in which only flows
+opened less than 100 cycles earlier wait, and it runs no grants, no received
+traffic and no ``pe_tx_ready`` stall.
+
+``open_slots`` counts a flow as waiting from 16 cycles after its open, and
+fails 3 of 520 rounds over seeds 1 to 40 at 850 MHz (seeds 1, 23 and 36; it
+passes at the bench seed) and one round of the 1 GHz grade's ``+test=cases``
+run (signoff/pending). In the trace of seed 23 (cycle 26882) the flow that
+waits is the last one of its batch: its open's grant-and-sent write waits two
+slots behind write-backs that the next first cycle could not take (the
+picker's candidate was of their bank, then was being chosen), the flow becomes
+ready as the other flows have sent, and the picker takes it after its
+registered stages, so two slots stay empty. The specification bounds neither
+that wait below 16 slots nor the open latency of a busy block. The other two
+850 MHz rounds and the 1 GHz round were not traced.
 
 Pacer turns
 ===========
