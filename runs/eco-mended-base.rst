@@ -1,0 +1,65 @@
+ECO on the frozen database of the mended RTL
+============================================
+
+The late change (per-flow prefix, eco/*.patch) taken onto the frozen database
+of the RTL of 3b6b74e, which carries the ring, picker, pacer and bank mends.
+The frozen database was rebuilt from commit 84091c4 at 8 threads for it (flow
+figures at the routed repair equal to those of the signed-off build: setup
++15.8 ps at SS, hold +8.7 ps at FF; detailed route 11,010 s beside the 1 GHz
+grade's earlier stages, 26.7 GB). The ECO runs from commit 6288fee, whose ECO
+netlist pin (168dfadc) is the netlist of that RTL with the patches.
+
+The patch stage's stop (GRT-0703)
+---------------------------------
+
+On the frozen database of 381d0d6 the patch stage stopped in its setup repair
+with GRT-0703 ("No segment was found in the routing that connects to the pin
+position") after legalizing 382 new cells (runs/picker-search-on.rst). The
+patch stage keeps OpenROAD's incremental global router open from its start
+(``global_route -start_incremental``) so that the router follows the edits.
+The router follows a merge of two nets by joining their stored routes at the
+removed buffer's pins (``GlobalRouter::mergeNetsRouting`` and
+``connectRouting``, called back from ``dbNet::mergeNet``), and it stops with
+GRT-0703 when a stored route has no segment that ends at the pin's position
+(``findTopLayerOverPosition``). ``repair_timing`` merges nets when it removes a
+buffer, one of its setup moves; the nets that the patch changed and the cells
+that legalization moved have stored routes that no longer meet their pins.
+Removing a frozen buffer is also outside the ECO's plan: it is one more
+removed frozen cell.
+
+Fix (6288fee): ``repair_timing -setup`` in flow/eco_patch.tcl and in the
+routed repair flow/eco_repair.tcl runs with ``-skip_buffer_removal``. Nothing
+else changed; no limit or margin was eased. The stop was not reproduced on
+this base before the fix (the failing base's database was no longer at hand),
+so the cause rests on the call path above and on the run below passing the
+stage.
+
+Run
+---
+
+``make eco-gds THREADS=8`` in a checkout of 6288fee, with the frozen database
+above in the build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - before (frozen database)
+     - setup +15.8 ps at SS, hold +8.9 ps at FF, 52,527 cells, 7,716.9 um2
+   * - change finder (scripts/eco_points.py)
+     - 2,829 s, 0.8 GB
+   * - patch (flow/eco_patch.tcl)
+     - 440 cells added, 277 removed (8 registers), 805 nets changed; the new
+       cells legalized with a mean move of 1.66 um (largest 20.2 um)
+   * - repair on placement parasitics, 418 s for the stage
+     - repair_design: 67 buffers in 13 nets, 1 resize; with 65 ps of setup
+       margin at the 928 capture clock pins of the patch's 947 endpoints the
+       worst slack read -54.7 ps; repair_timing repaired the 123 endpoints
+       under the margin (10 buffers, 82 resizes of which 67 flavour swaps, one
+       pin swap; no buffer removed) and hold inserted 25 buffers; no GRT-0703
+   * - after placement (margin released)
+     - setup +50.7 ps at SS, hold +10.1 ps at FF, 52,792 cells, 7,743.9 um2
+       (goal 7,750); 1,105 nets lose their wires for the route
+   * - detailed route (flow/eco_route.tcl)
+     - started at 20:59 once the lock was free

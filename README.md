@@ -14,11 +14,12 @@ standard cells in the south band and the channels. doc/layout_placed.png is an e
 
 ## Targets and results
 
-The frozen database of the RTL of commit 3b6b74e (every RTL mend below; the RTL is unchanged since) was built with
-the flow of that commit and signed off at afa6ffc: `signoff run signoff/tgen.toml --record` read SIGNOFF PASS with
-28 checks, recorded in runs/signoff.csv (runs/pacer-bank-slots.rst). The 1 GHz database is that of the RTL of
-6727cf7 (section The 1 GHz grade). The ECO and metal-only databases that are handed over are still those of release
-1.2, built from the RTL before the mends, and carry the faults listed under Status.
+The frozen database of the RTL of commit 3b6b74e (every RTL mend below but the write-back choice of af6dc5a) was
+built with the flow of that commit and signed off at afa6ffc: `signoff run signoff/tgen.toml --record` read SIGNOFF
+PASS with 28 checks, recorded in runs/signoff.csv (runs/pacer-bank-slots.rst); its rebuild at 8 threads from 84091c4, the base of the ECO below,
+gave the flow figures of the signed-off build at its routed repair (setup +15.8 ps at SS, hold +8.7 ps at FF). The 1 GHz database is that of the RTL of 6727cf7 (section The 1 GHz grade). The ECO and metal-only
+databases that are handed over are still those of release 1.2, built from the RTL before the mends, and carry the
+faults listed under Status.
 
 | Target | Specification | Frozen, RTL of 3b6b74e | ECO, release 1.2 | Metal-only, release 1.2 |
 |---|---|---|---|---|
@@ -41,8 +42,7 @@ the flow of that commit and signed off at afa6ffc: `signoff run signoff/tgen.tom
 | Scan and reset | every chain shifts, no control output unknown after reset | 8 chains, all control outputs known | the same, patched RTL | the same, twice-patched RTL |
 
 The own checks (floorplan with spares, SLVT, clocks, scan shift, reset) and the views of the frozen database passed;
-doc/spare_cells.csv lists its spare cells. The frozen database of 6727cf7, signed off at that commit (setup +24.1 ps,
-hold +4.0 ps), is replaced by this one.
+doc/spare_cells.csv lists its spare cells.
 
 ## The late changes
 
@@ -51,21 +51,19 @@ per-flow prefix) is an ECO on the frozen routed database by the patches in eco/ 
 (runs/eco-prefix.rst). Grant hold (CONTROL bit 1, section Metal-only change: grant hold) is taken onto the ECO
 database by spare cells and metal alone (eco/meco/, flow/meco*.tcl). In the release 1.2 build the ECO added 617 cells
 and removed 261 and rerouted 1,242 nets (route 4,119 s, 0 violations); the metal-only change used 11 spares and
-rerouted 27 nets (runs/spares-and-fixes.rst, runs/metal-only-grant-hold.rst). Neither has been run on the frozen
-database of 6727cf7. eco/release-1.2/ keeps the release 1.2 ECO's flavour swap and route pins, which run at commit
-d3d6c07.
+rerouted 27 nets (runs/spares-and-fixes.rst, runs/metal-only-grant-hold.rst). The ECO of the RTL of 3b6b74e on the
+frozen database of that RTL runs from commit 6288fee (runs/eco-mended-base.rst); the patch stage and the routed
+repair remove no buffer since that commit, as a removed buffer's net merge stopped the patch stage with GRT-0703.
+eco/release-1.2/ keeps the release 1.2 ECO's flavour swap and route pins, which run at commit d3d6c07.
 
 ## The 1 GHz grade
 
 `tgen_fast` runs `clk` at 1 GHz in the outline, pins, pin order and LEF of the 850 MHz block, with the function of
 the metal-only database and fast/rtl.patch (the receive port's kind bit and handshake registered at their pins,
 macro enables without the open lookup, the active set's broadcast in four copies, the open's compare a cycle early).
-Its database of the RTL of 6727cf7, routed with 0 violations and repaired by the routed repair of afa6ffc, was signed
-off from a checkout of afd7648: SIGNOFF PASS with 29 checks, setup +0.7 ps at SS, hold +1.4 ps at FF, 7,796.0 um2
-(limit 8,100), 50,706 cells, 10.05% SLVT, `clk` register skew 51.7 ps, 99.4 mW, IR drop 1.38%, mutants 26 of 30 and
-19 of 20; fast checks and views passed (runs/fast-grade-pacer-bank.rst, doc/layout_fast_routed.png). It does not
-carry the open's write order and the picker's group mask of 3b6b74e. At the RTL of HEAD the grade's bench fails one
-round of `open_slots` in its cases run, which stands in signoff/pending with the grade's mutants.
+Its database of the RTL of 6727cf7 was signed off from a checkout of afd7648: SIGNOFF PASS with 29 checks, setup
++0.7 ps at SS, hold +1.4 ps at FF, 7,796.0 um2 (limit 8,100), 50,706 cells, 10.05% SLVT, 99.4 mW, IR drop 1.38%;
+fast checks and views passed (runs/fast-grade-pacer-bank.rst, doc/layout_fast_routed.png).
 
 ## RTL mends
 
@@ -78,35 +76,44 @@ Each mend's cases run in the bench of every level (frozen/tb.patch):
   cycle, so flows of one bank that send to a remote receiver fill every slot (6727cf7, runs/pacer-bank-slots.rst).
 - A write-back that the next first cycle may not take goes ahead of a waiting open, and the picker's group search
   passes over the candidate's group while another group has a ready flow (3b6b74e, runs/pacer-bank-slots.rst).
+- The burst entry offered for write-back stays offered until it has written, so the order of an open and a
+  write-back holds for the entry that writes (af6dc5a, case open_batches, runs/pacer-writeback-choice.rst).
 
 ## Releases
 
-Release 1.2 is commit 89dd2b0, release 1.1 commit 7c5b173 and release 1.0 commit fef3222: each time `make signoff
-THREADS=8` in a fresh clone beside the locked limits, with empty build and home folders, rebuilt the databases bit
-for bit and signed them off, the own checks and views passed, and `signoff run --release` read SIGNOFF PASS
-(runs/release-1.2.rst, runs/release-1.1.rst, runs/release-1.0.rst).
+Releases 1.2 (89dd2b0), 1.1 (7c5b173) and 1.0 (fef3222) were each rebuilt bit for bit by `make signoff THREADS=8`
+in a fresh clone with empty build and home folders and read SIGNOFF PASS with `signoff run --release`
+(runs/release-1.2.rst and the earlier records).
 
 ## Status
 
-Figures above are from commit afa6ffc (frozen) and afd7648 (1 GHz) unless a column says otherwise.
+Figures above are from commit afa6ffc (frozen) and afd7648 (1 GHz) unless a column says otherwise. The RTL of HEAD
+is that of af6dc5a.
 
-Closed: the specification and models, the RTL with the mends above, their cases in the bench of every level, whose
-benches, coverage and mutants pass at 850 MHz, the constraints of both modes, the flow to GDS, both late changes
-with their benches, models and documents, the frozen database of the RTL of 3b6b74e and the 1 GHz database of the
-RTL of 6727cf7 (each signed off, recorded, own checks, views and spare list).
+Closed: the specification and models, the RTL with the mends above, their cases in the bench of every level (at
+7f4b035 `make test`, `eco-test` and `meco-test` pass; mutants 27 of 30 and 16 of 20), the constraints of both
+modes, the flow to GDS, both late changes with their benches, models and documents, the frozen database of the RTL
+of 3b6b74e and the 1 GHz database of the RTL of 6727cf7 (each signed off, recorded, own checks, views and spare
+list).
 
-Open:
-- The ECO and metal-only databases of the mended RTL are to be built, signed off and recorded. The handed-over ones
-  (release 1.2) carry the faults that the mends correct: a ring access met by a core reset answered OK with data 0,
-  ready flows passed over for tens of thousands of cycles, empty transmit slots beside a short burst, after
-  `pe_tx_ready` rises with one-packet flows, and with flows of one bank sending to a remote receiver (one data
-  descriptor every 3 cycles). The ECO's patch stage stopped in repair_timing with GRT-0703 on an earlier frozen
-  database (runs/runs.csv, eco-picker-search-on); its cause has not been looked into.
-- Between one-packet bursts a slot can still stay empty while more one-packet flows are opened as `pe_tx_ready`
-  rises: `open_slots` fails 3 of 520 rounds over 40 seeds at 850 MHz and one round of the 1 GHz cases run
-  (signoff/pending, doc/verification_gaps.rst). The 1 GHz database lacks the mends of 3b6b74e, on which the case
-  fails 7 of 260 rounds at 850 MHz.
-- Synthesis repeats itself only in its fixed environment; the ECO netlist of this RTL was drawn once.
+Open, by level (the last finished database of each and the faults it carries):
+- Frozen: the database of the RTL of 3b6b74e (signed off at afa6ffc). It lacks the write-back choice of af6dc5a, so
+  about one round in 120 of `open_batches` leaves one slot empty while flows opened long before wait (not serious).
+- ECO and metal-only: the handed-over databases are those of release 1.2 (89dd2b0), built before every mend. They
+  answer a ring access met by a core reset with OK and data 0, pass ready flows over for tens of thousands of
+  cycles, leave slots empty beside a short burst, after `pe_tx_ready` rises with one-packet flows and between
+  one-packet bursts, and send flows of one bank to a remote receiver at one data descriptor every 3 cycles. The ECO
+  on the frozen database of 3b6b74e, built from 6288fee, passed its patch stage without the GRT-0703 stop (setup
+  +50.7 ps at SS, hold +10.1 ps at FF, 7,743.9 um2 at placement against the goal of 7,750) and is in detailed route
+  (runs/eco-mended-base.rst); it and the metal-only change on it are not signed off. Netlist pins of HEAD's RTL for both are drawn (eco/synth.sha256,
+  eco/meco/synth.sha256), each once.
+- 1 GHz: the database of the RTL of 6727cf7 (signed off from afd7648) lacks the mends of 3b6b74e and af6dc5a. The
+  grade of HEAD's RTL (netlist f7813f8f) reached global route at -7.1 ps at SS with no overflow; its detailed route was
+  stopped to give the one route slot to the ECO. At HEAD the
+  grade's `+test=cases` run fails one round of `open_slots` (signoff/pending), so its mutants do not run.
+- `open_slots`, which counts a flow as waiting 16 cycles after its open, fails 3 of 520 rounds over 40 seeds at
+  850 MHz (a late open's write behind write-backs, then the picker's stages; doc/verification_gaps.rst).
+- Synthesis repeats itself only in its fixed environment.
 
 Known weaknesses of the implementation:
 - Hold repair adds many buffers (1,537 on the previous frozen build); the port-register margins rest on one endpoint
@@ -114,8 +121,8 @@ Known weaknesses of the implementation:
 - The ECO's change finder copies whole changed cones, 458 logic cells for a small change (runs/eco-prefix.rst).
 - No flat chip-level timing was run.
 
-Known weaknesses of the verification (doc/verification_gaps.rst): two of the 30 general mutants and four of the 20
-control mutants survive on this RTL, the guard-slot bound is never reached exactly, the pipeline model leaves out
+Known weaknesses of the verification (doc/verification_gaps.rst): three of the 30 general mutants and four of the
+20 control mutants survive on this RTL, the guard-slot bound is never reached exactly, the pipeline model leaves out
 three behaviours, three bench cases are simplified, and the grant-hold order after release is checked in full only
 for a window of one. The locked bench of the 850 MHz levels times its lost-packet cases from the wrong events and
 never makes the `findings` reopen immediate; the grade's bench mends both in fast/tb.patch (runs/fast-grade-bench.rst).
