@@ -91,11 +91,10 @@ Figures above are from commit afa6ffc (frozen) and afd7648 (1 GHz) unless a colu
 is that of af6dc5a.
 
 Closed: the specification and models, the RTL with the mends above, their cases in the bench of every level (at
-49ed3e1 every CI target passes run one by one in a checkout, fast-test reading OPEN on the pending rows; mutants 27
-of 30 and 16 of 20), the constraints of both
-modes, the flow to GDS, both late changes with their benches, models and documents, the frozen database of the RTL
-of 3b6b74e and the 1 GHz database of the RTL of 6727cf7 (each signed off, recorded, own checks, views and spare
-list).
+7f4b035 and 49ed3e1, of one RTL and bench, every CI target passes run one by one in a checkout, fast-test reading
+OPEN on the pending rows; mutants 27 of 30 and 16 of 20), the constraints of both modes, the flow to GDS, both late
+changes with their benches, models and documents, the frozen database of the RTL of 3b6b74e and the 1 GHz database
+of the RTL of 6727cf7 (each signed off, recorded, own checks, views and spare list).
 
 Open, by level (the last finished database of each and the faults it carries):
 - Frozen: the database of the RTL of 3b6b74e (signed off at afa6ffc). It lacks the write-back choice of af6dc5a, so
