@@ -25,10 +25,33 @@ no output can show it either. The third, new in this draw, holds the queued
 flag of the third burst entry at 0 in the pacer's count of the queued flow's
 packets (``queued_granted``); it is the gap of the queued count of that entry
 that Pacer turns lists, and no case yet puts a flow of more than 3 packets in
-that entry with a ready flow waiting. The four survivors of the control draw (a
-start-time write-back enable of one bank, the write-back's closing flag, the
-receive pipeline's c3 query compare and the ring's pending access) have not
-been examined.
+that entry with a ready flow waiting. The four survivors of the control draw were each shown visible at the ports
+by a directed simulation outside the project's bench (its own loopback and
+ring master, each mutant switched in by hand); no bench case catches them yet:
+
+* ``rx_start_here`` of bank 2 held at 0: a completion of a flow whose id is 2
+  modulo 4 does not write its start-time word, so a reopen after a flow that
+  lived longer than ``REUSE_DELAY`` is taken at once (its first packet 17
+  cycles after the reopen, against about 4,100 with ``REUSE_DELAY`` 4096). A
+  check needs such a flow and its reopen.
+* ``writeback_closing`` held at 0: a burst entry of a flow that completes with
+  granted but unsent packets writes back with ``ready`` set, and the closed
+  flow sends again. Loopback alone cannot meet it (the sender counts a packet
+  sent before it can return); data descriptors on ``pe_rx`` that the block has
+  not sent yet, legal in the interface's error table, do (flow of 4 packets
+  held in ``pe_tx``, its 4 descriptors injected: packets 1 to 3 sent after the
+  completion).
+* ``c3_valid`` held at 1 in the refill's busy test: ``c3_flow`` follows
+  ``pe_rx_data`` while ``pe_rx_valid`` is low, so a waiting flow whose id stays
+  on the idle bus is never refilled (``STATUS`` entries 43 against 44 after
+  2,000 cycles). Under traffic it only delays.
+* ``access_pending`` held at 1: the response word reloads at every enabled
+  edge of the register clock. A refused ``PREFIX`` write whose refusal ends
+  (the open flow completes) before the ring node samples the response was
+  answered OK; and a core reset 6 to 22 ns after the acknowledge answered a
+  write of 6 to ``OVERCOMMIT`` with OK and 1. ``reset_access`` sweeps the reset
+  across such a write, and why it did not catch this mutant in the mutants
+  run has not been found.
 
 Empty slots between one-packet bursts
 =====================================

@@ -122,10 +122,11 @@ Known weaknesses of the implementation:
 - No flat chip-level timing was run.
 
 Known weaknesses of the verification (doc/verification_gaps.rst): three of the 30 general mutants and four of the
-20 control mutants survive on this RTL, the guard-slot bound is never reached exactly, the pipeline model leaves out
-three behaviours, three bench cases are simplified, and the grant-hold order after release is checked in full only
-for a window of one. The locked bench of the 850 MHz levels times its lost-packet cases from the wrong events and
-never makes the `findings` reopen immediate; the grade's bench mends both in fast/tb.patch (runs/fast-grade-bench.rst).
+20 control mutants survive on this RTL (the four shown visible at the ports by directed simulations, with no bench
+case yet), the guard-slot bound is never reached exactly, the pipeline model leaves out three behaviours, three bench
+cases are simplified, and the grant-hold order after release is checked in full only for a window of one. The locked
+bench of the 850 MHz levels times its lost-packet cases from the wrong events and never makes the `findings` reopen
+immediate; the grade's bench mends both in fast/tb.patch (runs/fast-grade-bench.rst).
 
 ## Required tools
 
