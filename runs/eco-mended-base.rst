@@ -61,5 +61,15 @@ above in the build folder:
    * - after placement (margin released)
      - setup +50.7 ps at SS, hold +10.1 ps at FF, 52,792 cells, 7,743.9 um2
        (goal 7,750); 1,105 nets lose their wires for the route
-   * - detailed route (flow/eco_route.tcl)
-     - started at 20:59 once the lock was free
+   * - detailed route (flow/eco_route.tcl), 8 threads
+     - started once the lock was free, after the 1 GHz grade's route was
+       stopped; iteration 0 took 63 minutes and left 3,688 violations, and
+       iteration 1 was at 2,121 violations 100 minutes in when the build
+       ended with this working period. Release 1.2's ECO route took 4,119 s
+       in all.
+
+The routed repair, finish, sign-off, own checks and views of the ECO, and the
+metal-only change on it, did not run. The next run starts from
+``eco_2_place.odb`` (``make eco-gds THREADS=8`` at 6288fee with the frozen
+database in the build folder; every stage before the route repeats from the
+committed files).

@@ -65,4 +65,4 @@ frozen-open-order,2026-12-30,11_global_route,5.1,0.0,9.1,0,,7907.5,53.5,"frozen 
 frozen-open-order-routed,2026-12-30,13_finish,15.8,0.0,8.7,0,0,7907.5,53.5,"frozen RTL of 3b6b74e, 8 threads: detailed route 5,613 s at 27.4 GB, 0 violations, one tie-cell flavour swap in the routed repair; SIGNOFF PASS with 28 checks at afa6ffc (setup +15.8 ps at SS, hold +8.9 ps at FF, 7,716.9 um2)"
 frozen-open-order-rebuild,2026-12-30,13_finish,15.8,0.0,8.7,0,0,7907.5,53.5,"frozen RTL of 3b6b74e rebuilt from 84091c4 at 8 threads as the ECO's base: flow figures equal to the signed-off build's; detailed route 11,010 s at 26.7 GB beside the 1 GHz grade's placement and tree"
 fast-writeback-choice,2026-12-30,11_global_route,-7.1,-12.0,9.3,0,,8035.0,53.9,"1 GHz grade of af6dc5a (netlist f7813f8f), 8 threads: clk spread 62.1 ps at SS; its detailed route was stopped after 66 minutes (iteration 2) to give the route lock to the ECO"
-eco-mended-base,2026-12-30,eco_2_place,50.7,0.0,10.1,,,7743.9,,"ECO of the RTL of 3b6b74e on the rebuilt frozen database, from 6288fee, 8 threads: change finder 2,829 s; 440 cells added, 277 removed, 805 nets changed; repair without buffer removal passed where GRT-0703 had stopped it; area in the ECO figures' count (frozen 7,716.9)"
+eco-mended-base,2026-12-30,eco_2_place,50.7,0.0,10.1,,,7743.9,,"ECO of the RTL of 3b6b74e on the rebuilt frozen database, from 6288fee, 8 threads: change finder 2,829 s; 440 cells added, 277 removed, 805 nets changed; repair without buffer removal passed where GRT-0703 had stopped it; area in the ECO figures' count (frozen 7,716.9); its detailed route ran 100 minutes (3,688 violations after iteration 0, 2,121 in iteration 1) and ended unfinished"

@@ -103,14 +103,15 @@ Open, by level (the last finished database of each and the faults it carries):
   answer a ring access met by a core reset with OK and data 0, pass ready flows over for tens of thousands of
   cycles, leave slots empty beside a short burst, after `pe_tx_ready` rises with one-packet flows and between
   one-packet bursts, and send flows of one bank to a remote receiver at one data descriptor every 3 cycles. The ECO
-  on the frozen database of 3b6b74e, built from 6288fee, passed its patch stage without the GRT-0703 stop (setup
-  +50.7 ps at SS, hold +10.1 ps at FF, 7,743.9 um2 at placement against the goal of 7,750) and is in detailed route
-  (runs/eco-mended-base.rst); it and the metal-only change on it are not signed off. Netlist pins of HEAD's RTL for both are drawn (eco/synth.sha256,
-  eco/meco/synth.sha256), each once.
+  of the RTL of 3b6b74e (so without af6dc5a) on the frozen database of that RTL, built from 6288fee, passed its
+  patch stage without the GRT-0703 stop (setup +50.7 ps at SS, hold +10.1 ps at FF, 7,743.9 um2 at placement
+  against the goal of 7,750); its detailed route ran 100 minutes (2,121 violations in its second iteration) before
+  the build ended (runs/eco-mended-base.rst). Its route, repair and sign-off and the metal-only change on it are
+  still to run. Netlist pins of HEAD's RTL for both levels are drawn, each once.
 - 1 GHz: the database of the RTL of 6727cf7 (signed off from afd7648) lacks the mends of 3b6b74e and af6dc5a. The
-  grade of HEAD's RTL (netlist f7813f8f) reached global route at -7.1 ps at SS with no overflow; its detailed route was
-  stopped to give the one route slot to the ECO. At HEAD the
-  grade's `+test=cases` run fails one round of `open_slots` (signoff/pending), so its mutants do not run.
+  grade of HEAD's RTL (netlist f7813f8f) reached global route at -7.1 ps at SS with no overflow; its detailed route
+  was stopped to give the one route slot to the ECO. At HEAD the grade's `+test=cases` run fails one round of
+  `open_slots` (signoff/pending), so its mutants do not run.
 - `open_slots`, which counts a flow as waiting 16 cycles after its open, fails 3 of 520 rounds over 40 seeds at
   850 MHz (a late open's write behind write-backs, then the picker's stages; doc/verification_gaps.rst).
 - Synthesis repeats itself only in its fixed environment.
