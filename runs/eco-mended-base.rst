@@ -65,7 +65,7 @@ above in the build folder:
      - started once the lock was free, after the 1 GHz grade's route was
        stopped; iteration 0 took 63 minutes and left 3,688 violations, and
        iteration 1 was at 2,121 violations 100 minutes in when the build
-       ended with this working period. Release 1.2's ECO route took 4,119 s
+       was stopped unfinished. Release 1.2's ECO route took 4,119 s
        in all.
 
 The routed repair, finish, sign-off, own checks and views of the ECO, and the
