@@ -70,7 +70,8 @@ traffic and no ``pe_tx_ready`` stall.
 ``open_slots`` counts a flow as waiting from 16 cycles after its open, and
 fails 3 of 520 rounds over seeds 1 to 40 at 850 MHz (seeds 1, 23 and 36; it
 passes at the bench seed) and one round of the 1 GHz grade's ``+test=cases``
-run (signoff/pending). In the trace of seed 23 (cycle 26882) the flow that
+run, which fails alike in the RTL and in the gate-level simulations of the
+synthesized and the routed netlist (signoff/pending). In the trace of seed 23 (cycle 26882) the flow that
 waits is the last one of its batch: its open's grant-and-sent write waits two
 slots behind write-backs that the next first cycle could not take (the
 picker's candidate was of their bank, then was being chosen), the flow becomes

@@ -788,11 +788,9 @@ set worst_before [format %.1f [sta::worst_slack -max -corner slow]]
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $patch_setup_extra}] [dict values $capture_pins]
 puts [format "eco_2_place: setup margin %.1f ps above the block's at %d capture clock pins of %d endpoints of the patch, worst slack %s ps before, %.1f ps with it" \
   $patch_setup_extra [dict size $capture_pins] $endpoints $worst_before [sta::worst_slack -max -corner slow]]
-# The repair removes no buffer. Removing one merges its two nets, and the incremental global router that this
-# session keeps joins their stored routes at the buffer's pins (GlobalRouter::mergeNetsRouting); a route that the
-# patch or the legalization above left stale has no segment there, and the session stops with GRT-0703 ("No segment
-# was found in the routing that connects to the pin position"), as on the frozen database of the picker that
-# searches on (runs/picker-search-on.rst). A removed buffer would also be one more frozen cell outside the plan.
+# no buffer removal: removing one merges its two nets, and this session's incremental global router then joins
+# their stored routes at the buffer's pins and stops with GRT-0703 where the patch or the legalization left a route
+# stale; a removed buffer would also be one more frozen cell outside the plan
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_utilization 70
 unset_clock_uncertainty -setup [dict values $capture_pins]

@@ -66,3 +66,6 @@ frozen-open-order-routed,2026-12-30,13_finish,15.8,0.0,8.7,0,0,7907.5,53.5,"froz
 frozen-open-order-rebuild,2026-12-30,13_finish,15.8,0.0,8.7,0,0,7907.5,53.5,"frozen RTL of 3b6b74e rebuilt from 84091c4 at 8 threads as the ECO's base: flow figures equal to the signed-off build's; detailed route 11,010 s at 26.7 GB beside the 1 GHz grade's placement and tree"
 fast-writeback-choice,2026-12-30,11_global_route,-7.1,-12.0,9.3,0,,8035.0,53.9,"1 GHz grade of af6dc5a (netlist f7813f8f), 8 threads: clk spread 62.1 ps at SS; its detailed route was stopped after 66 minutes (iteration 2) to give the route lock to the ECO"
 eco-mended-base,2026-12-30,eco_2_place,50.7,0.0,10.1,,,7743.9,,"ECO of the RTL of 3b6b74e on the rebuilt frozen database, from 6288fee, 8 threads: change finder 2,829 s; 440 cells added, 277 removed, 805 nets changed; repair without buffer removal passed where GRT-0703 had stopped it; area in the ECO figures' count (frozen 7,716.9); its detailed route ran 100 minutes (3,688 violations after iteration 0, 2,121 in iteration 1) and ended unfinished"
+frozen-writeback-choice,2026-12-31,11_global_route,5.3,0.0,9.4,0,,7878.9,53.4,"frozen RTL of af6dc5a (netlist 9509285e), 8 threads, beside the 1 GHz grade's placement and tree"
+frozen-writeback-choice-routed,2026-12-31,13_finish,27.4,0.0,3.5,0,0,7878.9,53.4,"frozen RTL of af6dc5a, 8 threads: detailed route 9,510 s at 28.2 GB, 0 violations; sign-off 27 checks passed, electrical failed (15 pins of net8964 at 0.3287 ns slew at FF, limit 0.32); check-floorplan failed (wire11708 31.4 um from a spare cluster)"
+fast-writeback-choice-rebuild,2026-12-31,11_global_route,-7.1,-12.0,9.3,0,,8035.0,53.9,"1 GHz grade of af6dc5a (netlist f7813f8f) rebuilt at 8 threads: figures equal to fast-writeback-choice"

@@ -8,41 +8,40 @@ about 50,000 cells and 16 SRAM macros, and the chip places four instances.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed frozen database of the RTL of commit 3b6b74e (`make layout-picture-routed
-PICTURE_DB=build/tgen`): signal wires on M7 in orange, supply straps on M6 in cyan, the 16 macros outlined, the
-standard cells in the south band and the channels. doc/layout_placed.png is an earlier placed view.
+The picture shows the routed frozen database (`make layout-picture-routed PICTURE_DB=build/tgen`): signal wires on
+M7 in orange, supply straps on M6 in cyan, the 16 macros outlined, the standard cells in the south band and the channels. doc/layout_placed.png is an earlier placed view.
 
 ## Targets and results
 
-The frozen database of the RTL of commit 3b6b74e (every RTL mend below but the write-back choice of af6dc5a) was
-built with the flow of that commit and signed off at afa6ffc: `signoff run signoff/tgen.toml --record` read SIGNOFF
-PASS with 28 checks, recorded in runs/signoff.csv (runs/pacer-bank-slots.rst); its rebuild at 8 threads from 84091c4, the base of the ECO below,
-gave the flow figures of the signed-off build at its routed repair (setup +15.8 ps at SS, hold +8.7 ps at FF). The 1 GHz database is that of the RTL of 6727cf7 (section The 1 GHz grade). The ECO and metal-only
-databases that are handed over are still those of release 1.2, built from the RTL before the mends, and carry the
-faults listed under Status.
+The frozen database is built from the RTL of HEAD, which is that of af6dc5a, with the flow of HEAD. `signoff run
+signoff/tgen.toml --record` on it read 27 checks passed and one failed, `electrical` (slew at FF on 15 pins of one
+net, listed in signoff/pending), so it is not signed off; its figures are recorded in runs/signoff.csv
+(runs/rebuild-writeback-choice.rst). The ECO and metal-only databases that are handed over are still those of release
+1.2, built from the RTL before the mends, and carry the faults listed under Status.
 
-| Target | Specification | Frozen, RTL of 3b6b74e | ECO, release 1.2 | Metal-only, release 1.2 |
+| Target | Specification | Frozen, RTL of af6dc5a | ECO, release 1.2 | Metal-only, release 1.2 |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | PASS, 29 passed |
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup +15.8 ps | +6.3 ps | +6.3 ps |
-| Hold | no violation at any corner | +8.9 ps at FF, both modes | +0.6 ps | +0.6 ps |
+| Sign-off | SIGNOFF PASS | FAIL, 27 passed; slew 0.3287 ns at FF on 15 pins (limit 0.32) | PASS, 29 passed | PASS, 29 passed |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup +27.4 ps | +6.3 ps | +6.3 ps |
+| Hold | no violation at any corner | +3.5 ps at FF, both modes | +0.6 ps | +0.6 ps |
 | Descriptors received, sent | one every 2 cycles each | 2.000 and 2.000 cycles | the same | the same |
 | Grant latency | at most 10 cycles | 8 cycles | 8 | 8 (grant hold at 0) |
-| Coverage | 90% of lines and branches | 99.22%, 98.71% | 99.39%, 98.88% | 99.40%, 98.88% |
-| Mutants | 26 of 30 drawn, 14 of 20 in control logic | 28 of 30, 16 of 20 | 27, 17 | 28, 17 |
-| Cells | about 50,000 | 50,772 synthesized at `ACTIVE_ENTRIES` = 44 | 49,971 | 49,559 |
-| Cell area | at most 7,750 um2 (7,650 for release 1.2) | 7,716.9 um2, 55 spare clusters of 85.0 um2 | 7,556.2 | 7,556.2 |
+| Coverage | 90% of lines and branches | 99.23%, 98.72% | 99.39%, 98.88% | 99.40%, 98.88% |
+| Mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | 27, 17 | 28, 17 |
+| Cells | about 50,000 | 50,722 synthesized at `ACTIVE_ENTRIES` = 44 | 49,971 | 49,559 |
+| Cell area | at most 7,750 um2 (7,650 for release 1.2) | 7,688.3 um2, 54 spare clusters of 83.5 um2 | 7,556.2 | 7,556.2 |
 | Macro area | 12,640 um2 (16 macros) | 12,640.3 um2 | the same | the same |
 | Starting utilization | 52%, outline about 1.5:1 | 52.35%, core aspect ratio 1.503 | the same | the same |
-| SLVT share | at most 28% of cells | 11.33% of 52,527 | 11.71% of 51,490 | the same |
-| Clock-pin slew, skew | at most 60 ps at TT | 31.1 ps; `clk` register skew 86.9 ps at SS, 66.2 at FF (limit 117.6) | 45.4; 82.8, 61.7 | the same |
-| Port registers | within 5% of the period of the mean clock arrival | 31.9 ps (limit 58.8) | 41.4 ps | 41.4 ps |
-| Power, static IR drop | at most 3% per rail | 83.4 mW, 1.18% | 84.1 mW, 1.69% | the same |
-| Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, DRC 0, LVS clean; route 5,613 s | the same | the same |
+| SLVT share | at most 28% of cells | 11.41% of 52,041 | 11.71% of 51,490 | the same |
+| Clock-pin slew, skew | at most 60 ps at TT | 37.3 ps; `clk` skew 75.1 ps (limit 117.6) | 45.4; 82.8, 61.7 | the same |
+| Port registers | within 5% of the period of the mean clock arrival | 34.8 ps (limit 58.8) | 41.4 ps | 41.4 ps |
+| Power, static IR drop | at most 3% per rail | 83.5 mW, 1.26% | 84.1 mW, 1.69% | the same |
+| Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, DRC 0, LVS clean; route 9,510 s | the same | the same |
 | Scan and reset | every chain shifts, no control output unknown after reset | 8 chains, all control outputs known | the same, patched RTL | the same, twice-patched RTL |
 
-The own checks (floorplan with spares, SLVT, clocks, scan shift, reset) and the views of the frozen database passed;
-doc/spare_cells.csv lists its spare cells.
+Of the own checks of the frozen database, SLVT, clocks, scan shift, reset and the views pass, and the floorplan check
+fails on one long-wire buffer 31.4 um from the nearest spare cluster (limit 28 um, signoff/pending). doc/spare_cells.csv
+lists its spare cells.
 
 ## The late changes
 
@@ -51,10 +50,10 @@ per-flow prefix) is an ECO on the frozen routed database by the patches in eco/ 
 (runs/eco-prefix.rst). Grant hold (CONTROL bit 1, section Metal-only change: grant hold) is taken onto the ECO
 database by spare cells and metal alone (eco/meco/, flow/meco*.tcl). In the release 1.2 build the ECO added 617 cells
 and removed 261 and rerouted 1,242 nets (route 4,119 s, 0 violations); the metal-only change used 11 spares and
-rerouted 27 nets (runs/spares-and-fixes.rst, runs/metal-only-grant-hold.rst). The ECO of the RTL of 3b6b74e on the
-frozen database of that RTL runs from commit 6288fee (runs/eco-mended-base.rst); the patch stage and the routed
-repair remove no buffer since that commit, as a removed buffer's net merge stopped the patch stage with GRT-0703.
-eco/release-1.2/ keeps the release 1.2 ECO's flavour swap and route pins, which run at commit d3d6c07.
+rerouted 27 nets (runs/spares-and-fixes.rst, runs/metal-only-grant-hold.rst). The ECO and the metal-only change of
+the present RTL on the present frozen database have not been built; a run of the ECO of the RTL of 3b6b74e reached
+detailed routing (runs/eco-mended-base.rst). eco/release-1.2/ keeps the release 1.2 ECO's flavour swap and route
+pins, which run at commit d3d6c07.
 
 ## The 1 GHz grade
 
@@ -87,31 +86,28 @@ in a fresh clone with empty build and home folders and read SIGNOFF PASS with `s
 
 ## Status
 
-Figures above are from commit afa6ffc (frozen) and afd7648 (1 GHz) unless a column says otherwise. The RTL of HEAD
-is that of af6dc5a.
+Frozen figures above are from the build and sign-off run of runs/rebuild-writeback-choice.rst (the tree of d6fc082
+with the netlist pin of the commit that adds that record), and 1 GHz figures from afd7648. The RTL of HEAD is that of af6dc5a.
 
 Closed: the specification and models, the RTL with the mends above, their cases in the bench of every level (at
 7f4b035 and 49ed3e1, of one RTL and bench, every CI target passes run one by one in a checkout, fast-test reading
 OPEN on the pending rows; mutants 27 of 30 and 16 of 20), the constraints of both modes, the flow to GDS, both late
-changes with their benches, models and documents, the frozen database of the RTL of 3b6b74e and the 1 GHz database
-of the RTL of 6727cf7 (each signed off, recorded, own checks, views and spare list).
+changes with their benches, models and documents.
 
 Open, by level (the last finished database of each and the faults it carries):
-- Frozen: the database of the RTL of 3b6b74e (signed off at afa6ffc). It lacks the write-back choice of af6dc5a, so
-  about one round in 120 of `open_batches` leaves one slot empty while flows opened long before wait (not serious).
+- Frozen: the database of HEAD's RTL is not signed off. Sign-off fails `electrical` on the slew of 15 loads of one
+  high-fanout net at FF (0.3287 ns against 0.32), and the floorplan check fails on one long-wire buffer 31.4 um
+  from a spare cluster (limit 28); both are in signoff/pending and need a scripted ECO on the routed database.
 - ECO and metal-only: the handed-over databases are those of release 1.2 (89dd2b0), built before every mend. They
   answer a ring access met by a core reset with OK and data 0, pass ready flows over for tens of thousands of
   cycles, leave slots empty beside a short burst, after `pe_tx_ready` rises with one-packet flows and between
   one-packet bursts, and send flows of one bank to a remote receiver at one data descriptor every 3 cycles. The ECO
-  of the RTL of 3b6b74e (so without af6dc5a) on the frozen database of that RTL, built from 6288fee, passed its
-  patch stage without the GRT-0703 stop (setup +50.7 ps at SS, hold +10.1 ps at FF, 7,743.9 um2 at placement
-  against the goal of 7,750); its detailed route ran 100 minutes (2,121 violations in its second iteration) before
-  the build ended (runs/eco-mended-base.rst). Its route, repair and sign-off and the metal-only change on it are
-  still to run. Netlist pins of HEAD's RTL for both levels are drawn, each once.
-- 1 GHz: the database of the RTL of 6727cf7 (signed off from afd7648) lacks the mends of 3b6b74e and af6dc5a. The
-  grade of HEAD's RTL (netlist f7813f8f) reached global route at -7.1 ps at SS with no overflow; its detailed route
-  was stopped to give the one route slot to the ECO. At HEAD the grade's `+test=cases` run fails one round of
-  `open_slots` (signoff/pending), so its mutants do not run.
+  and metal-only change of HEAD's RTL on the present frozen database have not been built (netlist pins for both
+  are drawn, each once); `make signoff` builds them, and their rows in runs/signoff.csv are still those of release 1.2.
+- 1 GHz: the signed-off database is that of the RTL of 6727cf7, without the mends of 3b6b74e and af6dc5a, and
+  runs/signoff.csv holds its figures, which the grade of HEAD's RTL misses on wire length (432,660 um against
+  445,313). The grade of HEAD's RTL fails one round of `open_slots` in its `+test=cases` run, in the RTL and in both
+  gate-level simulations, so its mutants do not run (signoff/pending).
 - `open_slots`, which counts a flow as waiting 16 cycles after its open, fails 3 of 520 rounds over 40 seeds at
   850 MHz (a late open's write behind write-backs, then the picker's stages; doc/verification_gaps.rst).
 - Synthesis repeats itself only in its fixed environment.
