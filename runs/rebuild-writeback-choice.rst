@@ -91,4 +91,54 @@ mean; ``make scan-shift``, ``make reset-x``, ``make views`` and ``make
 spare-list`` passed (54 clusters, 83.5 um2). doc/layout_routed.png and
 doc/spare_cells.csv are this database's.
 
-The ECO and metal-only levels were not rebuilt on this database.
+1 GHz grade
+-----------
+
+Global route gave the figures of the grade's earlier build of the same
+netlist (setup -7.1 ps at SS, hold +9.3 ps, no overflow, 8,035.0 um2). The
+detailed route waited for the route lock until the frozen route ended and then
+took about 10,000 s at 27.2 GB (16,494 violations after iteration 0, 1,738
+after iteration 1, 0 at the end). The routed repair took setup from +1.2 to
++2.5 ps in the flow's count.
+
+``signoff run signoff/tgen_fast.toml --record`` (``-j 10``) read SIGNOFF OPEN
+with 26 checks passed, ``bench``, ``gatesim`` and ``mutants`` open on their
+pending rows::
+
+   fail synth/test=cases,period_ns=1.0: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 569503: open slots, ...
+   fail final/test=cases,period_ns=1.0: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 569503: open slots, ...
+
+Each of the eight gate-level logs has that one failure, with the first empty
+slot at cycle 569188 as in the RTL run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - RTL of 6727cf7
+     - RTL of af6dc5a
+   * - Setup at SS, hold at FF
+     - +0.7 ps, +1.4 ps
+     - +5.8 ps, +5.2 ps
+   * - Cell area, synthesized cells
+     - 7,796.0 um2, 50,706
+     - 7,844.3 um2, 50,765
+   * - Wire length
+     - 445,313 um
+     - 432,662 um
+   * - Power, IR drop
+     - 99.4 mW, 1.38%
+     - 98.7 mW, 1.39%
+   * - Clock-pin slew, ``clk`` skew, port registers
+     - 36.5 ps, not recorded, not recorded
+     - 28.7, 65.4, 35.8 ps
+   * - Lines, branches
+     - 99.41%, 98.92%
+     - 99.42%, 98.93%
+
+``make fast-checks`` (51 spare clusters of 78.8 um2, farthest cell 24.2 um,
+SLVT 12.27% of 53,121 cells, scan shift, reset), ``make fast-views`` and
+``make fast-spare-list`` passed. doc/layout_fast_routed.png and
+doc/spare_cells_fast.csv are this database's.
+
+The ECO and metal-only levels were not rebuilt on the new frozen database.

@@ -69,3 +69,4 @@ eco-mended-base,2026-12-30,eco_2_place,50.7,0.0,10.1,,,7743.9,,"ECO of the RTL o
 frozen-writeback-choice,2026-12-31,11_global_route,5.3,0.0,9.4,0,,7878.9,53.4,"frozen RTL of af6dc5a (netlist 9509285e), 8 threads, beside the 1 GHz grade's placement and tree"
 frozen-writeback-choice-routed,2026-12-31,13_finish,27.4,0.0,3.5,0,0,7878.9,53.4,"frozen RTL of af6dc5a, 8 threads: detailed route 9,510 s at 28.2 GB, 0 violations; sign-off 27 checks passed, electrical failed (15 pins of net8964 at 0.3287 ns slew at FF, limit 0.32); check-floorplan failed (wire11708 31.4 um from a spare cluster)"
 fast-writeback-choice-rebuild,2026-12-31,11_global_route,-7.1,-12.0,9.3,0,,8035.0,53.9,"1 GHz grade of af6dc5a (netlist f7813f8f) rebuilt at 8 threads: figures equal to fast-writeback-choice"
+fast-writeback-choice-routed,2026-12-31,13_finish,2.5,0.0,2.0,0,0,8035.0,53.9,"1 GHz grade of af6dc5a, 8 threads: detailed route about 10,000 s at 27.2 GB after the frozen route, 0 violations; SIGNOFF OPEN with 26 checks (setup +5.8 ps at SS, hold +5.2 ps at FF, 7,844.3 um2, wire 432,662 um), bench, gatesim and mutants open on open_slots"

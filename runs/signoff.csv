@@ -51,19 +51,19 @@ tgen_fast,bench_rx_cycles_per_descriptor,2
 tgen_fast,bench_tx_cycles_per_descriptor,2
 tgen_fast,bench_workload_end_ns,14487
 tgen_fast,bench_workload_start_ns,4487
-tgen_fast,cell_area_um2,7796
+tgen_fast,cell_area_um2,7844.35
 tgen_fast,core_area_um2,38392.3
 tgen_fast,die_area_um2,40139.1
 tgen_fast,excepted_endpoints,356
 tgen_fast,exceptions,18
-tgen_fast,hold_slack_ns,0.001369
+tgen_fast,hold_slack_ns,0.005236
 tgen_fast,max_delays_ns,1
 tgen_fast,period_ns,1
-tgen_fast,power_mw,99.4277
-tgen_fast,setup_slack_ns,0.000747
-tgen_fast,synth_cells,50706
-tgen_fast,timed_endpoints,36288
-tgen_fast,wire_length_um,445313
+tgen_fast,power_mw,98.6713
+tgen_fast,setup_slack_ns,0.005827
+tgen_fast,synth_cells,50765
+tgen_fast,timed_endpoints,36294
+tgen_fast,wire_length_um,432662
 tgen_meco,bench_grant_latency_cycles,8
 tgen_meco,bench_long_flow_cycles_per_data_packet,3.022
 tgen_meco,bench_long_flow_tx_cycles_per_descriptor,2

@@ -60,9 +60,11 @@ pins, which run at commit d3d6c07.
 `tgen_fast` runs `clk` at 1 GHz in the outline, pins, pin order and LEF of the 850 MHz block, with the function of
 the metal-only database and fast/rtl.patch (the receive port's kind bit and handshake registered at their pins,
 macro enables without the open lookup, the active set's broadcast in four copies, the open's compare a cycle early).
-Its database of the RTL of 6727cf7 was signed off from a checkout of afd7648: SIGNOFF PASS with 29 checks, setup
-+0.7 ps at SS, hold +1.4 ps at FF, 7,796.0 um2 (limit 8,100), 50,706 cells, 10.05% SLVT, 99.4 mW, IR drop 1.38%;
-fast checks and views passed (runs/fast-grade-pacer-bank.rst, doc/layout_fast_routed.png).
+Its database of HEAD's RTL (netlist f7813f8f, runs/rebuild-writeback-choice.rst) reads SIGNOFF OPEN with 26
+checks passed: setup +5.8 ps at SS, hold +5.2 ps at FF, 7,844.3 um2 (limit 8,100), 50,765 cells, 12.27% SLVT,
+98.7 mW, IR drop 1.39%, wire 432,662 um, recorded in runs/signoff.csv. The open items are the `+test=cases` run at
+1 GHz, which fails one round of `open_slots` in the RTL and in both gate-level simulations, and the mutants, which
+do not run while it fails (signoff/pending). Fast checks and views pass (doc/layout_fast_routed.png).
 
 ## RTL mends
 
@@ -86,13 +88,13 @@ in a fresh clone with empty build and home folders and read SIGNOFF PASS with `s
 
 ## Status
 
-Frozen figures above are from the build and sign-off run of runs/rebuild-writeback-choice.rst (the tree of d6fc082
-with the netlist pin of the commit that adds that record), and 1 GHz figures from afd7648. The RTL of HEAD is that of af6dc5a.
+Frozen and 1 GHz figures above are from the builds and sign-off runs of runs/rebuild-writeback-choice.rst (the tree
+of d6fc082 with the frozen netlist pin of 0f86f31). The RTL of HEAD is that of af6dc5a.
 
 Closed: the specification and models, the RTL with the mends above, their cases in the bench of every level (at
 7f4b035 and 49ed3e1, of one RTL and bench, every CI target passes run one by one in a checkout, fast-test reading
 OPEN on the pending rows; mutants 27 of 30 and 16 of 20), the constraints of both modes, the flow to GDS, both late
-changes with their benches, models and documents.
+changes with their benches, models and documents, the 1 GHz database's flow, record, checks and views.
 
 Open, by level (the last finished database of each and the faults it carries):
 - Frozen: the database of HEAD's RTL is not signed off. Sign-off fails `electrical` on the slew of 15 loads of one
@@ -104,10 +106,8 @@ Open, by level (the last finished database of each and the faults it carries):
   one-packet bursts, and send flows of one bank to a remote receiver at one data descriptor every 3 cycles. The ECO
   and metal-only change of HEAD's RTL on the present frozen database have not been built (netlist pins for both
   are drawn, each once); `make signoff` builds them, and their rows in runs/signoff.csv are still those of release 1.2.
-- 1 GHz: the signed-off database is that of the RTL of 6727cf7, without the mends of 3b6b74e and af6dc5a, and
-  runs/signoff.csv holds its figures, which the grade of HEAD's RTL misses on wire length (432,660 um against
-  445,313). The grade of HEAD's RTL fails one round of `open_slots` in its `+test=cases` run, in the RTL and in both
-  gate-level simulations, so its mutants do not run (signoff/pending).
+- 1 GHz: the database of HEAD's RTL is not signed off. Its `+test=cases` run fails one round of `open_slots`, in the
+  RTL and in both gate-level simulations, so its mutants do not run (signoff/pending); every other check passes.
 - `open_slots`, which counts a flow as waiting 16 cycles after its open, fails 3 of 520 rounds over 40 seeds at
   850 MHz (a late open's write behind write-backs, then the picker's stages; doc/verification_gaps.rst).
 - Synthesis repeats itself only in its fixed environment.
