@@ -734,7 +734,10 @@ Throughput and latency
      - 17 cycles, or 16 when the open transfers in the second cycle of a slot
      - from the ``trace_open`` transfer to the first cycle with ``pe_tx_valid``
        high for the flow's first data descriptor, idle block, reuse delay
-       already passed
+       already passed; in a busy block the open's write can wait for the
+       memory, behind received grants and the pacer's write-backs, for up to
+       16 slots and a guard slot (specification, Memory schedule), and the
+       first data descriptor comes that much later
    * - Start-time initialization
      - 256 cycles
      - after each core reset

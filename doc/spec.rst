@@ -555,7 +555,9 @@ memory schedule leaves it (see `Memory schedule`_), and the write-back sets
 ``ready`` when granted exceeds sent and the flow is not closing. Because
 the next burst is loaded into another entry while one is sending, the pacer
 leaves no slot without a data packet between two bursts while a ready flow
-waits.
+waits. A flow that becomes ready reaches ``pe_tx`` only after the picker's three
+stages, the pick and the load, so a slot in that time carries no data packet
+unless another flow sends.
 
 The picker is a round-robin over 32 groups of 32 flows, in three registered
 stages: the group, its 32 ``ready`` bits, and the candidate, the flow after the

@@ -76,9 +76,15 @@ waits is the last one of its batch: its open's grant-and-sent write waits two
 slots behind write-backs that the next first cycle could not take (the
 picker's candidate was of their bank, then was being chosen), the flow becomes
 ready as the other flows have sent, and the picker takes it after its
-registered stages, so two slots stay empty. The specification bounds neither
-that wait below 16 slots nor the open latency of a busy block. The other two
-850 MHz rounds and the 1 GHz round were not traced.
+registered stages, so two slots stay empty. The documents allow these slots:
+the open's write may wait for up to 16 slots and a guard slot in a busy block,
+the first data descriptor comes that much later (interface, Throughput and
+latency, Open latency), and a flow made ready while no other flow sends passes
+the picker's three stages, the pick and the load before it reaches ``pe_tx``
+(specification, Sender pacer and TX arbiter). The case counts a flow as
+waiting from the idle block's open latency, so it holds the block to more than
+the documents state. The other two 850 MHz rounds and the 1 GHz round were not
+traced in a run of this repository.
 
 Pacer turns
 ===========
