@@ -267,27 +267,32 @@ class Hasher:
         return self.memo[net]
 
 
-def endpoints(netlist, hasher):
-    """endpoint key -> (hash, object, pin, net)"""
+def endpoints(netlist, hasher, hashed=True):
+    """endpoint key -> (hash, object, pin, net); with hashed False the hash is None, for callers that need only the
+    keys and nets (the structural hash of every endpoint is most of the time of a call)"""
     points = {}
+
+    def hash_of(net):
+        return hasher.net(net) if hashed else None
+
     for name, cell in netlist.cells.items():
         kind = kind_of(cell["master"])
         if kind == "register":
             key = hasher.anonymous_keys.get(name, register_key(name)) if anonymous(name) else register_key(name)
             for pin in ("D", "CLK"):
                 net = cell["pins"].get(pin)
-                points[("register", key, pin)] = (hasher.net(net) if net else "open", name, pin, net)
+                points[("register", key, pin)] = (hash_of(net) if net else "open", name, pin, net)
         elif kind == "gate":
             for pin in ("ENA", "CLK"):
                 net = cell["pins"].get(pin)
-                points[("gate", name, pin)] = (hasher.net(net) if net else "open", name, pin, net)
+                points[("gate", name, pin)] = (hash_of(net) if net else "open", name, pin, net)
         elif kind == "macro":
             for pin, net in cell["pins"].items():
                 if pin not in cell["outputs"]:
-                    points[("macro", name, pin)] = (hasher.net(net), name, pin, net)
+                    points[("macro", name, pin)] = (hash_of(net), name, pin, net)
     for port, direction in netlist.ports.items():
         if direction == "output" and not port.startswith("scan_out"):
-            points[("port", port, "")] = (hasher.net(port), port, "", port)
+            points[("port", port, "")] = (hash_of(port), port, "", port)
     return points
 
 
@@ -374,8 +379,9 @@ def match_anonymous(old, new, functions, limit=5040):
             new_keys[new_name] = "anonymous:" + old_name
         old_hasher = Hasher(old, old_keys)
         new_hasher = Hasher(new, new_keys)
-        old_points = endpoints(old, old_hasher)
-        new_points = endpoints(new, new_hasher)
+        # the pairing is judged by simulation alone, so the endpoints' structural hashes are not computed
+        old_points = endpoints(old, old_hasher, hashed=False)
+        new_points = endpoints(new, new_hasher, hashed=False)
         keys = [key for key in compared if key in old_points and key in new_points]
         keys += [("register", old_keys[o], "D") for o in pairs]
         # the change itself makes some endpoints differ under the right pairing too, but only on the inputs that
