@@ -70,3 +70,7 @@ frozen-writeback-choice,2026-12-31,11_global_route,5.3,0.0,9.4,0,,7878.9,53.4,"f
 frozen-writeback-choice-routed,2026-12-31,13_finish,27.4,0.0,3.5,0,0,7878.9,53.4,"frozen RTL of af6dc5a, 8 threads: detailed route 9,510 s at 28.2 GB, 0 violations; sign-off 27 checks passed, electrical failed (15 pins of net8964 at 0.3287 ns slew at FF, limit 0.32); check-floorplan failed (wire11708 31.4 um from a spare cluster)"
 fast-writeback-choice-rebuild,2026-12-31,11_global_route,-7.1,-12.0,9.3,0,,8035.0,53.9,"1 GHz grade of af6dc5a (netlist f7813f8f) rebuilt at 8 threads: figures equal to fast-writeback-choice"
 fast-writeback-choice-routed,2026-12-31,13_finish,2.5,0.0,2.0,0,0,8035.0,53.9,"1 GHz grade of af6dc5a, 8 threads: detailed route about 10,000 s at 27.2 GB after the frozen route, 0 violations; SIGNOFF OPEN with 26 checks (setup +5.8 ps at SS, hold +5.2 ps at FF, 7,844.3 um2, wire 432,662 um), bench, gatesim and mutants open on open_slots"
+frozen-route-mend-eco-rule,2027-01-01,12_mend,,,,,665,,,"frozen database of af6dc5a, flow/route_mend.tcl: net8964 split (41 of 82 loads to a BUFx24 copy), wire11708 moved from 31.4 to 26 um of a spare cluster; 2,723 nearby nets and the tree's 281 non-default-rule nets free to move: 665 violations after iteration 0 (about 50 minutes), 644 at 30% of iteration 1; stopped"
+frozen-route-mend-changed-only,2027-01-01,12_mend,,,,,397,,,"as frozen-route-mend-eco-rule with only the five changed nets free: 275 violations at 30% of iteration 0 and 397 from 60% on; stopped at 70%"
+frozen-route-mend-over-cells,2027-01-01,12_mend,,,,,989,,,"as frozen-route-mend-changed-only, and the 84 nets whose guides cross the new and moved cells rerouted: 989 violations after iteration 0, 886 at 40% of iteration 1 (about 25 minutes a pass); stopped"
+frozen-route-mend-report,2027-01-01,12_mend,,,,,661,,,"as frozen-route-mend-changed-only with a router report each pass: 661 violations after iteration 0 in 49 minutes (M2 spacing 475, M1 spacing 136, shorts 20); no report written after iteration 0"

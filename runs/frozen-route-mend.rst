@@ -1,0 +1,97 @@
+Scripted change of the routed frozen database
+=============================================
+
+The frozen database of the RTL of af6dc5a (netlist 9509285e) misses two
+limits that no flavour swap mends (runs/rebuild-writeback-choice.rst):
+
+- ``electrical``: 15 loads of net8964 reach 0.3287 ns of slew at FF against
+  0.32. The net is driven by place8964, a BUFx24 in SLVT, the largest buffer
+  in its fastest flavour, to 82 loads in a box of 22 by 26 um (134 to 156 um,
+  51.6 to 77.2 um), with the driver at its north-west corner.
+- ``make check-floorplan``: the long-wire buffer wire11708 (BUFx4f at 222.9,
+  49.7 um), one of a chain down x = 222.9 um, lies 31.4 um from the nearest
+  spare cluster's centre (cluster 46) against 28 um.
+
+The flow's own timing reads the same slew as sign-off: ``slew_max`` of
+place8961/A, with both corners' parasitics of the routed database loaded, is
+328.7 ps. The routed repair (flow/route_repair.tcl) judges slew at 300 ps and
+only swaps the driver's flavour, which it cannot do for an SLVT driver.
+
+The change (flow/route_mend.tcl, stage 12_mend between the routed repair and
+the finish; not in the build at the commit of this record)
+-----------------------------------------------------------------------------
+
+On 12_repair.odb with its extracted parasitics at both corners:
+
+- every net with a load pin over 300 ps whose driver is a buffer gets a copy of
+  its driver, fed from the driver's input net and placed at the mean of the
+  loads farther from the driver than the median load, which move to it. Here:
+  net8964, 41 of its 82 loads to mend_split_0 (BUFx24, SLVT). Nets of a tie
+  cell are left out: they hold a constant, and sign-off judges no slew on them
+  (the macros' tied write bits read up to 2,069 ps in the flow);
+- every standard cell farther than 27 um from each spare cluster's centre moves
+  along the line to the nearest centre until it is 26 um from it. Here:
+  wire11708, from 31.4 um;
+- only these cells are legalized (the others locked), and the changed nets are
+  routed again from an incremental global route.
+
+Placement and legalization took about 8 minutes; both items came out as
+planned (no cell beyond 28 um after legalization).
+
+Detailed route
+--------------
+
+The router's first pass (iteration 0) sweeps the whole block whatever the
+number of nets it routes: about 5 minutes for each tenth of the block and
+26 GB, about 50 minutes a pass, in all four runs below (8 threads, the route
+lock held, nothing else routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - nets free to move
+     - result
+   * - 1
+     - the five changed nets, and, by the ECO's rule
+       (flow/eco_common.tcl, ``keep_frozen_wires 1.0``), the 2,723 routed
+       nets with guides within 1 um of them and the tree's 281 nets of a
+       non-default rule, keeping their wires
+     - 665 violations after iteration 0; 644 at 30% of iteration 1, stopped
+   * - 2
+     - as run 1, with the tree's nets held
+     - 0 violations at 20% of iteration 0 and 278 at 30%; stopped, since
+       holding the tree's nets is what left the release 1.2 ECO's route with
+       violations that no pass removed (runs/spares-and-fixes.rst)
+   * - 3
+     - the five changed nets only; every other net keeps its wires without
+       guides
+     - 275 violations at 30% of iteration 0 and 397 from 60% on (two steps,
+       two places); stopped at 70% to free the nets over the new cells
+   * - 4
+     - the five changed nets and the 84 nets whose guides on M1 to M3 cross
+       the new and moved cells' boxes grown by 1 um, those with their wires
+       removed
+     - 989 violations after iteration 0 (M2 metal spacing 480, M1 136,
+       shorts 137, end-of-line keep-out 107); 886 at 40% of iteration 1,
+       about 25 minutes a pass
+
+   * - 5
+     - as run 3, with the router's report after each pass
+       (``-drc_report_iter_step 1``, the script as committed)
+     - the same steps as run 3 (275 at 30%, 397 at 60%), 661 violations
+       after iteration 0 in 49 minutes: M2 metal spacing 475, M1 metal
+       spacing 136, shorts 20, end-of-line 21; the router wrote no report
+       after iteration 0
+
+The M1 count, 136, is the same in runs 4 and 5, although the router draws no
+wire on M1 (signals run on M2 to M7) and run 4 routed 84 more nets; it does
+not follow the routed nets. None of the runs reached a database without
+violations in this working period, so the stage is not in the build: ``make
+gds`` builds the final database from the routed repair as before, and the two
+misses stay in signoff/pending. Where the violations lie, and why five nets
+bring hundreds, has not been read from a report.
+
+Not tried: the same two fixes in the flow before routing, which a rebuild of
+the frozen database would take (the slew repair at placement judging the fast
+corner's slew, and the spare stage placed after the last long-wire buffers).

@@ -99,7 +99,11 @@ changes with their benches, models and documents, the 1 GHz database's flow, rec
 Open, by level (the last finished database of each and the faults it carries):
 - Frozen: the database of HEAD's RTL is not signed off. Sign-off fails `electrical` on the slew of 15 loads of one
   high-fanout net at FF (0.3287 ns against 0.32), and the floorplan check fails on one long-wire buffer 31.4 um
-  from a spare cluster (limit 28); both are in signoff/pending and need a scripted ECO on the routed database.
+  from a spare cluster (limit 28); both are in signoff/pending. flow/route_mend.tcl, a scripted change of the
+  routed database that splits the net to a copy of its driver and moves the buffer to 26 um, places both as planned,
+  but its detailed route has not reached a database without violations in five runs of about an hour each
+  (runs/frozen-route-mend.rst), so it is not in the build; the last signed-off frozen database is that of the RTL
+  of 3b6b74e (SIGNOFF PASS at afa6ffc, recorded in 84091c4), which lacks the write-back choice of af6dc5a.
 - ECO and metal-only: the handed-over databases are those of release 1.2 (89dd2b0), built before every mend. They
   answer a ring access met by a core reset with OK and data 0, pass ready flows over for tens of thousands of
   cycles, leave slots empty beside a short burst, after `pe_tx_ready` rises with one-packet flows and between
