@@ -82,15 +82,25 @@ lock held, nothing else routing).
      - the same steps as run 3 (275 at 30%, 397 at 60%), 661 violations
        after iteration 0 in 49 minutes: M2 metal spacing 475, M1 metal
        spacing 136, shorts 20, end-of-line 21; the router wrote no report
-       after iteration 0
+       after iteration 0. After iteration 1 (about 50 minutes), 610
+       violations, read from its report: 1 has a changed net among its
+       sources (mend_split_net_0 against VDD on M3); 483 are between a
+       supply net and a clock net, mostly the clock gates' output nets
+       (``group_clk``, ``entry_clk``) and their first tree nets; 127 are
+       between such clock nets and other held nets
 
 The M1 count, 136, is the same in runs 4 and 5, although the router draws no
 wire on M1 (signals run on M2 to M7) and run 4 routed 84 more nets; it does
 not follow the routed nets. None of the runs reached a database without
 violations in this working period, so the stage is not in the build: ``make
 gds`` builds the final database from the routed repair as before, and the two
-misses stay in signoff/pending. Where the violations lie, and why five nets
-bring hundreds, has not been read from a report.
+misses stay in signoff/pending. The report after iteration 1 puts all but
+one violation on held wires of the clock gates' branches, away from the
+change, on a database that sign-off's rule deck reads as clean; why the
+router reads them so on a database that its own route left with 0 violations
+was not found. The next run of the change needs those branches' wires and
+rule read (their non-default rule against the supply rails) before its
+route is judged by the router's count alone.
 
 Not tried: the same two fixes in the flow before routing, which a rebuild of
 the frozen database would take (the slew repair at placement judging the fast
