@@ -117,9 +117,20 @@ $(BUILD)/12_repair.inputs: $(BUILD)/12_route.odb flow/route_repair.tcl $(ROUTE_C
 $(BUILD)/12_repair.odb: $(BUILD)/12_repair.inputs
 	$(call run,12_repair,$(OPENROAD) flow/route_repair.tcl)
 
-$(BUILD)/final.inputs: $(BUILD)/12_repair.odb flow/finish.tcl $(ROUTE_COMMON)
+# the last misses that no flavour swap mends, changed in place on the routed database with only the changed nets
+# routed again (flow/route_mend.tcl). The 1 GHz grade's database, recorded without this stage, finishes from its repair
+ifeq ($(LEVEL),tgen)
+FINISH_FROM := 12_mend
+else
+FINISH_FROM := 12_repair
+endif
+$(BUILD)/12_mend.inputs: $(BUILD)/12_repair.odb flow/route_mend.tcl flow/eco_common.tcl $(ROUTE_COMMON)
+$(BUILD)/12_mend.odb: $(BUILD)/12_mend.inputs
+	$(call run,12_mend,flock $(ROUTE_LOCK) $(OPENROAD) flow/route_mend.tcl)
+
+$(BUILD)/final.inputs: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(ROUTE_COMMON)
 $(BUILD)/final.odb: $(BUILD)/final.inputs
-	$(call run,13_finish,$(OPENROAD) flow/finish.tcl)
+	$(call run,13_finish,env FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl)
 
 # the platform's layer map, with the kit's cell layouts merged in; the macros have no layout and stay empty
 $(BUILD)/final_gds.inputs: $(BUILD)/final.odb scripts/stream_gds.py

@@ -28,8 +28,12 @@ Commands
        stitching to ``build/tgen/9_detail_place.odb``
    * - ``make gds``
      - the rest of the flow: clock tree, global and detailed routing, the
-       repair of the routed database, fill and GDS (105 minutes on 8 threads in
-       the last clean rebuild)
+       repair of the routed database, for tgen the change of the routed
+       database that mends what a flavour swap cannot (flow/route_mend.tcl:
+       a net over 300 ps of slew behind a buffer gets a copy of its driver, a
+       cell beyond 27 um of every spare cluster moves to 26 um, only the
+       changed nets routed again, 40 minutes), fill and GDS (105 minutes on 8
+       threads in the last clean rebuild, without the change)
    * - ``make signoff``
      - a clean rebuild of the frozen database to GDS, of the ECO on it and of
        the metal-only change on the ECO, the whole ``signoff run`` on the three

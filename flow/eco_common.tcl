@@ -114,7 +114,8 @@ proc legalize_only {names} {
 # the detailed router rips up any net that has guides and lies near one of its violations, frozen nets too; a net
 # without guides keeps its wires. Routed nets whose guides stay clear of the area that the new routes take (the
 # guides of the nets without wires and the boxes of the cells that the patch step placed, grown by halo_um) lose
-# their guides, so that only the frozen nets inside that area, and the clock nets with a non-default rule, can move
+# their guides, so that only the frozen nets inside that area can move. The clock tree's nets outside it are held as
+# well, with their non-default rule taken off for the route (release_held_rules)
 proc keep_frozen_wires {halo_um} {
   set block [ord::get_db_block]
   set bin [ord::microns_to_dbu 1.0]
@@ -182,11 +183,9 @@ proc keep_frozen_wires {halo_um} {
     }
     if {$inside} {
       incr movable
-      incr guides_left [llength $guides]
-    } elseif {[$net getNonDefaultRule] ne "NULL"} {
-      # the clock tree's nets with a non-default rule are not held: held, 69 of them ended under spacing
-      # violations that the router could not repair (flow/eco_route.tcl)
-      incr ndr_movable
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        incr ndr_movable
+      }
       incr guides_left [llength $guides]
     } elseif {[llength $guides]} {
       foreach guide $guides {
@@ -198,10 +197,38 @@ proc keep_frozen_wires {halo_um} {
     }
   }
   close $held
-  puts [format "eco_3_route: %d nets without wires, %d um2 of routing area around them and the new cells (halo %.1f um), %d routed nets inside it may move, %d clock nets with a non-default rule outside it may move, %d keep their wires, %d guides left" \
+  puts [format "eco_3_route: %d nets without wires, %d um2 of routing area around them and the new cells (halo %.1f um), %d routed nets inside it may move (%d of them clock nets with a non-default rule), %d keep their wires, %d guides left" \
     $unrouted [dict size $dirty] $halo_um $movable $ndr_movable $kept $guides_left]
   return [dict create unrouted $unrouted area [dict size $dirty] movable $movable ndr_movable $ndr_movable kept $kept \
     guides $guides_left]
+}
+
+# the clock tree's nets are drawn under its non-default rule (double spacing). Held (wires kept, no guides), they are
+# read back by the detailed router under that rule against the rails and their own cells' pins, which the route that
+# drew them had not done: in a route of five changed nets on the routed frozen database, all but one of 610
+# violations after the second pass lay on such a held wire, 483 of them against the supply nets, while sign-off's
+# deck reads the same wires clean (runs/frozen-route-mend.rst); on the release 1.2 frozen database the ECO's route
+# held 123 violations on 76 held nets, 69 of them the tree's. Before a route of a routed database, every held net
+# with a rule loses it; restore_held_rules gives it back after the route. A net routed again keeps its rule
+proc release_held_rules {stage} {
+  set released {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getGuides]]} {
+      continue
+    }
+    lappend released [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+  puts "$stage: [llength $released] held nets lose their non-default rule for the route"
+  return $released
+}
+
+proc restore_held_rules {released} {
+  foreach entry $released {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
 }
 
 # violations in a detailed router's report: a list of {layer x0 y0 x1 y1 sources} in microns; a report that is missing

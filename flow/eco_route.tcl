@@ -26,15 +26,16 @@ puts "eco_3_route: [expr {[llength $listed] / 2}] listed pins, $stripped nets st
 # listed pins' nets lost their wires, and keep their wires
 keep_frozen_wires 1.0
 
-# on the release 1.2 frozen database, with every net clear of the new routes held, the route held 123 M1 and M2
-# spacing violations from its sixth pass (iteration 5) on: each lay on one of 76 held nets, 69 of them clock nets with
-# the tree's non-default rule and 2 other clock nets, against a supply rail, a clock gate or another net, and the
-# router does not rip up a net without guides. keep_frozen_wires therefore leaves the non-default-rule nets their
-# guides. The route stops after its seventh pass (iterations 0 to 6); what is left goes to the fix pass
-# (flow/eco_route_fix.tcl), which routes again only the nets around the violations, held ones included
+# the clock tree's nets outside that area are held too, without their non-default rule for the route
+# (release_held_rules in flow/eco_common.tcl): held with the rule on, on the release 1.2 frozen database, 69 of them
+# ended under spacing violations against the rails and the clock gates that no pass repaired. The route stops after
+# its seventh pass (iterations 0 to 6); what is left goes to the fix pass (flow/eco_route_fix.tcl), which routes
+# again only the nets around the violations, held ones included
 set drc_report $eco/reports/eco_3_route_drc.rpt
 file delete $eco/eco_3_route_open.odb
+set released [release_held_rules eco_3_route]
 eco_route_or_stop eco_3_route $drc_report 6 $eco/eco_3_route_pins.txt
+restore_held_rules $released
 set violations [llength [read_drc_report $drc_report]]
 if {$violations} {
   puts "eco_3_route: $violations violations left for the fix pass"

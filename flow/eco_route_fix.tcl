@@ -168,7 +168,9 @@ if {[info exists ::env(ECO_FIX_DRY)] && $::env(ECO_FIX_DRY)} {
   exit 0
 }
 set drc_report $eco/reports/eco_3_route_fix${round}_drc.rpt
+set released [release_held_rules eco_3_route_fix$round]
 eco_route_or_stop eco_3_route_fix$round $drc_report 20 $eco/eco_3_route_fix_pins.txt
+restore_held_rules $released
 set left [llength [read_drc_report $drc_report]]
 if {$left} {
   puts "eco_3_route_fix$round: $left violations left"

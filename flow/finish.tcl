@@ -1,5 +1,9 @@
 source flow/corners.tcl
-read_corners $out/12_repair.odb
+# tgen finishes from the mended database (12_mend), the 1 GHz grade from its repair (12_repair); the Makefile names it
+if {![info exists ::env(FINISH_FROM)] || $::env(FINISH_FROM) ni {12_mend 12_repair}} {
+  error "FINISH_FROM must be 12_mend or 12_repair"
+}
+read_corners $out/$::env(FINISH_FROM).odb
 
 # every row filled, without decaps, whose metal could break spacing to the routed wires; each flavour's own
 # filler keeps its implant next to the cells of that flavour

@@ -1,6 +1,4 @@
-# Not a stage of the build yet: its detailed route has not reached a database without violations
-# (runs/frozen-route-mend.rst). Run by hand on build/tgen/12_repair.odb and .spef: LEVEL=tgen openroad -exit -no_init
-# -threads 8 flow/route_mend.tcl, which writes build/tgen/12_mend.odb.
+# Stage 12_mend of tgen (the Makefile runs it between the routed repair and the finish)
 # the routed database's last misses that a flavour swap cannot mend, changed in place: a net whose pins still pass
 # 300 ps of slew at either corner (20 ps inside the 320 ps limit) behind a driver already in SLVT has its farther loads
 # moved to a copy of its driver, and a standard cell farther than 27 um from every spare cluster's centre (the
@@ -244,9 +242,18 @@ foreach net [$block getNets] {
 note "[dict size $touched] nets routed again: [lsort [dict keys $touched]]"
 close $report
 puts "12_mend: $held nets keep their wires without guides; $unwired other nets without wires keep their guides"
+# the tree's nets keep their wires, without their non-default rule for the route (release_held_rules); none of them
+# is routed again here
+dict for {name net} $touched {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    error "12_mend: $name has a non-default rule and is to be routed again"
+  }
+}
+set released [release_held_rules 12_mend]
 set drc_report $out/reports/12_mend_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
+restore_held_rules $released
 set violations [llength [read_drc_report $drc_report]]
 if {$violations} {
   error "12_mend: $violations routing violations left"

@@ -18,8 +18,8 @@ place8961/A, with both corners' parasitics of the routed database loaded, is
 only swaps the driver's flavour, which it cannot do for an SLVT driver.
 
 The change (flow/route_mend.tcl, stage 12_mend between the routed repair and
-the finish; not in the build at the commit of this record)
------------------------------------------------------------------------------
+the finish)
+-------------------------------------------------------------------------
 
 On 12_repair.odb with its extracted parasitics at both corners:
 
@@ -89,19 +89,41 @@ lock held, nothing else routing).
        (``group_clk``, ``entry_clk``) and their first tree nets; 127 are
        between such clock nets and other held nets
 
+   * - 6
+     - as run 3, with the tree's 335 nets of a non-default rule held
+       without that rule for the route and given it back after it
+       (``release_held_rules`` in flow/eco_common.tcl); the stage as wired
+       into the build (``make build/tgen/12_mend.odb``)
+     - 48 violations after iteration 0 (16 minutes), 1 after iteration 1
+       (mend_split_net_0 against VDD on M3, 15 minutes), 0 after iteration 2;
+       2,355 s in all at 26.3 GB. Setup +28.9 ps at SS and hold +3.5 ps at FF
+       on the stage's parasitics (12_repair: +27.4 and +3.5)
+
 The M1 count, 136, is the same in runs 4 and 5, although the router draws no
 wire on M1 (signals run on M2 to M7) and run 4 routed 84 more nets; it does
-not follow the routed nets. None of the runs reached a database without
-violations in this working period, so the stage is not in the build: ``make
-gds`` builds the final database from the routed repair as before, and the two
-misses stay in signoff/pending. The report after iteration 1 puts all but
-one violation on held wires of the clock gates' branches, away from the
-change, on a database that sign-off's rule deck reads as clean; why the
-router reads them so on a database that its own route left with 0 violations
-was not found. The next run of the change needs those branches' wires and
-rule read (their non-default rule against the supply rails) before its
-route is judged by the router's count alone.
+not follow the routed nets. In runs 1 to 5 the tree's nets kept their
+non-default rule (double spacing), and after iteration 1 of run 5 all but one
+of the 610 violations lay on a held wire of the tree, against the rails or the
+clock gates' own pins, on a database that sign-off's rule deck reads as clean
+and that the same router had left with 0 violations when it drew those wires.
+Read back as held wires, the tree's nets are judged by their rule where the
+route that drew them was not, at their pins on M1 and M2 next to the rails.
+Run 6 takes the rule off the held nets for the route alone: no net of the tree
+is routed in this stage, so no wire of the tree changes, and the changed nets,
+which have no rule, are routed as before. Its first pass took a third of the
+time of the earlier runs' and it ended without violations in its third.
 
-Not tried: the same two fixes in the flow before routing, which a rebuild of
-the frozen database would take (the slew repair at placement judging the fast
-corner's slew, and the spare stage placed after the last long-wire buffers).
+The stage is in the build from this run on: ``make gds`` finishes tgen from
+12_mend.odb (the 1 GHz grade, recorded without the stage, still from its
+routed repair). The ECO's route (flow/eco_route.tcl, flow/eco_route_fix.tcl)
+holds the tree's nets outside its area the same way; before, it left them free
+to move, since held with their rule 69 of them had ended under violations that
+no pass removed on the release 1.2 database.
+
+Not tried: the same two fixes in the flow before routing (the slew repair at
+placement judging the fast corner's slew, and the spare stage placed after the
+last long-wire buffers). On the global route of this database the flow's
+estimate gives net8964 at most 232.7 ps of slew (at _86878_/A2, the worse
+corner), under the 256 ps that the repair there aims at (20% inside the
+limit), against 328.7 ps extracted after detailed routing; a repair judging
+that estimate would not have split the net without a far wider margin.

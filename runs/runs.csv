@@ -74,3 +74,4 @@ frozen-route-mend-eco-rule,2027-01-01,12_mend,,,,,665,,,"frozen database of af6d
 frozen-route-mend-changed-only,2027-01-01,12_mend,,,,,397,,,"as frozen-route-mend-eco-rule with only the five changed nets free: 275 violations at 30% of iteration 0 and 397 from 60% on; stopped at 70%"
 frozen-route-mend-over-cells,2027-01-01,12_mend,,,,,989,,,"as frozen-route-mend-changed-only, and the 84 nets whose guides cross the new and moved cells rerouted: 989 violations after iteration 0, 886 at 40% of iteration 1 (about 25 minutes a pass); stopped"
 frozen-route-mend-report,2027-01-01,12_mend,,,,,661,,,"as frozen-route-mend-changed-only with a router report each pass: 661 violations after iteration 0 in 49 minutes (M2 spacing 475, M1 spacing 136, shorts 20); no report written after iteration 0"
+frozen-route-mend-held-tree,2027-01-01,12_mend,28.9,0.0,3.5,,0,7879.4,53.4,"as frozen-route-mend-changed-only with the tree's 335 non-default-rule nets held without their rule for the route: 48 violations after iteration 0 (16 minutes), 1 after iteration 1, 0 after iteration 2; 2,355 s at 26.3 GB; signoff --only electrical passes (13 of 15 items, the rest the two pending rows now removed), check-floorplan passes (farthest cell 26.0 um)"

@@ -39,8 +39,9 @@ net, listed in signoff/pending), so it is not signed off; its figures are record
 | Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, DRC 0, LVS clean; route 9,510 s | the same | the same |
 | Scan and reset | every chain shifts, no control output unknown after reset | 8 chains, all control outputs known | the same, patched RTL | the same, twice-patched RTL |
 
-Of the own checks of the frozen database, SLVT, clocks, scan shift, reset and the views pass, and the floorplan check
-fails on one long-wire buffer 31.4 um from the nearest spare cluster (limit 28 um, signoff/pending). doc/spare_cells.csv
+Of the own checks of the frozen database before the stage 12_mend, SLVT, clocks, scan shift, reset and the views
+passed, and the floorplan check failed on one long-wire buffer 31.4 um from the nearest spare cluster (limit 28 um);
+on the mended database the floorplan check passes (farthest cell 26.0 um), and the others have not been run again. doc/spare_cells.csv
 lists its spare cells.
 
 ## The late changes
@@ -97,13 +98,11 @@ OPEN on the pending rows; mutants 27 of 30 and 16 of 20), the constraints of bot
 changes with their benches, models and documents, the 1 GHz database's flow, record, checks and views.
 
 Open, by level (the last finished database of each and the faults it carries):
-- Frozen: the database of HEAD's RTL is not signed off. Sign-off fails `electrical` on the slew of 15 loads of one
-  high-fanout net at FF (0.3287 ns against 0.32), and the floorplan check fails on one long-wire buffer 31.4 um
-  from a spare cluster (limit 28); both are in signoff/pending. flow/route_mend.tcl, a scripted change of the
-  routed database that splits the net to a copy of its driver and moves the buffer to 26 um, places both as planned,
-  but its detailed route has not reached a database without violations in five runs of about an hour each
-  (runs/frozen-route-mend.rst), so it is not in the build; the last signed-off frozen database is that of the RTL
-  of 3b6b74e (SIGNOFF PASS at afa6ffc, recorded in 84091c4), which lacks the write-back choice of af6dc5a.
+- Frozen: the database of HEAD's RTL is rebuilt with the stage 12_mend (flow/route_mend.tcl), which splits the one
+  net over the slew limit at FF to a copy of its driver and moves the one long-wire buffer beyond 28 um of a spare
+  cluster to 26 um, routing only the changed nets (runs/frozen-route-mend.rst). `signoff run --only electrical`
+  and `make check-floorplan` pass on it; its whole sign-off and record have not been run at this commit, so the last
+  signed-off frozen database is still that of the RTL of 3b6b74e (SIGNOFF PASS at afa6ffc, recorded in 84091c4).
 - ECO and metal-only: the handed-over databases are those of release 1.2 (89dd2b0), built before every mend. They
   answer a ring access met by a core reset with OK and data 0, pass ready flows over for tens of thousands of
   cycles, leave slots empty beside a short burst, after `pe_tx_ready` rises with one-packet flows and between
