@@ -215,8 +215,9 @@ if {[llength $left]} {
   error "12_mend: [[lindex $left 0 0] getName] still beyond 28 um of a spare cluster after legalization"
 }
 
-# the changed nets lose their wires and are routed again; every other net keeps its wires and loses its guides, so
-# that the router routes the changed nets alone (runs/frozen-route-mend.rst gives the runs with more nets free)
+# the changed nets lose their wires and are routed again; every other net keeps its wires and loses its guides for
+# the route, so that the router routes the changed nets alone (runs/frozen-route-mend.rst gives the runs with more
+# nets free), and gets them back after it: the ECO's stages route from the frozen database's guides
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -226,6 +227,7 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $out/reports/12_mend_congestion.rpt
 set held 0
 set unwired 0
+set held_guides {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
     continue
@@ -235,6 +237,11 @@ foreach net [$block getNets] {
       incr unwired
     }
     continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend held_guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+      [$box yMax] [$guide isCongested]]
   }
   $net clearGuides
   incr held
@@ -254,6 +261,11 @@ set drc_report $out/reports/12_mend_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 restore_held_rules $released
+foreach entry $held_guides {
+  lassign $entry net layer via_layer x0 y0 x1 y1 congested
+  odb::dbGuide_create $net $layer $via_layer [odb::Rect -args $x0 $y0 $x1 $y1] $congested
+}
+puts "12_mend: [llength $held_guides] guides given back to the held nets"
 set violations [llength [read_drc_report $drc_report]]
 if {$violations} {
   error "12_mend: $violations routing violations left"
