@@ -99,6 +99,15 @@ lock held, nothing else routing).
        2,355 s in all at 26.3 GB. Setup +28.9 ps at SS and hold +3.5 ps at FF
        on the stage's parasitics (12_repair: +27.4 and +3.5)
 
+   * - 7
+     - as run 6, the held nets given their guides back after the route
+       (ffea433); run 6 left them without guides, so the final database
+       had guides on the five changed nets alone and the ECO's route on it
+       found no frozen net free to move near its new cells (1,651 violations
+       at 60% of its first pass; stopped)
+     - the same passes as run 6 (48, 1, 0 violations), 590,064 guides given
+       back; 2,636 s at 27.6 GB. This is the database of the build
+
 The M1 count, 136, is the same in runs 4 and 5, although the router draws no
 wire on M1 (signals run on M2 to M7) and run 4 routed 84 more nets; it does
 not follow the routed nets. In runs 1 to 5 the tree's nets kept their
@@ -127,3 +136,18 @@ estimate gives net8964 at most 232.7 ps of slew (at _86878_/A2, the worse
 corner), under the 256 ps that the repair there aims at (20% inside the
 limit), against 328.7 ps extracted after detailed routing; a repair judging
 that estimate would not have split the net without a far wider margin.
+
+Sign-off of the mended database
+-------------------------------
+
+``signoff run signoff/tgen.toml --record -j 6`` on the final database of run 7
+(flow of ffea433), beside the ECO's route: SIGNOFF PASS, 28 checks passed, in
+3,152 s. Against the unmended database of runs/rebuild-writeback-choice.rst:
+setup +28.9 ps at SS (+27.4), hold +3.5 ps at FF (+3.5), cell area
+7,688.7 um2 (7,688.3), 83.47 mW, wire 427,141 um (427,113); ``electrical``
+passes its 13 items. An earlier ``signoff run --only electrical`` on run 6's
+database passed 13 of 15 items, the other two being the pending rows, which
+were then removed. The own checks (``make check-floorplan``, ``check-slvt``,
+``check-clocks``, ``scan-shift``, ``reset-x``, ``views``, ``spare-list``) pass
+on run 7's database; the farthest cell from a spare cluster is wire11708 at
+26.0 um, and doc/spare_cells.csv and doc/layout_routed.png came out unchanged.

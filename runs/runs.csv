@@ -75,3 +75,5 @@ frozen-route-mend-changed-only,2027-01-01,12_mend,,,,,397,,,"as frozen-route-men
 frozen-route-mend-over-cells,2027-01-01,12_mend,,,,,989,,,"as frozen-route-mend-changed-only, and the 84 nets whose guides cross the new and moved cells rerouted: 989 violations after iteration 0, 886 at 40% of iteration 1 (about 25 minutes a pass); stopped"
 frozen-route-mend-report,2027-01-01,12_mend,,,,,661,,,"as frozen-route-mend-changed-only with a router report each pass: 661 violations after iteration 0 in 49 minutes (M2 spacing 475, M1 spacing 136, shorts 20); no report written after iteration 0"
 frozen-route-mend-held-tree,2027-01-01,12_mend,28.9,0.0,3.5,,0,7879.4,53.4,"as frozen-route-mend-changed-only with the tree's 335 non-default-rule nets held without their rule for the route: 48 violations after iteration 0 (16 minutes), 1 after iteration 1, 0 after iteration 2; 2,355 s at 26.3 GB; signoff --only electrical passes (13 of 15 items, the rest the two pending rows now removed), check-floorplan passes (farthest cell 26.0 um)"
+frozen-route-mend-guides,2027-01-01,12_mend,28.9,0.0,3.5,,0,7879.4,53.4,"stage 12_mend of ffea433: as frozen-route-mend-held-tree with the held nets' 590,064 guides given back after the route; 48, 1 and 0 violations after iterations 0 to 2, 2,636 s at 27.6 GB; the frozen database of the build"
+eco-on-unguided-frozen,2027-01-01,eco_3_route,28.2,0.0,10.2,,1651,7712.8,,"ECO of af6dc5a on the final database of frozen-route-mend-held-tree, whose held nets had lost their guides: eco_points 705 s, patch 398 s (setup +28.2 ps, hold +10.2 ps, 7,712.8 um2 at placement); route with 1,111 nets without wires and 5 frozen nets free to move: 904 violations at 30% and 1,651 at 60% of iteration 0; stopped"

@@ -7,19 +7,19 @@ tgen,bench_rx_cycles_per_descriptor,2
 tgen,bench_tx_cycles_per_descriptor,2
 tgen,bench_workload_end_ns,17110.8
 tgen,bench_workload_start_ns,5350.8
-tgen,cell_area_um2,7688.27
+tgen,cell_area_um2,7688.7
 tgen,core_area_um2,38392.3
 tgen,die_area_um2,40139.1
 tgen,excepted_endpoints,356
 tgen,exceptions,18
-tgen,hold_slack_ns,0.003495
+tgen,hold_slack_ns,0.003481
 tgen,max_delays_ns,1.176
 tgen,period_ns,1.176
-tgen,power_mw,83.4704
-tgen,setup_slack_ns,0.027389
+tgen,power_mw,83.4662
+tgen,setup_slack_ns,0.028894
 tgen,synth_cells,50722
 tgen,timed_endpoints,35654
-tgen,wire_length_um,427113
+tgen,wire_length_um,427141
 tgen_eco,bench_grant_latency_cycles,8
 tgen_eco,bench_long_flow_cycles_per_data_packet,3.022
 tgen_eco,bench_long_flow_tx_cycles_per_descriptor,2

@@ -13,35 +13,34 @@ M7 in orange, supply straps on M6 in cyan, the 16 macros outlined, the standard 
 
 ## Targets and results
 
-The frozen database is built from the RTL of HEAD, which is that of af6dc5a, with the flow of HEAD. `signoff run
-signoff/tgen.toml --record` on it read 27 checks passed and one failed, `electrical` (slew at FF on 15 pins of one
-net, listed in signoff/pending), so it is not signed off; its figures are recorded in runs/signoff.csv
-(runs/rebuild-writeback-choice.rst). The ECO and metal-only databases that are handed over are still those of release
+The frozen database is built from the RTL of HEAD, which is that of af6dc5a, with the flow of ffea433 (the routed
+database of runs/rebuild-writeback-choice.rst, changed by the stage 12_mend of runs/frozen-route-mend.rst). `signoff
+run signoff/tgen.toml --record` on it read SIGNOFF PASS with 28 checks passed; its figures are recorded in
+runs/signoff.csv. The ECO and metal-only databases that are handed over are still those of release
 1.2, built from the RTL before the mends, and carry the faults listed under Status.
 
 | Target | Specification | Frozen, RTL of af6dc5a | ECO, release 1.2 | Metal-only, release 1.2 |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL, 27 passed; slew 0.3287 ns at FF on 15 pins (limit 0.32) | PASS, 29 passed | PASS, 29 passed |
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup +27.4 ps | +6.3 ps | +6.3 ps |
+| Sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | PASS, 29 passed |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps uncertainty | setup +28.9 ps | +6.3 ps | +6.3 ps |
 | Hold | no violation at any corner | +3.5 ps at FF, both modes | +0.6 ps | +0.6 ps |
 | Descriptors received, sent | one every 2 cycles each | 2.000 and 2.000 cycles | the same | the same |
 | Grant latency | at most 10 cycles | 8 cycles | 8 | 8 (grant hold at 0) |
 | Coverage | 90% of lines and branches | 99.23%, 98.72% | 99.39%, 98.88% | 99.40%, 98.88% |
 | Mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | 27, 17 | 28, 17 |
 | Cells | about 50,000 | 50,722 synthesized at `ACTIVE_ENTRIES` = 44 | 49,971 | 49,559 |
-| Cell area | at most 7,750 um2 (7,650 for release 1.2) | 7,688.3 um2, 54 spare clusters of 83.5 um2 | 7,556.2 | 7,556.2 |
+| Cell area | at most 7,750 um2 (7,650 for release 1.2) | 7,688.7 um2, 54 spare clusters of 83.5 um2 | 7,556.2 | 7,556.2 |
 | Macro area | 12,640 um2 (16 macros) | 12,640.3 um2 | the same | the same |
 | Starting utilization | 52%, outline about 1.5:1 | 52.35%, core aspect ratio 1.503 | the same | the same |
-| SLVT share | at most 28% of cells | 11.41% of 52,041 | 11.71% of 51,490 | the same |
+| SLVT share | at most 28% of cells | 11.41% of 52,042 | 11.71% of 51,490 | the same |
 | Clock-pin slew, skew | at most 60 ps at TT | 37.3 ps; `clk` skew 75.1 ps (limit 117.6) | 45.4; 82.8, 61.7 | the same |
 | Port registers | within 5% of the period of the mean clock arrival | 34.8 ps (limit 58.8) | 41.4 ps | 41.4 ps |
 | Power, static IR drop | at most 3% per rail | 83.5 mW, 1.26% | 84.1 mW, 1.69% | the same |
-| Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, DRC 0, LVS clean; route 9,510 s | the same | the same |
+| Routing | signals on M1 to M7, power on M8 and M9 | M2 to M7, DRC 0, LVS clean; route 9,510 s, mend 2,636 s | the same | the same |
 | Scan and reset | every chain shifts, no control output unknown after reset | 8 chains, all control outputs known | the same, patched RTL | the same, twice-patched RTL |
 
-Of the own checks of the frozen database before the stage 12_mend, SLVT, clocks, scan shift, reset and the views
-passed, and the floorplan check failed on one long-wire buffer 31.4 um from the nearest spare cluster (limit 28 um);
-on the mended database the floorplan check passes (farthest cell 26.0 um), and the others have not been run again. doc/spare_cells.csv
+The own checks of the frozen database pass: floorplan (every cell within 26.0 um of a spare cluster), SLVT, clocks,
+scan shift, reset and the views. doc/spare_cells.csv
 lists its spare cells.
 
 ## The late changes
@@ -89,20 +88,17 @@ in a fresh clone with empty build and home folders and read SIGNOFF PASS with `s
 
 ## Status
 
-Frozen and 1 GHz figures above are from the builds and sign-off runs of runs/rebuild-writeback-choice.rst (the tree
-of d6fc082 with the frozen netlist pin of 0f86f31). The RTL of HEAD is that of af6dc5a.
+Frozen figures above are from the sign-off run of the frozen database of ffea433 (the routed database of the tree of
+d6fc082, with the frozen netlist pin of 0f86f31, and the stage 12_mend); 1 GHz figures from the build and sign-off
+of runs/rebuild-writeback-choice.rst. The RTL of HEAD is that of af6dc5a.
 
 Closed: the specification and models, the RTL with the mends above, their cases in the bench of every level (at
 7f4b035 and 49ed3e1, of one RTL and bench, every CI target passes run one by one in a checkout, fast-test reading
 OPEN on the pending rows; mutants 27 of 30 and 16 of 20), the constraints of both modes, the flow to GDS, both late
-changes with their benches, models and documents, the 1 GHz database's flow, record, checks and views.
+changes with their benches, models and documents, the frozen database of HEAD's RTL (SIGNOFF PASS, recorded, own
+checks and views), the 1 GHz database's flow, record, checks and views.
 
 Open, by level (the last finished database of each and the faults it carries):
-- Frozen: the database of HEAD's RTL is rebuilt with the stage 12_mend (flow/route_mend.tcl), which splits the one
-  net over the slew limit at FF to a copy of its driver and moves the one long-wire buffer beyond 28 um of a spare
-  cluster to 26 um, routing only the changed nets (runs/frozen-route-mend.rst). `signoff run --only electrical`
-  and `make check-floorplan` pass on it; its whole sign-off and record have not been run at this commit, so the last
-  signed-off frozen database is still that of the RTL of 3b6b74e (SIGNOFF PASS at afa6ffc, recorded in 84091c4).
 - ECO and metal-only: the handed-over databases are those of release 1.2 (89dd2b0), built before every mend. They
   answer a ring access met by a core reset with OK and data 0, pass ready flows over for tens of thousands of
   cycles, leave slots empty beside a short burst, after `pe_tx_ready` rises with one-packet flows and between
