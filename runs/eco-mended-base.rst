@@ -73,3 +73,47 @@ metal-only change on it, did not run. The next run starts from
 ``eco_2_place.odb`` (``make eco-gds THREADS=8`` at 6288fee with the frozen
 database in the build folder; every stage before the route repeats from the
 committed files).
+
+On the frozen database of the RTL of af6dc5a
+--------------------------------------------
+
+``make eco-gds THREADS=8`` from commit ffea433 on the signed-off frozen
+database (stage 12_mend, runs/frozen-route-mend.rst), with the ECO netlist
+pin 24cd937b (the present RTL with the patches). The route holds the tree's
+nets outside the change's area without their non-default rule
+(``release_held_rules``); the tree's nets inside it may move under the rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - change finder (scripts/eco_points.py)
+     - 789 s, 0.8 GB
+   * - patch and placement (flow/eco_patch.tcl), 398 s
+     - 403 new cells legalized (mean move 2.31 um, largest 19.89 um); with
+       65 ps of setup margin at the 1,296 capture clock pins of the patch's
+       1,310 endpoints the worst slack read -54.9 ps, and repair added or
+       resized 159 cells; after it setup +28.2 ps at SS, hold +10.2 ps at
+       FF, 52,276 cells, 7,712.8 um2 (goal 7,750); 1,016 nets lose their
+       wires
+   * - detailed route (flow/eco_route.tcl), 8 threads
+     - 1,111 nets without wires; 32,003 routed nets with guides inside the
+       area of 15,157 um2 around them and the new cells may move (240 of
+       them the tree's), 19,820 keep their wires; 95 held nets of the tree
+       lose their rule for the route. Attempt 1: iteration 0 took 40 minutes
+       and left 3,155 violations, iteration 1 40 minutes and 676 (release
+       1.2's route: 4,445 and 869), and iteration 2 read 637 at 80% after
+       14 minutes when the router stopped on DRT-1231 (no access point) at
+       u_active_set.g_entry[19].word[1]$_DFF_P_/SI, the scan input of a
+       frozen flop. Attempt 2, in a session of its own with that pin's net
+       stripped as well (build/tgen_eco/eco_3_route_pins.txt), starts again
+       from iteration 0; it was in its first pass when this record was
+       written
+
+The routed repair, finish, sign-off, own checks and views of the ECO, and the
+metal-only change on it, have not run on this base. If attempt 2 also ends,
+the pin belongs in eco/route_pins.txt, the list that every attempt strips
+from the start. The route's passes here take about 40 minutes each until the
+count falls (the mend's route, with five nets, 16), since the router sweeps
+the whole block each pass.

@@ -77,3 +77,4 @@ frozen-route-mend-report,2027-01-01,12_mend,,,,,661,,,"as frozen-route-mend-chan
 frozen-route-mend-held-tree,2027-01-01,12_mend,28.9,0.0,3.5,,0,7879.4,53.4,"as frozen-route-mend-changed-only with the tree's 335 non-default-rule nets held without their rule for the route: 48 violations after iteration 0 (16 minutes), 1 after iteration 1, 0 after iteration 2; 2,355 s at 26.3 GB; signoff --only electrical passes (13 of 15 items, the rest the two pending rows now removed), check-floorplan passes (farthest cell 26.0 um)"
 frozen-route-mend-guides,2027-01-01,12_mend,28.9,0.0,3.5,,0,7879.4,53.4,"stage 12_mend of ffea433: as frozen-route-mend-held-tree with the held nets' 590,064 guides given back after the route; 48, 1 and 0 violations after iterations 0 to 2, 2,636 s at 27.6 GB; the frozen database of the build"
 eco-on-unguided-frozen,2027-01-01,eco_3_route,28.2,0.0,10.2,,1651,7712.8,,"ECO of af6dc5a on the final database of frozen-route-mend-held-tree, whose held nets had lost their guides: eco_points 705 s, patch 398 s (setup +28.2 ps, hold +10.2 ps, 7,712.8 um2 at placement); route with 1,111 nets without wires and 5 frozen nets free to move: 904 violations at 30% and 1,651 at 60% of iteration 0; stopped"
+eco-writeback-choice,2027-01-01,eco_3_route,28.2,0.0,10.2,,637,7712.8,,"ECO of af6dc5a (pin 24cd937b) on the signed-off frozen database of ffea433: eco_points 789 s, patch 398 s (403 new cells, 159 repaired; setup +28.2 ps, hold +10.2 ps, 7,712.8 um2 at placement); route attempt 1 with 32,003 nets free to move and 95 held tree nets without their rule: 3,155 and 676 violations after iterations 0 and 1 (40 minutes each), 637 at 80% of iteration 2, stopped by DRT-1231 at u_active_set.g_entry[19].word[1]$_DFF_P_/SI; attempt 2 running"

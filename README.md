@@ -51,8 +51,8 @@ per-flow prefix) is an ECO on the frozen routed database by the patches in eco/ 
 database by spare cells and metal alone (eco/meco/, flow/meco*.tcl). In the release 1.2 build the ECO added 617 cells
 and removed 261 and rerouted 1,242 nets (route 4,119 s, 0 violations); the metal-only change used 11 spares and
 rerouted 27 nets (runs/spares-and-fixes.rst, runs/metal-only-grant-hold.rst). The ECO and the metal-only change of
-the present RTL on the present frozen database have not been built; a run of the ECO of the RTL of 3b6b74e reached
-detailed routing (runs/eco-mended-base.rst). eco/release-1.2/ keeps the release 1.2 ECO's flavour swap and route
+the present RTL on the present frozen database have not been built: the ECO's run on it reached its second detailed
+route attempt (runs/eco-mended-base.rst). eco/release-1.2/ keeps the release 1.2 ECO's flavour swap and route
 pins, which run at commit d3d6c07.
 
 ## The 1 GHz grade
@@ -103,8 +103,11 @@ Open, by level (the last finished database of each and the faults it carries):
   answer a ring access met by a core reset with OK and data 0, pass ready flows over for tens of thousands of
   cycles, leave slots empty beside a short burst, after `pe_tx_ready` rises with one-packet flows and between
   one-packet bursts, and send flows of one bank to a remote receiver at one data descriptor every 3 cycles. The ECO
-  and metal-only change of HEAD's RTL on the present frozen database have not been built (netlist pins for both
-  are drawn, each once); `make signoff` builds them, and their rows in runs/signoff.csv are still those of release 1.2.
+  of HEAD's RTL on the signed-off frozen database passed its patch and placement (setup +28.2 ps, hold +10.2 ps,
+  7,712.8 um2) and its detailed route has not finished: the first attempt fell from 3,155 to 676 violations in two
+  passes of 40 minutes and stopped on a pin without access point in the third (runs/eco-mended-base.rst). The
+  metal-only change, built on the ECO, has not run. Netlist pins for both are drawn; `make signoff` builds them, and
+  their rows in runs/signoff.csv are still those of release 1.2.
 - 1 GHz: the database of HEAD's RTL is not signed off. Its `+test=cases` run fails one round of `open_slots`, in the
   RTL and in both gate-level simulations, so its mutants do not run (signoff/pending); every other check passes.
 - `open_slots`, which counts a flow as waiting 16 cycles after its open, fails 3 of 520 rounds over 40 seeds at
