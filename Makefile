@@ -124,6 +124,7 @@ FINISH_FROM := 12_mend
 else
 FINISH_FROM := 12_repair
 endif
+# the stage takes its procedures from the ECO's flow/eco_common.tcl, so a change there runs it again
 $(BUILD)/12_mend.inputs: $(BUILD)/12_repair.odb flow/route_mend.tcl flow/eco_common.tcl $(ROUTE_COMMON)
 $(BUILD)/12_mend.odb: $(BUILD)/12_mend.inputs
 	$(call run,12_mend,flock $(ROUTE_LOCK) $(OPENROAD) flow/route_mend.tcl)

@@ -117,6 +117,8 @@ Open, by level (the last finished database of each and the faults it carries):
 Known weaknesses of the implementation:
 - Hold repair adds many buffers (1,537 on the previous frozen build); the port-register margins rest on one endpoint
   of the ring clock (runs/hold-margins.rst). The ECO of release 1.2 holds by +0.6 ps.
+- The routed changes (12_mend and the ECO's route) hold the clock tree's nets without their non-default rule, so a
+  net routed again may pass a clock wire at the normal spacing instead of the rule's double spacing.
 - The ECO's change finder copies whole changed cones, 458 logic cells for a small change (runs/eco-prefix.rst).
 - No flat chip-level timing was run.
 
