@@ -94,7 +94,8 @@ of runs/rebuild-writeback-choice.rst. The RTL of HEAD is that of af6dc5a.
 
 Closed: the specification and models, the RTL with the mends above, their cases in the bench of every level (at
 7f4b035 and 49ed3e1, of one RTL and bench, every CI target passes run one by one in a checkout, fast-test reading
-OPEN on the pending rows; mutants 27 of 30 and 16 of 20), the constraints of both modes, the flow to GDS, both late
+OPEN on the pending rows; mutants 27 of 30 and 16 of 20; `.ci/run` in a fresh clone of ffea433 with an empty home
+folder: 10 passed, 0 failed), the constraints of both modes, the flow to GDS, both late
 changes with their benches, models and documents, the frozen database of HEAD's RTL (SIGNOFF PASS, recorded, own
 checks and views), the 1 GHz database's flow, record, checks and views.
 
