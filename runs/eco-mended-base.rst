@@ -108,8 +108,8 @@ nets outside the change's area without their non-default rule
        u_active_set.g_entry[19].word[1]$_DFF_P_/SI, the scan input of a
        frozen flop. Attempt 2, in a session of its own with that pin's net
        stripped as well (build/tgen_eco/eco_3_route_pins.txt), starts again
-       from iteration 0; it was in its first pass when this record was
-       written
+       from iteration 0: 3,080 violations after it (40 minutes); it was in
+       its second pass when this record was written
 
 The routed repair, finish, sign-off, own checks and views of the ECO, and the
 metal-only change on it, have not run on this base. If attempt 2 also ends,
